@@ -2,9 +2,9 @@
 .. plan.rst   Genzano-DVE block specification and plan
 .. ===========================================================================
 
-==============================
+================================
 Genzano-DVE block specification
-==============================
+================================
 
 1 Design
 ========
@@ -81,7 +81,7 @@ low while the core domain is in reset and while the overwrite interlock
 
 Antenna pair p (0 to 3) divides chain p by chain q = (p + 1) mod 4. With
 a = H_p = (ai, aq) and b = H_q = (bi, bq), the quotient is
-a * conj(b) / |b|^2, computed in the steps below. The reference model and the
+a * conj(b) / abs(b)^2, computed in the steps below. The reference model and the
 RTL follow them bit for bit.
 
 1. Pr = ai*bi + aq*bq and Pi = aq*bi - ai*bq, exact (33-bit signed).
@@ -212,7 +212,7 @@ taken circularly (bin 15 is the left neighbour of bin -16). With
 u = P0 - Pl and v = P0 - Pr, the fraction is
 
 * f = 0 when u + v = 0,
-* otherwise f = RNE(|u - v| * 2^14 / (u + v)), the exact quotient rounded
+* otherwise f = RNE(abs(u - v) * 2^14 / (u + v)), the exact quotient rounded
   to nearest even, from 0 to 16384.
 
 The peak fraction is +f when u >= v and -f otherwise (Q1.15). The measured
@@ -269,7 +269,7 @@ Edge   Step
 18     SRAM clock edge that writes the word (one cycle spare)
 ====== ========================================================
 
-The ratio pipeline has at most 11 stages: |b|^2 and the conjugate product 2,
+The ratio pipeline has at most 11 stages: abs(b)^2 and the conjugate product 2,
 normalize 1, seed 1, Newton step 4, product 2, round and saturate 1. Each
 16-bit multiply takes two stages. The RTL asserts the bound on every
 accepted beat in every simulation.
@@ -398,7 +398,8 @@ domain alone is legal at any time and has the effects below.
   record and read-back buffer return to their reset state, and
   ``csi_tready`` and ``res_tvalid`` are low. An AHB access to a core-side
   resource (a PROFILE_LO read) during a core reset, or one cut short by it,
-  completes at once with ERROR. STATUS.CORE_RESET reads 1. After the release
+  completes at once with ERROR. STATUS.CORE_RESET reads 1, and SWEEP_DONE is
+  cleared because the core no longer holds a copy. After the release
   the core requests the configuration and receives the committed set.
   No sweep-done event is raised by the reset.
 * hresetn alone. Registers, staging and committed sets and SWEEP_DONE return
@@ -411,8 +412,8 @@ Toggle receivers reload their reference from the synchronized toggle at
 their own reset release and while the far side is in reset, so no event is
 raised by a reset.
 
-An AHB address phase in the first hclk cycle after ``hresetn`` rises is
-recorded even though the internal reset is still active. The data phase is
+An AHB address phase in the cycles after ``hresetn`` rises and before the
+internal release is recorded even though the internal reset is still active. The data phase is
 held with ``hreadyout`` low and the access is performed after the internal
 release. No port accepts a transfer while the logic behind it is in reset.
 
@@ -445,3 +446,378 @@ beat to the last accepted beat of its record. Ingest follows the sweep one
 tone group per round, so the first packet after a hop end takes about a
 sweep's reading time. A hop of eight packets at full rate takes about 3,860
 cycles at four lanes.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle of W by H with W = 1.6H, whose upper-right corner
+is notched 0.45W wide and 0.4H tall for the channel estimator. The notched
+area is (1 - 0.45 x 0.4)WH = 0.82WH. The block has no power ring and its pins
+sit on the outline, so the core fills the whole notched area. Utilization
+counts standard cells, tap cells and macros over that core.
+
+The sizes follow from 63% utilization in the steps below.
+
+* The 16 SRAMs take 16 x 16.72 um x 42.0 um = 11,236 um2.
+* The standard cells take about 10,000 um2.
+* The core is then (11,236 + 10,000) / 0.63 = 33,708 um2.
+* 0.82 x 1.6 x H^2 = 33,708 um2 gives H = 160.3 um and W = 256.5 um.
+
+The plan takes H = 160 um and W = 256 um, which the floorplan script snaps to
+the rows (0.27 um) and sites (0.054 um). These figures are planning estimates.
+The cell area is corrected after the first synthesis, and the outline is
+fixed at RTL freeze. Coordinates below are in um from the lower-left corner.
+The derived sizes are given in the table below.
+
+====================== ================ ====================================
+Quantity               Value            Derivation
+====================== ================ ====================================
+Width W                256.0 um         1.6H
+Height H               160.0 um         from the core area
+Notch                  115.2 x 64.0 um  0.45W x 0.4H
+Reentrant corner       (140.8, 96.0)    (0.55W, 0.6H)
+Core area              33,587 um2       0.82WH
+Utilization            63.2 %           21,236 / 33,587
+SRAM band              165.8 x 84.0 um  4 x (2 x 16.72 + 8) by 2 x 42.0
+Strip under the notch  115.2 x 12.0 um  0.6H - 84.0
+Standard-cell area     22,351 um2       core less the macros, density 45 %
+====================== ================ ====================================
+
+7.2 SRAM band
+-------------
+
+The 16 SRAMs stand in a band along the bottom edge, aligned to the right
+edge. The band holds two tiers of four facing pairs. In each pair the left
+macro is MY and the right one R0, so both face their pins (M4, on the left
+edge of the macro in R0) into a channel of 8 um between them. Pairs and tiers
+abut on their pinless edges. The band spans x = 90.24 to 256.0 and y = 0 to
+84.0, so it ends 12 um below the notch and clear of the reentrant corner.
+Only R0 and MY are used, because they keep the pins on a vertical edge facing
+the channel and put the clock pin at the top corner next to it.
+
+Channel c (0 to 3 from the left) holds banks c, c + 4, c + 8 and c + 12. The
+words read in one cycle lie in consecutive banks, at most three of them at
+five lanes, so they fall in different channels and each channel drives at
+most one 64-bit word per cycle onto the read bus. The macro positions
+(lower-left corners, tier 1 at y = 42.0) are given in the table below.
+
+======= ====== ================ ====== ============= =============
+Channel MY at  Channel          R0 at  Tier 0 banks  Tier 1 banks
+======= ====== ================ ====== ============= =============
+0       90.24  106.96 to 114.96 114.96 0 (MY), 4     8 (MY), 12
+1       131.68 148.40 to 156.40 156.40 1 (MY), 5     9 (MY), 13
+2       173.12 189.84 to 197.84 197.84 2 (MY), 6     10 (MY), 14
+3       214.56 231.28 to 239.28 239.28 3 (MY), 7     11 (MY), 15
+======= ====== ================ ====== ============= =============
+
+Each channel holds the first bank-mux level (four to one), the write
+fan-out, the SRAM input registers, the hold delay cells and the SRAM clock
+buffer of its four macros. The SRAMs block M1 to M4 only, so the read buses
+run left over the band on M6 to the second mux level and the lane input
+registers at the band's left end.
+
+7.3 Blockages and rows
+----------------------
+
+The blockages and row rules are listed below.
+
+* The notch is outside the outline. Where the flow works on the bounding
+  box, the notch carries a hard placement blockage and routing blockages on
+  M1 to M9, and no grid. The LEF view leaves it free of obstructions for the
+  channel estimator.
+* The core within 20 um of the reentrant corner and above the band
+  (x = 120.8 to 160.8, y = 84 to 116) has a partial placement blockage at
+  50%. The CSI wires, the ratio unit's wiring and the write bus turning into
+  the strip meet there.
+* The strip under the notch has a partial placement blockage at 30%. It
+  carries the write bus and its repeaters and keeps other logic out.
+* Every macro has a halo of 1 um, so each channel keeps 6 um of rows. The tap
+  command skips rows this short beside a macro, so the floorplan script
+  places the channel taps itself.
+
+7.4 Unit placement
+------------------
+
+The units follow the data flow from the CSI pins at the notch, through the
+band, to the result pins on the left edge. The intended regions are given in
+the table below and are checked on the placed design.
+
+========= ================================ ============================== ========================
+Group     Units                            Region                         Reason
+========= ================================ ============================== ========================
+Input     ``csi_ingest``, ``ratio_unit``,  left of the notch's vertical   beside the CSI pins,
+          write queue                      edge (x = 100 to 140.8, y = 96 where the 18-cycle write
+                                           to 160)                        path starts
+Write bus write data, address, bank select strip under the notch, then    one word per cycle to
+                                           down the channels              one bank
+Channels  SRAM input registers, first mux  channels                       at the macro pins
+          level, hold cells, SRAM clock
+          buffers
+Read end  second mux level, lane input     left end of the band (x = 70   where the read buses
+          registers, read scheduler,       to 90, y = 0 to 84)            arrive
+          ``sweep_ctrl``
+Lanes     ``doppler_lane`` x LANES         left column and above the band fed from the lane input
+                                                                          registers
+Output    ``combiner``, ``peak_tracker``,  against the left edge          next to the ``res_*``
+          ``result_stream``                                               pins
+Control   ``ahb_regs``, crossings          bottom left                    next to the AHB-Lite
+                                                                          pins
+========= ================================ ============================== ========================
+
+7.5 Pin edges
+-------------
+
+The pins are placed as given in the table below. The CSI order along the notch
+is specified in the Genzano-DVE interface, section 7.
+
+====== ================== ===== ===== =============================== ==============================
+Edge   Pins               Count Layer Span                            Order
+====== ================== ===== ===== =============================== ==============================
+notch  ``csi_*``          132   M4    inner vertical edge, centred,   ``csi_tdata[0]`` at the
+                                      pitch 0.48 um                   corner, data upward, then
+                                                                      tvalid, tlast, tuser, tready
+bottom clocks, resets,    131   M5    left of the band, x = 1.0 to    from the left: scan, hresetn,
+       AHB-Lite, scan                 88.4, pitch 0.672 um            hclk, AHB-Lite inputs and
+                                                                      outputs, core_rst_n, core_clk
+left   ``res_*``, ``irq`` 68    M4    centred, pitch 0.96 um          from the bottom: irq,
+                                                                      res_tready, res_tvalid,
+                                                                      res_tlast, ``res_tdata[0]``
+                                                                      upward
+====== ================== ===== ===== =============================== ==============================
+
+``core_clk`` takes the bottom pin nearest the band, so that the SRAM branch
+(section 9.3) starts next to the band's left end.
+
+8 Power grid
+============
+
+8.1 Power estimate
+------------------
+
+The grid is sized from the estimate in the table below, at the typical
+corner and 0.7 V while a sweep runs.
+
+=================== ======= ============ ========= ==========================
+Consumer            Power   Area         Density   Current
+=================== ======= ============ ========= ==========================
+16 SRAMs            64 mW   13,924 um2   4.6 W/mm2 91 mA, 8.1 uA/um2 over a
+                                                   macro
+Logic               36 mW   19,663 um2   1.8 W/mm2 51 mA, 2.6 uA/um2
+Total               100 mW  33,587 um2             143 mA on each net
+=================== ======= ============ ========= ==========================
+
+The SRAM figure is 4.0 mW per macro, an estimate, and the logic figure is a
+planning estimate for full activity. Both are replaced by the power of the
+workload run once it exists.
+
+8.2 Structure
+-------------
+
+The block has one supply, VDD and VSS. The grid layers are given in the table
+below.
+
+====== ========== ================================== ==========================
+Layer  Direction  Use                                Pitch of a VDD and VSS pair
+====== ========== ================================== ==========================
+M1, M2 horizontal rails on every row                 0.54 um
+M5     vertical   straps over the cells and over     5.4 um
+                  every SRAM, taking up its M4 rails
+M6     horizontal straps over the cells              5.4 um
+M8     horizontal mesh                               10.8 um
+M9     vertical   mesh and feed points               12.5 um over the band,
+                                                     25 um elsewhere
+====== ========== ================================== ==========================
+
+M5 connects to M8 at their crossings through via stacks with arrays of at
+least eight cuts. M7 carries signals and only the landing pads of those
+stacks. The SoC grid lands on the M9 straps at feed points no more than 25 um
+apart along each strap. The IR analysis takes only those points as sources,
+never the whole strap.
+
+8.3 IR drop budget
+------------------
+
+The static drop is at most 3% of 0.7 V, 21 mV, on VDD and on VSS each, from
+the feed points to the cell and macro pins. Its split is given in the table
+below, with each level's worst case under the estimate of section 8.1. The
+drop along a strap fed from both ends over a length L is j r L^2 / 8, for a
+current j per um and a resistance r per um.
+
+====== ====== ============================================================
+Level  Budget Worst case
+====== ====== ============================================================
+Rails  4 mV   M1 and M2 rails and their vias to M5. 1.4 uA/um on a rail
+              (27.9 ohm/um for the pair) over 5.4 um gives 0.14 mV, and
+              7.6 uA through a 46 ohm via stack gives 0.35 mV.
+Straps 6 mV   M5 and M6. 44 uA/um on an M5 strap over an SRAM (3.9 ohm/um
+              at 0.12 um) over 10.8 um gives 2.5 mV.
+Mesh   8 mV   M8 and M9. 101 uA/um on an M9 strap over the band over 25 um
+              needs r at most 0.76 ohm/um for 6 mV, and 87 uA/um on M8
+              over 12.5 um needs r at most 1.2 ohm/um for 2 mV.
+Vias   3 mV   0.48 mA through an eight-cut stack from M5 to M8 gives
+              1.7 mV, and 1.1 mA through an eight-cut M8 to M9 via gives
+              0.9 mV.
+Total  21 mV
+====== ====== ============================================================
+
+Outside the band the M9 straps carry 65 uA/um over 25 um (3.9 mV) and the M8
+straps 28 uA/um over 25 um (2.6 mV), 6.5 mV together, within the mesh budget
+at the same resistances. The grid script chooses
+the M8 and M9 widths from the kit's layer resistance to meet these figures,
+and the sign-off IR check confirms them with the feed points as sources.
+
+9 Clock structure
+=================
+
+9.1 Sources
+-----------
+
+``core_clk`` and ``hclk`` enter at the bottom edge, ``core_clk`` next to the
+band's left end and ``hclk`` beside the AHB-Lite pins. Each tree starts at its
+pin.
+
+9.2 Register trees
+------------------
+
+The tree builder builds one tree per domain for the registers and clock
+gates. The core tree reaches every core flop, the SRAM input registers in the
+channels included. The hclk tree serves the registers and the crossings at
+the bottom left.
+
+9.3 SRAM branch
+---------------
+
+The SRAMs get a balanced branch of their own, tapped from ``core_clk`` at the
+root, ahead of the register tree's first buffer. It runs from the band's left
+end to the band's centre (x = 173.12), splits to x = 131.68 and 214.56, and
+splits again to the channel centres (x = 110.96, 152.40, 193.84 and 235.28).
+A buffer at mid-height in each channel drives the four clock pins there, at
+the top corners of the macros (y = 41.7 and 83.7).
+
+The branch arrives at every SRAM clock pin 0 to 50 ps before the mean arrival
+at the lane input registers, at SS and at FF, aiming at 25 ps at the typical
+corner. The SRAMs launch the read path, so an early SRAM clock adds to its
+slack and to the hold slack into the SRAM pins. The 50 ps bound limits what
+the setup into the SRAM pins loses. The branch's delay is matched to the
+register tree with its stage count and a trim delay at the tap, set after the
+first tree. The project's clock-arrival script checks the window on the routed
+database at SS and FF.
+
+9.4 Clock gates
+---------------
+
+The clock gates are listed in the table below. Each gate sits at the root
+side of its register group and is balanced by the tree builder. Every gate
+takes ``scan_en`` on its test enable.
+
+======== ===================== ========================
+Domain   Registers             Enable
+======== ===================== ========================
+core_clk each ``doppler_lane`` ``sweep_busy``
+core_clk ``combiner``          ``sweep_busy``
+core_clk ``peak_tracker``      ``sweep_busy``
+core_clk shadow set            a set arriving
+core_clk active set            sweep start
+core_clk read-back buffer      profile copy
+hclk     staging set           staging write or reset
+hclk     committed set         accepted commit or reset
+hclk     set in flight         transfer start
+======== ===================== ========================
+
+The SRAM branch has no gate, because each macro's chip enable stops it.
+
+9.5 Scan shift
+--------------
+
+In shift mode both clocks run at 10 ns from their own pins in one phase,
+through the same trees, with every gate open. The two trees are not balanced
+against each other, so a lockup latch at each change of domain on a chain
+takes up their skew. The SRAMs are not on the chains. ``scan_en`` reaches
+every scan flop and gate through its own buffer tree.
+
+10 Budgets
+==========
+
+10.1 SRAM read path
+-------------------
+
+The read path runs from an SRAM clock pin through both bank-mux levels to a
+lane input register in one cycle. Its budget at SS is given in the table
+below. It rests on the typical-only SRAM model and is an estimate.
+
+=============================== ===== ==========================================
+Item                            ps    Derivation
+=============================== ===== ==========================================
+SRAM clock to output            240   218 ps of the typical view plus 10%
+First mux level in the channel  100   two RVT gates of about 50 ps
+Read bus over the band          120   up to 170 um on M6 (far channel at 145 um
+                                      plus 25 um in the channel), one repeater
+Second mux level                100   two RVT gates
+Setup, uncertainty and OCV      70    20 + 22 + 5% of the 560 ps data path
+Total                           630   against 740.7, leaving 110 ps
+=============================== ===== ==========================================
+
+The early SRAM clock (section 9.3) is not counted and adds up to 50 ps.
+
+10.2 SRAM write path
+--------------------
+
+The cycle count to the write is given in section 3.10. Its last two cycles
+are physical paths, budgeted at SS in the table below.
+
+================= ====== ========= ==============================================
+Path              Wire   Left (ps) Derivation
+================= ====== ========= ==============================================
+corner to channel 190 um 569       740.7 less clock to output 100, setup 20,
+                                   uncertainty 22 and OCV 30
+channel to SRAM   30 um  519       740.7 less clock to output 100, SRAM setup 50,
+                                   early SRAM clock 50 and uncertainty 22
+================= ====== ========= ==============================================
+
+The first path runs from the write queue at the corner to the SRAM input
+register in the farthest channel, and the second from that register to the
+SRAM pins. The third column is the time left for the wire.
+
+10.3 Hold into the SRAM pins
+----------------------------
+
+The SRAM model asks for 50 ps of hold on every input, at every corner. With
+8 ps of hold uncertainty an input needs 58 ps after the SRAM clock edge. An
+SRAM input register, clocked near the register tree's mean, launches about
+40 ps after its clock at FF (RVT). The SRAM branch arriving e ps early adds e,
+so the slack is about e - 18 ps. At
+e = 0 each pin needs one delay cell of about 18 ps at FF. The plan therefore
+allows at most one delay cell on each of the 1,184 SRAM input pins
+(16 x (64 + 8 + 2)), and fewer where the branch lands early. The count after
+the first tree replaces this figure.
+
+10.4 Sweep fill
+---------------
+
+The fill counts the cycles of a sweep beyond its ceil(256/LANES) x 32 reading
+cycles, from the hop's last accepted beat to the last accepted beat of its
+record with ``res_tready`` high. Its allocation is given in the table below.
+
+=================================================== ======
+Step                                                Cycles
+=================================================== ======
+last beat's second word written (pairs 2 and 3)     20
+sweep start and first read request                  2
+SRAM read and bank mux to the lane inputs           3
+window                                              2
+FFT tail (delay lines 31, 3 stages in each of 5)    46
+power                                               2
+combiner sum and accumulation                       3
+peak search over 32 bins and neighbours             34
+divider, 15 quotient bits and rounding              17
+tracker                                             4
+record, four beats from the output register         5
+Total at LANES = 4                                  138
+=================================================== ======
+
+The sign-off goal counts the fill against 8,192/LANES, which adds the idle
+lanes of the last round at LANES = 3 (21 cycles) and LANES = 5 (26 cycles).
+The worst fill is then 164 cycles against 256. The workload run measures it.
