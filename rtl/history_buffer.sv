@@ -1,5 +1,5 @@
 // ============================================================================
-// history_buffer.sv   Sixteen-bank quotient history with corner turn
+// history_buffer.sv   Packet history in 16 banks, read latency 5
 // ============================================================================
 
 module history_buffer #(
@@ -9,6 +9,7 @@ module history_buffer #(
   input  logic                 clk,
   input  logic                 rst_n,
 
+  // quotients from the ratio unit
   input  logic                 quot_valid,
   input  logic [1:0]           quot_pair,
   input  logic [5:0]           quot_group,
@@ -16,10 +17,13 @@ module history_buffer #(
   input  logic [15:0]          quot_i,
   input  logic [15:0]          quot_q,
   output logic                 write_busy,
+
+  // first word of a beat at its SRAM edge
   output logic                 first_word_write,
   output logic [5:0]           first_word_group,
   output logic [4:0]           first_word_slot,
 
+  // sweep reads
   input  logic                 rd_valid,
   input  logic [4:0]           rd_slot,
   input  logic [8:0]           rd_first_stream,
@@ -30,302 +34,268 @@ module history_buffer #(
   output logic [TAG_W-1:0]     rd_tag_out
 );
 
-  // Request to data: bank select, SRAM input register, SRAM, channel mux, lane mux
-  localparam int READ_LATENCY = 4;
+  // rd_valid in cycle t gives rd_data_valid in cycle t + READ_LATENCY
+  localparam int READ_LATENCY = 5;
   localparam int BANKS        = 16;
-  localparam int CHANNELS     = 4;
-  localparam int READ_WORDS   = 3;
-  localparam int QUEUE_DEPTH  = 4;
+  localparam int CHANNELS     = BANKS / 2;
 
   // --------------------------------------------------------------------------
-  // Word assembly
+  // Read decode
   // --------------------------------------------------------------------------
 
-  // Pairs 2h and 2h+1 arrive on consecutive cycles and form word 2g+h
-  logic [31:0] low_half_q;
-  logic        word_ready;
-  logic [63:0] word_data;
-  logic        word_high;
-
-  always_ff @(posedge clk) begin
-    if (quot_valid && !quot_pair[0]) begin
-      low_half_q <= {quot_q, quot_i};
-    end
-  end
-
-  assign word_ready = quot_valid & quot_pair[0];
-  assign word_data  = {quot_q, quot_i, low_half_q};
-  assign word_high  = quot_pair[1];
-
-  // --------------------------------------------------------------------------
-  // Write queue
-  // --------------------------------------------------------------------------
-
-  logic [63:0] queue_data  [QUEUE_DEPTH];
-  logic [5:0]  queue_group [QUEUE_DEPTH];
-  logic [4:0]  queue_slot  [QUEUE_DEPTH];
-  logic        queue_high  [QUEUE_DEPTH];
-  logic [1:0]  queue_head_q;
-  logic [1:0]  queue_tail_q;
-  logic [2:0]  queue_count_q;
-  logic        queue_push;
-  logic        queue_pop;
-  logic        queue_empty;
-
-  assign queue_push  = word_ready;
-  assign queue_empty = (queue_count_q == 3'd0);
-
-  always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_data[queue_tail_q]  <= word_data;
-      queue_group[queue_tail_q] <= quot_group;
-      queue_slot[queue_tail_q]  <= quot_slot;
-      queue_high[queue_tail_q]  <= word_high;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_head_q  <= '0;
-      queue_tail_q  <= '0;
-      queue_count_q <= '0;
-    end else begin
-      if (queue_push) begin
-        queue_tail_q <= queue_tail_q + 2'd1;
-      end
-      if (queue_pop) begin
-        queue_head_q <= queue_head_q + 2'd1;
-      end
-      queue_count_q <= queue_count_q + {2'd0, queue_push} - {2'd0, queue_pop};
-    end
-  end
-
-  // Word w = 2g + h of slot k lives in bank (w + k) mod 16 at address {k, w[6:4]}
-  logic [6:0] head_word;
-  logic [3:0] head_bank;
-  logic [7:0] head_address;
-
-  assign head_word    = {queue_group[queue_head_q], queue_high[queue_head_q]};
-  assign head_bank    = head_word[3:0] + queue_slot[queue_head_q][3:0];
-  assign head_address = {queue_slot[queue_head_q], head_word[6:4]};
-
-  // --------------------------------------------------------------------------
-  // Read bank selection
-  // --------------------------------------------------------------------------
-
-  // A round reads the words of LANES consecutive streams in one slot; they
-  // are consecutive in w, so they fall in distinct banks and channels.
-  logic [6:0]  read_word    [READ_WORDS];
-  logic        read_word_on [READ_WORDS];
-  logic [3:0]  read_bank    [READ_WORDS];
-  logic [8:0]  last_stream;
-
-  assign last_stream = rd_first_stream + 9'(LANES - 1);
+  // Lane j reads stream s = first + j from word s >> 1, half s & 1. The
+  // words of one cycle are consecutive, so their banks are distinct.
+  logic [LANES-1:0][3:0] lane_bank;
+  logic [LANES-1:0]      lane_half;
+  logic [LANES-1:0][7:0] lane_address;
+  logic [BANKS-1:0]      read_banks_next;
+  logic [BANKS-1:0][7:0] read_address_next;
 
   always_comb begin
-    for (int j = 0; j < READ_WORDS; j++) begin
-      read_word[j]    = rd_first_stream[7:1] + 7'(j);
-      read_word_on[j] = rd_valid
-                        && (9'(j) <= (last_stream >> 1) - (rd_first_stream >> 1))
-                        && ({1'b0, rd_first_stream[8:1]} + 9'(j) < 9'd128);
-      read_bank[j]    = read_word[j][3:0] + rd_slot[3:0];
-    end
-  end
-
-  logic [BANKS-1:0] bank_read;
-  logic [7:0]       bank_read_address [BANKS];
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_read[b]         = 1'b0;
-      bank_read_address[b] = '0;
-      for (int j = 0; j < READ_WORDS; j++) begin
-        if (read_word_on[j] && read_bank[j] == 4'(b)) begin
-          bank_read[b]         = 1'b1;
-          bank_read_address[b] = {rd_slot, read_word[j][6:4]};
+    read_banks_next   = '0;
+    read_address_next = '0;
+    for (int j = 0; j < LANES; j++) begin
+      // Streams from 256 on are idle lanes, so the word index wraps
+      /* verilator lint_off UNUSEDSIGNAL */
+      logic [8:0] stream;
+      /* verilator lint_on UNUSEDSIGNAL */
+      logic [6:0] word;
+      stream          = rd_first_stream + 9'(j);
+      word            = stream[7:1];
+      lane_bank[j]    = word[3:0] + rd_slot[3:0];
+      lane_half[j]    = stream[0];
+      lane_address[j] = {rd_slot, word[6:4]};
+      for (int b = 0; b < BANKS; b++) begin
+        if (lane_bank[j] == 4'(b)) begin
+          read_banks_next[b]   = rd_valid;
+          read_address_next[b] = read_address_next[b] | lane_address[j];
         end
       end
     end
   end
 
-  // Reads have priority; the head write waits while its bank is read
-  assign queue_pop = !queue_empty && !bank_read[head_bank];
-
-  // --------------------------------------------------------------------------
-  // SRAM input registers and banks
-  // --------------------------------------------------------------------------
-
-  logic [BANKS-1:0] bank_enable_q;
-  logic [BANKS-1:0] bank_write_q;
-  logic [BANKS-1:0] bank_read_q;
-  logic [7:0]       bank_address_q [BANKS];
-  logic [63:0]      bank_data_q    [BANKS];
-  logic [63:0]      bank_read_data [BANKS];
+  logic                  decode_valid;
+  logic [BANKS-1:0]      decode_banks;
+  logic [BANKS-1:0][7:0] decode_address;
+  logic [LANES*4-1:0]    decode_lane_bank;
+  logic [LANES-1:0]      decode_lane_half;
+  logic [TAG_W-1:0]      decode_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_enable_q <= '0;
-      bank_write_q  <= '0;
-      bank_read_q   <= '0;
+      decode_valid <= 1'b0;
+      decode_banks <= '0;
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        bank_write_q[b]  <= queue_pop && head_bank == 4'(b);
-        bank_read_q[b]   <= bank_read[b];
-        bank_enable_q[b] <= bank_read[b] || (queue_pop && head_bank == 4'(b));
-      end
+      decode_valid <= rd_valid;
+      decode_banks <= read_banks_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decode_address   <= read_address_next;
+    decode_lane_bank <= lane_bank;
+    decode_lane_half <= lane_half;
+    decode_tag       <= rd_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Write queue
+  // --------------------------------------------------------------------------
+
+  logic [1:0]       entry_valid;
+  logic [1:0]       entry_issue;
+  logic [1:0][15:0] entry_bank;
+  logic [1:0][7:0]  entry_address;
+  logic [1:0][63:0] entry_data;
+  logic [1:0]       entry_first;
+  logic [1:0][5:0]  entry_group;
+  logic [1:0][4:0]  entry_slot;
+  logic             hold_valid;
+
+  history_write_queue u_write_queue (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .quot_valid    (quot_valid),
+    .quot_pair     (quot_pair),
+    .quot_group    (quot_group),
+    .quot_slot     (quot_slot),
+    .quot_i        (quot_i),
+    .quot_q        (quot_q),
+    .read_banks    (decode_banks),
+    .entry_valid   (entry_valid),
+    .entry_issue   (entry_issue),
+    .entry_bank    (entry_bank),
+    .entry_address (entry_address),
+    .entry_data    (entry_data),
+    .entry_first   (entry_first),
+    .entry_group   (entry_group),
+    .entry_slot    (entry_slot),
+    .hold_valid    (hold_valid)
+  );
+
+  // --------------------------------------------------------------------------
+  // SRAM input registers near the band
+  // --------------------------------------------------------------------------
+
+  logic [BANKS-1:0]       write_from_0;
+  logic [BANKS-1:0]       write_from_1;
+  logic [BANKS-1:0]       sram_enable;
+  logic [BANKS-1:0]       sram_write;
+  logic [BANKS-1:0][7:0]  sram_address;
+  logic [BANKS-1:0][63:0] sram_data;
+
+  assign write_from_0 = entry_bank[0] & {BANKS{entry_issue[0]}};
+  assign write_from_1 = entry_bank[1] & {BANKS{entry_issue[1]}};
+
+  // Reads have priority; the queue already holds a write off a read bank
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_enable <= '0;
+      sram_write  <= '0;
+    end else begin
+      sram_enable <= decode_banks | write_from_0 | write_from_1;
+      sram_write  <= ~decode_banks & (write_from_0 | write_from_1);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (bank_read[b]) begin
-        bank_address_q[b] <= bank_read_address[b];
-      end else if (queue_pop && head_bank == 4'(b)) begin
-        bank_address_q[b] <= head_address;
-        bank_data_q[b]    <= queue_data[queue_head_q];
+      if (decode_banks[b]) begin
+        sram_address[b] <= decode_address[b];
+      end else if (write_from_0[b]) begin
+        sram_address[b] <= entry_address[0];
+        sram_data[b]    <= entry_data[0];
+      end else if (write_from_1[b]) begin
+        sram_address[b] <= entry_address[1];
+        sram_data[b]    <= entry_data[1];
       end
     end
   end
 
-  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
-    history_sram u_bank (
-      .clk          (clk),
-      .chip_enable  (bank_enable_q[b]),
-      .write_enable (bank_write_q[b]),
-      .address      (bank_address_q[b]),
-      .write_data   (bank_data_q[b]),
-      .read_data    (bank_read_data[b])
-    );
+  // Lane selects and tag travel with the reads
+  logic                 lookup_valid;
+  logic [LANES*4-1:0]   lookup_bank;
+  logic [LANES-1:0]     lookup_half;
+  logic [TAG_W-1:0]     lookup_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= decode_valid;
+    end
   end
 
-  // First word of a beat, flagged in the cycle whose closing edge writes it
+  always_ff @(posedge clk) begin
+    lookup_bank <= decode_lane_bank;
+    lookup_half <= decode_lane_half;
+    lookup_tag  <= decode_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // First word of a beat, high in the cycle that ends with its SRAM edge
+  // --------------------------------------------------------------------------
+
+  logic [1:0] first_issue;
+
+  assign first_issue = entry_issue & entry_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_word_write <= 1'b0;
     end else begin
-      first_word_write <= queue_pop && !queue_high[queue_head_q];
+      first_word_write <= |first_issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      first_word_group <= queue_group[queue_head_q];
-      first_word_slot  <= queue_slot[queue_head_q];
+    if (first_issue[1]) begin
+      first_word_group <= entry_group[1];
+      first_word_slot  <= entry_slot[1];
+    end else if (first_issue[0]) begin
+      first_word_group <= entry_group[0];
+      first_word_slot  <= entry_slot[0];
     end
   end
 
-  assign write_busy = quot_valid || !queue_empty || (bank_write_q != '0);
+  assign write_busy = hold_valid || |entry_valid || |sram_write;
 
   // --------------------------------------------------------------------------
-  // Lane selects, carried with the read
+  // Banks
   // --------------------------------------------------------------------------
 
-  // Lane i takes stream s0 + i from word (s0 + i) >> 1, half (s0 + i) & 1
-  logic [1:0] lane_channel [LANES];
-  logic       lane_half    [LANES];
+  logic [BANKS-1:0][63:0] bank_data;
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      logic [2:0] offset;
-      offset          = {2'd0, rd_first_stream[0]} + 3'(i);
-      lane_half[i]    = offset[0];
-      lane_channel[i] = read_bank[offset[2:1]][1:0];
-    end
-  end
-
-  logic [1:0]       lane_channel_q1 [LANES];
-  logic [1:0]       lane_channel_q2 [LANES];
-  logic             lane_half_q1    [LANES];
-  logic             lane_half_q2    [LANES];
-  logic [BANKS-1:0] bank_read_q2;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      lane_channel_q1[i] <= lane_channel[i];
-      lane_channel_q2[i] <= lane_channel_q1[i];
-      lane_half_q1[i]    <= lane_half[i];
-      lane_half_q2[i]    <= lane_half_q1[i];
-    end
-    bank_read_q2 <= bank_read_q;
+  for (genvar b = 0; b < BANKS; b++) begin : gen_bank
+    history_sram u_bank (
+      .clk          (clk),
+      .chip_enable  (sram_enable[b]),
+      .write_enable (sram_write[b]),
+      .address      (sram_address[b]),
+      .write_data   (sram_data[b]),
+      .read_data    (bank_data[b])
+    );
   end
 
   // --------------------------------------------------------------------------
-  // First mux level, in the channel between facing banks
+  // Bank mux: first level per SRAM pair, second at the lane end
   // --------------------------------------------------------------------------
 
-  // Channel c serves banks c, c+4, c+8 and c+12, at most one of them per read
-  logic [63:0] channel_data_q [CHANNELS];
-  logic [1:0]  lane_channel_q3 [LANES];
-  logic        lane_half_q3    [LANES];
+  logic [CHANNELS-1:0][LANES*32-1:0] channel_data;
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      logic [63:0] selected;
-      selected = '0;
-      for (int m = 0; m < BANKS / CHANNELS; m++) begin
-        selected = selected | (bank_read_data[c + 4*m] & {64{bank_read_q2[c + 4*m]}});
-      end
-      channel_data_q[c] <= selected;
-    end
-    for (int i = 0; i < LANES; i++) begin
-      lane_channel_q3[i] <= lane_channel_q2[i];
-      lane_half_q3[i]    <= lane_half_q2[i];
-    end
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
+    history_channel_mux #(
+      .LANES   (LANES),
+      .CHANNEL (c)
+    ) u_channel (
+      .clk          (clk),
+      .lookup_valid (lookup_valid),
+      .lookup_bank  (lookup_bank),
+      .lookup_half  (lookup_half),
+      .even_data    (bank_data[2*c]),
+      .odd_data     (bank_data[2*c+1]),
+      .channel_data (channel_data[c])
+    );
   end
 
+  history_read_mux #(
+    .LANES    (LANES),
+    .CHANNELS (CHANNELS),
+    .TAG_W    (TAG_W)
+  ) u_read_mux (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .lookup_valid  (lookup_valid),
+    .lookup_tag    (lookup_tag),
+    .channel_data  (channel_data),
+    .rd_data_valid (rd_data_valid),
+    .rd_data_i     (rd_data_i),
+    .rd_data_q     (rd_data_q),
+    .rd_tag_out    (rd_tag_out)
+  );
+
   // --------------------------------------------------------------------------
-  // Second mux level, at the lane inputs
+  // Checks
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      logic [63:0] word;
-      word = channel_data_q[lane_channel_q3[i]];
-      if (lane_half_q3[i]) begin
-        rd_data_i[i*16 +: 16] <= word[47:32];
-        rd_data_q[i*16 +: 16] <= word[63:48];
-      end else begin
-        rd_data_i[i*16 +: 16] <= word[15:0];
-        rd_data_q[i*16 +: 16] <= word[31:16];
-      end
-    end
+  // A queued write waits at most three cycles (two at four lanes or fewer)
+  let entry_held(e, age) = $past(entry_valid[e] && !entry_issue[e], age);
+
+  for (genvar e = 0; e < 2; e++) begin : gen_wait_check
+    wait_check : assert property (
+      @(posedge clk) disable iff (!rst_n)
+      !(entry_held(e, 1) && entry_held(e, 2) && entry_held(e, 3) && entry_held(e, 4))
+    ) else $error("history write waited more than 3 cycles");
   end
 
-  // --------------------------------------------------------------------------
-  // Valid and tag pipeline
-  // --------------------------------------------------------------------------
-
-  logic [READ_LATENCY-1:0] read_valid_q;
-  logic [TAG_W-1:0]        read_tag_q [READ_LATENCY];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid_q <= '0;
-    end else begin
-      read_valid_q <= {read_valid_q[READ_LATENCY-2:0], rd_valid};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_tag_q[0] <= rd_tag;
-    for (int s = 1; s < READ_LATENCY; s++) begin
-      read_tag_q[s] <= read_tag_q[s-1];
-    end
-  end
-
-  assign rd_data_valid = read_valid_q[READ_LATENCY-1];
-  assign rd_tag_out    = read_tag_q[READ_LATENCY-1];
-
-  // --------------------------------------------------------------------------
-  // Write wait bound
-  // --------------------------------------------------------------------------
-
-  // The 18-cycle write budget allows the head write three cycles of waiting
-  let head_blocked(age) = $past(!queue_empty && !queue_pop, age);
-
-  write_wait_bound : assert property (
+  bank_check : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !(!queue_empty && !queue_pop && head_blocked(1) && head_blocked(2) && head_blocked(3))
-  ) else $error("history write waited more than three cycles for its bank");
+    (decode_banks & (write_from_0 | write_from_1)) == '0
+  ) else $error("history write issued to a bank that a read takes");
+
+  latency_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    rd_data_valid == $past(rd_valid, READ_LATENCY)
+  ) else $error("history read latency differs from READ_LATENCY");
 
 endmodule

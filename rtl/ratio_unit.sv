@@ -350,12 +350,9 @@ module ratio_unit (
   // Checks
   // --------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n && beat_valid && !select_q[0]) begin
-      $error("ratio_unit: beat arrived before the previous beat's four pairs entered");
-    end
-  end
-`endif
+  beat_spacing_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(beat_valid && !select_q[0])
+  ) else $error("ratio_unit: beat arrived before the previous beat's four pairs entered");
 
 endmodule

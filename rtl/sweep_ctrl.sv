@@ -277,12 +277,9 @@ module sweep_ctrl #(
   // Checks
   // --------------------------------------------------------------------------
 
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n && hop_end && pending_q) begin
-      $error("sweep_ctrl: hop end while a sweep is pending");
-    end
-  end
-`endif
+  pending_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(hop_end && pending_q)
+  ) else $error("sweep_ctrl: hop end while a sweep is pending");
 
 endmodule
