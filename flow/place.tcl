@@ -1,0 +1,93 @@
+# ==============================================================================
+# place.tcl   Timing-driven global and detailed placement
+# ==============================================================================
+
+read_db $::env(RESULTS_DIR)/3_power.odb
+source flow/libraries.tcl
+read_sdc $::env(SDC_FILE)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Clock wires will run on M5, whose resistance is well under the platform's
+# estimate for clocks
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# Cells take about half of the rows that the band leaves free, so a target
+# density of 60% spreads them over the left column and the channels alike.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -random_seed 1
+
+# ------------------------------------------------------------------------------
+# Scan chains and ports
+# ------------------------------------------------------------------------------
+
+source flow/stitch.tcl
+
+# After stitching, so that the scan outputs get their buffers too
+buffer_ports -inputs -outputs
+
+# ------------------------------------------------------------------------------
+# Electrical repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+# scan_en reaches every scan flop and clock gate, and its case analysis would
+# leave it unbuffered
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Timing repair and final legalization
+# ------------------------------------------------------------------------------
+
+# A first setup repair on placed wires, so that the tree starts from paths
+# that fit the clock; hold waits for the tree
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+
+# Utilization over the notched core (cells, taps and SRAMs) and the share of
+# each threshold flavour among the cells
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set used  0.0
+set flavours {R 0 L 0 SL 0}
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+    incr cells
+  }
+}
+set core_area [[odb::dbDoubleProperty_find $block core_area_um2] getValue]
+puts [format "utilization %.1f%% of the notched core (%.1f of %.1f um2)" \
+  [expr {100.0 * $used / $core_area}] $used $core_area]
+puts [format "flavours    RVT %.1f%%, LVT %.1f%%, SLVT %.1f%% of %d cells" \
+  [expr {100.0 * [dict get $flavours R] / $cells}] [expr {100.0 * [dict get $flavours L] / $cells}] \
+  [expr {100.0 * [dict get $flavours SL] / $cells}] $cells]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/4_place_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::env(REPORTS_DIR)/4_place_paths.rpt
+
+write_db  $::env(RESULTS_DIR)/4_place.odb
+write_def $::env(RESULTS_DIR)/4_place.def
