@@ -8,25 +8,29 @@ Run S1: trial synthesis and choice of LANES
 
 The full RTL was synthesized at the slow corner with the project's
 synthesis script (RVT and LVT, SLVT priced high, registers kept), once for
-each value of ``LANES`` by changing only the top's default. The placed
-instance count adds taps and endcaps (5,964 at four lanes on the first
-floorplan) and placement repair (about 3% of cell area).
+each value of ``LANES`` by changing only the top's default, and placed at
+two and three lanes with the flow through placement.
 
-The cell counts are given in the table below.
+The counts are given in the table below. Placed instances were counted in
+the placed DEF (COMPONENTS), which includes the 16 SRAMs, taps, endcaps and
+the buffers of placement repair.
 
-======= ========== ========= ============ ===========================
-LANES   Cells      Registers Area (um2)   Placed instances (estimate)
-======= ========== ========= ============ ===========================
-2       65,449     14,217    20,607       about 72,000
-3       82,859     17,066    23,039       about 90,000
-4       100,274    19,936    25,427       106,238 counted after placement
-======= ========== ========= ============ ===========================
+======= ========== ========= ============ ================== ============
+LANES   Cells      Registers Area (um2)   Placed instances   Placed WNS
+======= ========== ========= ============ ================== ============
+2       67,774     14,535    20,887       78,911             +21.4 ps
+3       85,065     17,673    23,358       98,289             +22.9 ps
+4       100,274    19,936    25,427       not placed         not placed
+======= ========== ========= ============ ================== ============
 
-Area includes the 16 SRAMs (11,236 um2). Three lanes come nearest the
-specification's 82,000 placed instances, so ``LANES`` = 3 is built. A sweep
-then reads for 86 rounds of 32 cycles (2,752 cycles). The testbench's
-workload run at three lanes gave ``FIGURE sweep_cycles 2910``, a fill of
-179 cycles over 8,192/3, within the 256-cycle goal.
+Area includes the 16 SRAMs (11,236 um2). The synthesis run at four
+lanes predates the final history buffer, whose first mux level per SRAM pair
+adds about 2,600 cells; the placements are on the final RTL. Two lanes come
+nearest the specification's 82,000 placed instances (3,089 under, against
+16,289 over at three lanes), so ``LANES`` = 2 is built. A sweep then reads
+for 128 rounds of 32 cycles (4,096 cycles). The testbench's workload run at
+two lanes gave ``FIGURE sweep_cycles 4254``, a fill of 158 cycles, within
+the 256-cycle goal, and ``FIGURE hop_cycles 5909``.
 
 At four lanes the units compare with the plan's estimates as below.
 
