@@ -439,13 +439,14 @@ test enable.
 6 Throughput
 ============
 
-A sweep reads for ceil(256/LANES)*32 cycles, which is 2,048 cycles at four
-lanes. The fill of the window, FFT, combiner, peak search, divider, tracker
-and record adds at most 256 cycles, measured from the hop's last accepted
-beat to the last accepted beat of its record. Ingest follows the sweep one
-tone group per round, so the first packet after a hop end takes about a
-sweep's reading time. A hop of eight packets at full rate takes about 3,860
-cycles at four lanes.
+A sweep reads for ceil(256/LANES)*32 cycles, which is 4,096 cycles at the
+two lanes built. The fill of the window, FFT, combiner, peak search, divider,
+tracker and record adds at most 256 cycles, measured from the hop's last
+accepted beat to the last accepted beat of its record. Ingest follows the
+sweep one tone group per round of 32 cycles at four lanes, and one tone group
+per two rounds at two lanes, so the first packet after a hop end takes about
+a sweep's reading time. The workload run of the testbench at two lanes
+measures a sweep of 4,254 cycles and a hop of eight packets of 5,909 cycles.
 
 7 Floorplan
 ===========
@@ -815,9 +816,10 @@ peak search over 32 bins and neighbours             34
 divider, 15 quotient bits and rounding              17
 tracker                                             4
 record, four beats from the output register         5
-Total at LANES = 4                                  138
+Total, planned at LANES = 4                         138
 =================================================== ======
 
 The sign-off goal counts the fill against 8,192/LANES, which adds the idle
 lanes of the last round at LANES = 3 (21 cycles) and LANES = 5 (26 cycles).
-The worst fill is then 164 cycles against 256. The workload run measures it.
+The worst fill is then 164 cycles against 256. The workload run measures it:
+158 cycles at the two lanes built.
