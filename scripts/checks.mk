@@ -1,0 +1,65 @@
+# ==============================================================================
+# checks.mk   Floorplan, scan and Vt checks of the placed design
+# ==============================================================================
+
+CHECK_DIR      ?= $(BUILD_DIR)/checks
+CHECK_DEF      ?= $(PLACED_DEF)
+NETLIST_DEF    ?= $(PLACED_DEF)
+LAYOUT_NETLIST := $(CHECK_DIR)/genzano_dve_layout.v
+
+# Recovered mix of the specification, held only on request (VT_MIX_HOLD=1)
+VT_MAX_SLVT    := 25
+VT_MIN_RVT     := 35
+VT_MIX_HOLD    ?=
+
+# Steps of make ci, in order
+CI_STEPS       := check place equiv early check-floorplan
+
+.PHONY: check-floorplan check-floorplan-cases vt-mix
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_CHECK = DEF_FILE=$(1) SYNTH_NETLIST=$(SYNTH_NETLIST) FLOW_CONFIG=flow/config.mk \
+  openroad -no_init -exit scripts/check_floorplan.tcl > $(2) 2>&1
+
+check-floorplan: $(CHECK_DEF) $(SYNTH_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@$(call FLOORPLAN_CHECK,$(CHECK_DEF),$(CHECK_DIR)/floorplan.log); status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO|check_floorplan)|^Error' $(CHECK_DIR)/floorplan.log; \
+	  if [ $$status -ne 0 ]; then echo "check-floorplan: exit $$status, see $(CHECK_DIR)/floorplan.log"; fi; \
+	  exit $$status
+
+# Each damaged copy of the placed DEF must fail on its own item
+check-floorplan-cases: $(PLACED_DEF) $(SYNTH_NETLIST)
+	@mkdir -p $(CHECK_DIR)/cases
+	tclsh tests/cases/damage_def.tcl $(PLACED_DEF) $(CHECK_DIR)/cases > $(CHECK_DIR)/cases/cases.txt
+	@failed=0; \
+	while read -r name item; do \
+	  $(call FLOORPLAN_CHECK,$(CHECK_DIR)/cases/$$name.def,$(CHECK_DIR)/cases/$$name.log); status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL  $$item " $(CHECK_DIR)/cases/$$name.log; then \
+	    echo "caught  $$name: $$(grep -m1 "^FAIL  $$item " $(CHECK_DIR)/cases/$$name.log)"; \
+	  else \
+	    echo "missed  $$name: exit $$status, no FAIL on $$item"; failed=1; \
+	  fi; \
+	done < $(CHECK_DIR)/cases/cases.txt; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Netlist of the placed design
+# ------------------------------------------------------------------------------
+
+# The copy without scan outputs is what the equivalence check compares
+$(LAYOUT_NETLIST) $(CHECK_DIR)/equiv/in/netlist.v &: $(NETLIST_DEF) scripts/write_netlist.tcl
+	@mkdir -p $(CHECK_DIR)/equiv/in
+	DEF_FILE=$(NETLIST_DEF) NETLIST=$(LAYOUT_NETLIST) NETLIST_NO_SCAN_OUT=$(CHECK_DIR)/equiv/in/netlist.v \
+	  openroad -no_init -exit scripts/write_netlist.tcl > $(CHECK_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/netlist.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Vt mix
+# ------------------------------------------------------------------------------
+
+vt-mix: $(CHECK_DEF)
+	tclsh scripts/vt_mix.tcl $(if $(VT_MIX_HOLD),-hold) -max_slvt $(VT_MAX_SLVT) -min_rvt $(VT_MIN_RVT) $(CHECK_DEF)
