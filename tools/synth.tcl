@@ -70,7 +70,7 @@ set_layout_estimate -figures {leak_price 0.3}
 # Synthesis and reports
 # ------------------------------------------------------------------------------
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 
 report_results                          > $out_dir/results.rpt
 report_cell_usage                       > $out_dir/cells_by_unit.rpt
