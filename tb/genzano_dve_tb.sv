@@ -35,6 +35,7 @@ module genzano_dve_tb;
   localparam int STYLE_ZERO     = 2;
   localparam int STYLE_SATURATE = 3;
   localparam int STYLE_STRONG   = 4;
+  localparam int STYLE_TONE     = 5;
 
   localparam real HCLK_PERIOD      = 2.5;
   localparam real RESET_MIN_NS     = 20.0;
@@ -192,6 +193,8 @@ module genzano_dve_tb;
   dve_window     pending_windows [$];
   longint        pending_hop_cycle [$];
   realtime       pending_hop_time [$];
+  bit            pending_required [$];
+  dve_config_t   pending_required_setting [$];
   config_event_t config_log [$];
   dve_config_t   candidates [$];
   dve_result     completed [$];
@@ -222,6 +225,10 @@ module genzano_dve_tb;
   logic [63:0]   res_prev_data;
   logic          res_prev_last;
   longint        sweep_latency_last;
+  longint        last_accept_cycle;
+  longint        packet_start_cycles [$];
+  bit            required_armed;
+  dve_config_t   required_setting;
 
   // Read-back state as software should see it
   bit            copy_held;
@@ -255,6 +262,8 @@ module genzano_dve_tb;
     hclk_reset_count    = 0;
     res_prev_stall      = 0;
     sweep_latency_last  = 0;
+    last_accept_cycle   = 0;
+    required_armed      = 0;
     copy_held           = 0;
     copy_result         = null;
     sweep_done_expected = 0;
@@ -273,12 +282,34 @@ module genzano_dve_tb;
 
   function automatic void ingest_beat();
     dve_window window;
+    longint    start_floor;
+    int        rounds;
+
+    // Tone group g waits until every running or pending sweep has read it
+    if (pending_windows.size() > 1) begin
+      fail($sformatf("beat of tone group %0d accepted while a sweep is pending", history.group));
+    end else if (pending_windows.size() == 1) begin
+      start_floor = (pending_hop_cycle[0] > last_record_cycle) ? pending_hop_cycle[0] : last_record_cycle;
+      rounds      = (4 * (history.group + 1) + lanes - 1) / lanes;
+      if (core_cycle - start_floor < rounds * 32) begin
+        fail($sformatf("beat of tone group %0d accepted %0d cycles after its sweep could start, before %0d rounds",
+                       history.group, core_cycle - start_floor, rounds));
+      end
+    end
+
+    if (history.group == 0) begin
+      packet_start_cycles.push_back(core_cycle);
+    end
     window = history.accept(csi_tdata, csi_tlast, csi_tuser);
     beats_accepted++;
+    last_accept_cycle = core_cycle;
     if (window != null) begin
       pending_windows.push_back(window);
       pending_hop_cycle.push_back(core_cycle);
       pending_hop_time.push_back($realtime);
+      pending_required.push_back(required_armed);
+      pending_required_setting.push_back(required_setting);
+      required_armed = 0;
       if (last_hop_cycle >= 0 && core_cycle - last_hop_cycle > hop_interval_max) begin
         hop_interval_max = core_cycle - last_hop_cycle;
       end
@@ -346,6 +377,8 @@ module genzano_dve_tb;
     realtime   hop_time;
     realtime   start_bound;
     int        matched;
+    bit        required;
+    dve_config_t setting;
 
     records_seen++;
     if (pending_windows.size() == 0) begin
@@ -356,6 +389,8 @@ module genzano_dve_tb;
     window    = pending_windows.pop_front();
     hop_cycle = pending_hop_cycle.pop_front();
     hop_time  = pending_hop_time.pop_front();
+    required  = pending_required.pop_front();
+    setting   = pending_required_setting.pop_front();
 
     // Latest start: after its hop, the previous record and a configuration
     start_bound = hop_time;
@@ -369,6 +404,12 @@ module genzano_dve_tb;
     collect_candidates(hop_time, start_bound);
     if (candidates.size() == 0) begin
       candidates.push_back(reset_config());
+    end
+
+    // A sweep whose setting the spec fixes gets that one only
+    if (required) begin
+      candidates.delete();
+      candidates.push_back(setting);
     end
 
     matched = -1;
@@ -483,11 +524,14 @@ module genzano_dve_tb;
     pending_windows.delete();
     pending_hop_cycle.delete();
     pending_hop_time.delete();
+    pending_required.delete();
+    pending_required_setting.delete();
     sweep_count    = 0;
     record_length  = 0;
     last_hop_cycle = -1;
-    copy_held      = 0;
-    copy_result    = null;
+    copy_held           = 0;
+    copy_result         = null;
+    sweep_done_expected = 0;
   end
 
   always @(posedge core_rst_n) begin
@@ -506,6 +550,7 @@ module genzano_dve_tb;
     int delay;
     bit noisy_user;
     int packet;
+    real tone;
   } csi_packet_t;
 
   csi_packet_t csi_packets [$];
@@ -515,6 +560,7 @@ module genzano_dve_tb;
   int          packets_queued;
   real         doppler_a;
   real         doppler_b;
+  real         tone_bins;
 
   initial begin : csi_driver
     csi_tvalid     = 1'b0;
@@ -545,7 +591,7 @@ module genzano_dve_tb;
           csi_packets[0].delay--;
         end else begin
           csi_presenting = 1;
-          csi_tdata      = csi_beat(csi_packets[0].style, csi_packets[0].packet, csi_group);
+          csi_tdata      = csi_beat(csi_packets[0].style, csi_packets[0].packet, csi_group, csi_packets[0].tone);
           csi_tlast      = (csi_group == csi_packets[0].length - 1) && csi_packets[0].last_flag;
           csi_tuser      = csi_tlast ? csi_packets[0].hop_end : (csi_packets[0].noisy_user ? 1'($urandom()) : 1'b0);
         end
@@ -571,8 +617,10 @@ module genzano_dve_tb;
     return rounded[15:0];
   endfunction
 
-  // Chains 0 and 2 carry two Doppler shifts
-  function automatic logic [127:0] csi_beat(int style, int packet, int group);
+  // Chains 0 and 2 carry two Doppler shifts. In the tone style only chain 0
+  // turns, by tone bins over 32 packets, and nothing is random, so pairs 1
+  // and 2 stay constant from packet to packet.
+  function automatic logic [127:0] csi_beat(int style, int packet, int group, real tone);
     logic [127:0] beat;
     real          amplitude;
     real          phase;
@@ -596,6 +644,14 @@ module genzano_dve_tb;
       case (style)
         STYLE_RANDOM: begin
           beat[32 * chain +: 32] = $urandom();
+        end
+        STYLE_TONE: begin
+          phase = 0.37 * group * (chain + 1) + 1.1 * chain;
+          if (chain == 0) begin
+            phase = phase + 2.0 * pi * tone * packet / 32.0;
+          end
+          beat[32 * chain +: 16]      = clamp16(amplitude * $cos(phase));
+          beat[32 * chain + 16 +: 16] = clamp16(amplitude * $sin(phase));
         end
         STYLE_ZERO: begin
           if ((group + chain) % 3 == 0) begin
@@ -630,6 +686,7 @@ module genzano_dve_tb;
     packet.delay      = delay;
     packet.noisy_user = noisy_user;
     packet.packet     = packets_queued;
+    packet.tone       = tone_bins;
     csi_packets.push_back(packet);
     packets_queued++;
   endfunction
@@ -1302,7 +1359,10 @@ module genzano_dve_tb;
     res_ready_percent = 70;
     drain(20000);
     res_ready_percent = 100;
-    expected_records = 6;
+
+    long_stall();
+    hop_end_at_finish();
+    expected_records = 28;
   endtask
 
   // Malformed packets, zero denominators, saturation
@@ -1336,7 +1396,10 @@ module genzano_dve_tb;
     if (history.malformed != 6) begin
       fail($sformatf("the bench sent %0d malformed packets, planned 6", history.malformed));
     end
-    expected_records = 6;
+
+    early_last_in_sweep();
+    fraction_sequence();
+    expected_records = 27;
   endtask
 
   // DR-1 window ownership
@@ -1379,7 +1442,10 @@ module genzano_dve_tb;
     drain(60000);
     core_cycles(100);
     check_readback("late packets", 0);
-    expected_records = 11;
+
+    next_packet_while_pending();
+    starts_across_round();
+    expected_records = 22;
   endtask
 
   // DR-6 profile read-back
@@ -1387,6 +1453,8 @@ module genzano_dve_tb;
     dve_result   racing;
     longint      latency;
     int          overrun_before;
+    int          copied;
+    int          skipped;
     int          target;
     int          offsets [12];
     logic [31:0] status;
@@ -1447,6 +1515,7 @@ module genzano_dve_tb;
     if (copy_result.peak_power[39:32] == 0) begin
       fail("readback test profile too weak to check PROFILE_HI");
     end
+    profile_byte_read();
 
     // PROFILE_LO reads back to back, the last one latching PROFILE_HI
     ahb_take();
@@ -1469,6 +1538,8 @@ module genzano_dve_tb;
     end
 
     // W1C racing a skipped copy
+    copied  = 0;
+    skipped = 0;
     offsets = '{-84, -66, -56, -50, -46, -42, -38, -34, -30, -24, -14, 0};
     /* verilator unroll_disable */
     foreach (offsets[index]) begin
@@ -1492,9 +1563,17 @@ module genzano_dve_tb;
       racing = completed[completed.size() - 1];
       core_cycles(100);
       resolve_copy(racing, overrun_before, $sformatf("race at offset %0d", offsets[index]));
+      if (sweep_done_expected) begin
+        copied++;
+      end else begin
+        skipped++;
+      end
       check_readback("after race", 0);
     end
     drain(12000);
+    if (copied == 0 || skipped == 0) begin
+      fail($sformatf("W1C races: %0d copies and %0d skips, both outcomes needed", copied, skipped));
+    end
     expected_records = records_checked;
     if (records_checked < 8) begin
       fail("readback test saw fewer than 8 records");
@@ -1603,7 +1682,10 @@ module genzano_dve_tb;
       wait_commit_idle("race");
     end
     hready_mode = 0;
-    expected_records = 14;
+
+    commits_before_hop_ends();
+    single_streams();
+    expected_records = 26;
   endtask
 
   // Core reset alone
@@ -1712,12 +1794,24 @@ module genzano_dve_tb;
 
     // Staging written, not committed
     write_staging(settings[0]);
+    if (staging.mask == committed_setting().mask) begin
+      fail("staging set equals the committed one");
+    end
     core_reset_pulse(RESET_MIN_NS * 2.0, 0);
     hclk_cycles(20);
+    require_setting(committed_setting());
     queue_hop(1, STYLE_DOPPLER);
     drain(12000);
     core_cycles(100);
     check_readback("staging not committed", 1);
+    release_copy();
+
+    late_core_resets();
+    scan_core_reset();
+    queue_hop(1, STYLE_DOPPLER);
+    drain(12000);
+    core_cycles(100);
+    check_readback("after scan-mode core resets", 1);
     expected_records = records_checked;
     if (records_checked < 6) begin
       fail("core reset test saw fewer than 6 records");
@@ -1869,10 +1963,23 @@ module genzano_dve_tb;
     hclk_reset_pulse(RESET_MIN_NS);
     hclk_cycles(10);
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    require_setting(reset_config());
     queue_hop(1, STYLE_DOPPLER);
     drain(12000);
     core_cycles(100);
     check_readback("core then hclk reset", 1);
+    release_copy();
+    hclk_reset_after_core_reset();
+
+    // Address phase as another slave's data phase ends, first cycle after hresetn
+    first_cycle_after_other(ADDR_IRQ_ENABLE, 32'h1);
+    irq_enable_expected = 1;
+    reg_expect(ADDR_IRQ_ENABLE, 1, 32'h1, "IRQ_ENABLE written after another slave's transfer");
+    first_cycle_after_other(ADDR_GAINS, 32'h0F1E_2D3C);
+    staging.alpha = 16'h2D3C;
+    staging.beta  = 16'h0F1E;
+    check_staging("GAINS written after another slave's transfer");
+    scan_hclk_reset();
     hready_mode = 0;
     expected_records = records_checked;
     if (records_checked < 5) begin
@@ -1925,7 +2032,640 @@ module genzano_dve_tb;
       check_readback("after both resets", 1);
       release_copy();
     end
-    expected_records = 5;
+    core_released_first();
+    expected_records = 7;
+  endtask
+
+  // ==========================================================================
+  // Directed cases
+  // ==========================================================================
+
+  // Fix the setting of the next hop's sweep
+  function automatic void require_setting(dve_config_t settings);
+    required_setting = settings;
+    required_armed   = 1;
+  endfunction
+
+  function automatic dve_config_t committed_setting();
+    if (config_log.size() == 0) begin
+      return reset_config();
+    end
+    return config_log[config_log.size() - 1].settings;
+  endfunction
+
+  // Scan mode: the core reset pin acts without the synchronizer
+  task automatic scan_core_reset();
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    core_cycles(4);
+    if (csi_tready !== 1'b1) begin
+      fail("csi_tready low before a core reset in scan mode");
+    end
+
+    // One cycle low
+    core_rst_n = 1'b0;
+    @(negedge core_clk);
+    if (csi_tready !== 1'b0) begin
+      fail("csi_tready high at the first edge of a core reset in scan mode");
+    end
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    if (csi_tready !== 1'b1) begin
+      fail("csi_tready low at the first edge after a core reset in scan mode");
+    end
+
+    // Minimum length
+    core_cycles(4);
+    core_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge core_clk);
+    if (csi_tready !== 1'b1) begin
+      fail("csi_tready low at the first edge after a 20 ns core reset in scan mode");
+    end
+    core_cycles(4);
+    scan_mode = 1'b0;
+
+    // Functional mode keeps csi_tready low for two cycles after the release
+    core_cycles(4);
+    core_rst_n = 1'b0;
+    #(RESET_MIN_NS);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    /* verilator unroll_disable */
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      @(negedge core_clk);
+      if (csi_tready !== 1'b0) begin
+        fail($sformatf("csi_tready high %0d cycles after a functional core reset", cycle + 1));
+      end
+    end
+    hclk_cycles(20);
+  endtask
+
+  // Core reset while the lanes hold a stream: late in the reading, in the FFT tail, in the combiner
+  task automatic late_core_resets();
+    int offsets [3];
+    int records_before;
+    offsets = '{-40, 30, 70};
+    /* verilator unroll_disable */
+    foreach (offsets[index]) begin
+      queue_hop(1, STYLE_DOPPLER);
+      wait_csi_drained(6000);
+      records_before = records_seen;
+      while (core_cycle < last_hop_cycle + reading_cycles() + offsets[index]) begin
+        @(negedge core_clk);
+      end
+      if (records_seen != records_before) begin
+        fail("record out before the late core reset");
+      end
+      core_reset_pulse(RESET_MIN_NS, 0);
+      hclk_cycles(20);
+      queue_hop(2, STYLE_DOPPLER);
+      drain(12000);
+      if (records_seen != records_before + 1) begin
+        fail($sformatf("%0d records after a late core reset, expected 1", records_seen - records_before));
+      end
+    end
+    core_cycles(100);
+    check_readback("after late core resets", 1);
+    release_copy();
+  endtask
+
+  // Scan mode: the hclk reset pin acts without the synchronizer
+  task automatic scan_hclk_reset();
+    logic [31:0] data;
+    int          status;
+    @(negedge hclk);
+    scan_mode = 1'b1;
+    hresetn   = 1'b0;
+    #(RESET_MIN_NS);
+    first_cycle_access(1, ADDR_IRQ_ENABLE, 32'h1, data, status);
+    irq_enable_expected = 1;
+    if (ahb_waits[0] != 0) begin
+      fail($sformatf("write in the first cycle after an hclk reset in scan mode took %0d wait states", ahb_waits[0]));
+    end
+    reg_expect(ADDR_IRQ_ENABLE, 1, 32'h1, "IRQ_ENABLE written in the first cycle in scan mode");
+    hclk_cycles(4);
+    scan_mode = 1'b0;
+    hclk_cycles(4);
+  endtask
+
+  // Another slave's data phase ends at the first hclk edge after hresetn rises,
+  // where the block takes a write
+  task automatic first_cycle_after_other(logic [11:0] address, logic [31:0] wdata);
+    int waits;
+    ahb_take();
+    hready_mode = 1;
+    hresetn     = 1'b0;
+    #(RESET_MIN_NS);
+    @(negedge hclk);
+    hsel   = 1'b0;
+    htrans = 2'b10;
+    hwrite = 1'b0;
+    haddr  = 12'h000;
+    @(negedge hclk);
+    ahb_other_phase = 1;
+    other_ready     = 1'b0;
+    hsel            = 1'b1;
+    haddr           = address;
+    hwrite          = 1'b1;
+    hsize           = 3'd2;
+    @(negedge hclk);
+    other_ready = 1'b1;
+    #0.2;
+    hresetn = 1'b1;
+    @(negedge hclk);
+    if (ahb_seen_ready !== 1'b1) begin
+      fail("hready low at the first edge after hresetn rose");
+    end
+    ahb_other_phase = 0;
+    ahb_dut_phase   = 1;
+    hwdata          = wdata;
+    drive_idle();
+    waits = 0;
+    @(negedge hclk);
+    while (ahb_seen_ready !== 1'b1 && waits < AHB_WAIT_LIMIT) begin
+      waits++;
+      @(negedge hclk);
+    end
+    if (ahb_seen_ready !== 1'b1 || ahb_seen_resp !== 1'b0) begin
+      fail($sformatf("write to %h after another slave's transfer across hresetn ended with hready %b hresp %b",
+                     address, ahb_seen_ready, ahb_seen_resp));
+    end
+    ahb_dut_phase = 0;
+    ahb_lock      = 0;
+  endtask
+
+  // Core reset, then an hclk reset a little later; the core still gets a set
+  task automatic hclk_reset_after_core_reset();
+    real gaps [5];
+    gaps = '{0.5, 3.0, 8.0, 15.0, 40.0};
+    /* verilator unroll_disable */
+    foreach (gaps[index]) begin
+      write_staging(random_config(4'b0110));
+      commit("before a reset pair");
+      wait_commit_idle("before a reset pair");
+      core_reset_pulse(RESET_MIN_NS, 0);
+      #(gaps[index]);
+      hclk_reset_pulse(RESET_MIN_NS);
+      hclk_cycles(10);
+      require_setting(reset_config());
+      queue_hop(1, STYLE_DOPPLER);
+      drain(12000);
+      core_cycles(100);
+      check_readback($sformatf("hclk reset %0.1f ns after a core reset", gaps[index]), 1);
+      release_copy();
+    end
+  endtask
+
+  // Core released while hresetn is still low, and no commit afterwards
+  task automatic core_released_first();
+    real gaps [2];
+    gaps = '{30.0, 200.0};
+    /* verilator unroll_disable */
+    foreach (gaps[index]) begin
+      program_config(random_config(4'b0011), "before a reset pair");
+      @(negedge hclk);
+      core_rst_n = 1'b0;
+      hresetn    = 1'b0;
+      csi_flush  = 1;
+      #(RESET_MIN_NS);
+      core_rst_n = 1'b1;
+      #(gaps[index]);
+      hresetn = 1'b1;
+      hclk_cycles(10);
+      require_setting(reset_config());
+      queue_hop(1, STYLE_DOPPLER);
+      drain(12000);
+      core_cycles(100);
+      check_readback($sformatf("core released %0.0f ns before hresetn", gaps[index]), 1);
+      release_copy();
+    end
+  endtask
+
+  // res_tready low over several hop ends
+  task automatic long_stall();
+    int hops_before;
+    int records_before;
+    int beats_held;
+    drain(20000);
+    hops_before     = hop_ends;
+    records_before  = records_seen;
+    res_stall_until = core_cycle + 64'd1000000000;
+    /* verilator unroll_disable */
+    for (int hop = 0; hop < 4; hop++) begin
+      queue_hop(1, STYLE_DOPPLER);
+    end
+    core_cycles(reading_cycles() * 2);
+    beats_held = beats_accepted;
+    core_cycles(reading_cycles());
+
+    // One sweep waits for its record and one is pending, so ingest stops
+    if (res_tvalid !== 1'b1) begin
+      fail("no record beat waiting during a long stall");
+    end
+    if (records_seen != records_before) begin
+      fail("record accepted while res_tready was low");
+    end
+    if (hop_ends - hops_before != 2) begin
+      fail($sformatf("%0d hop ends accepted during a long stall, expected 2", hop_ends - hops_before));
+    end
+    if (beats_accepted != beats_held) begin
+      fail($sformatf("%0d beats accepted while a sweep was pending behind a stalled record", beats_accepted - beats_held));
+    end
+    res_stall_until = core_cycle;
+    drain(20000);
+    if (records_seen - records_before != 4) begin
+      fail($sformatf("%0d records after a long stall, expected 4", records_seen - records_before));
+    end
+  endtask
+
+  // One-beat hop ends landing around the last read request of the running
+  // sweep. A group-0 beat held by the interlock is taken a fixed lead after
+  // the sweep's first read, which places the last read.
+  task automatic hop_end_at_finish();
+    longint last_read;
+    int     lead;
+    int     landed;
+    int     records_before;
+    lead = ((4 + lanes - 1) / lanes) * 32 + 3;
+    drain(20000);
+    records_before = records_seen;
+    queue_hop(1, STYLE_DOPPLER);
+    queue_packet(STYLE_DOPPLER, 1, 1, 0, 0, 0);
+    wait_csi_drained(6000);
+    last_read = last_accept_cycle - lead + reading_cycles();
+    /* verilator unroll_disable */
+    for (int offset = -8; offset <= 8; offset++) begin
+      while (core_cycle < last_read + offset - 40) begin
+        @(negedge core_clk);
+      end
+      #0.1;
+      queue_packet(STYLE_DOPPLER, 1, 1, 1, int'(last_read + offset - core_cycle - 2), 0);
+      queue_packet(STYLE_DOPPLER, 1, 1, 0, 0, 0);
+      wait_csi_drained(12000);
+      landed = int'(last_hop_cycle - last_read);
+      if (landed != offset) begin
+        fail($sformatf("hop end landed %0d cycles from the last read, planned %0d", landed, offset));
+      end
+      last_read = last_accept_cycle - lead + reading_cycles();
+    end
+    drain(20000);
+    if (records_seen - records_before != 18) begin
+      fail($sformatf("%0d records from hop ends at the sweep end, expected 18", records_seen - records_before));
+    end
+  endtask
+
+  // Early tlast in the oldest slot during a sweep, with the next packet's
+  // first beat four cycles later on the same bank
+  task automatic early_last_in_sweep();
+    int delays [3];
+    int first;
+    int starts;
+    delays = '{0, 200, 2500};
+    drain(20000);
+    /* verilator unroll_disable */
+    for (int packet = 0; packet < 32; packet++) begin
+      queue_packet(STYLE_DOPPLER, 64, 1, packet == 31, 0, 0);
+    end
+    wait_csi_drained(20000);
+    first = completed.size();
+    /* verilator unroll_disable */
+    foreach (delays[index]) begin
+      queue_packet(STYLE_DOPPLER, 1, 1, 0, delays[index], 0);
+      queue_packet(STYLE_DOPPLER, 64, 1, 1, 0, 0);
+      wait_csi_drained(12000);
+      starts = packet_start_cycles.size();
+      if (packet_start_cycles[starts - 1] - packet_start_cycles[starts - 2] != 4) begin
+        fail($sformatf("next packet started %0d cycles after the one-beat packet",
+                       packet_start_cycles[starts - 1] - packet_start_cycles[starts - 2]));
+      end
+    end
+    drain(12000);
+    /* verilator unroll_disable */
+    for (int index = 0; index <= 3; index++) begin
+      if (completed.size() <= first + index) begin
+        fail("early tlast: record missing");
+      end else if (completed[first + index].valid_count != 32 - index) begin
+        fail($sformatf("early tlast: sweep %0d expects %0d valid slots, planned %0d",
+                       index, completed[first + index].valid_count, 32 - index));
+      end
+    end
+  endtask
+
+  // Peak fraction kinds on consecutive sweeps: P (u > v), N (u < v), E (u = v)
+  // and F (flat), with every pair of kinds in a row
+  task automatic fraction_sequence();
+    string           plan;
+    dve_config_t     settings [17];
+    logic [255:0]    positive;
+    logic [255:0]    negative;
+    logic [255:0]    even;
+    logic [255:0]    even_half;
+    logic [127:0]    quotients;
+    dve_lane         lane;
+    dve_result       result;
+    dve_result       previous;
+    longint unsigned rise;
+    longint unsigned fall;
+    int              peak;
+    int              first;
+    int              count [4];
+    int              kind;
+    byte             seen;
+    int              seen_before;
+    plan = "PPNPEPFNNENFEEFFP";
+
+    // Pairs 0 and 3 carry a tone between bins 0 and 1, pairs 1 and 2 a constant
+    lane      = new();
+    positive  = '0;
+    negative  = '0;
+    even      = '0;
+    even_half = '0;
+    /* verilator unroll_disable */
+    for (int group = 0; group < 64; group++) begin
+      positive[4 * group]     = 1'b1;
+      negative[4 * group + 3] = 1'b1;
+      quotients = beat_quotients(csi_beat(STYLE_TONE, 0, group, tone_bins));
+      /* verilator unroll_disable */
+      for (int pair = 1; pair < 3; pair++) begin
+        /* verilator unroll_disable */
+        for (int n = 0; n < 32; n++) begin
+          lane.re[n] = int'($signed(quotients[32 * pair +: 16]));
+          lane.im[n] = int'($signed(quotients[32 * pair + 16 +: 16]));
+        end
+        lane.run();
+        // Rounding in the FFT can tilt a constant, so keep the level ones
+        if (lane.power[1] == lane.power[31] && lane.power[0] > lane.power[1]) begin
+          even[4 * group + pair]      = 1'b1;
+          even_half[4 * group + pair] = group[0];
+        end
+      end
+    end
+    if (even_half == '0) begin
+      fail("fraction sequence: no constant stream with a level spectrum");
+    end
+
+    count = '{0, 0, 0, 0};
+    /* verilator unroll_disable */
+    for (int index = 0; index < 17; index++) begin
+      settings[index] = random_config(0);
+      case (plan[index])
+        "P":     settings[index].mask = count[0][0] ? (positive | even) : positive;
+        "N":     settings[index].mask = count[1][0] ? (negative | even) : negative;
+        "E":     settings[index].mask = count[2][0] ? even_half : even;
+        default: settings[index].mask = '0;
+      endcase
+      kind = (plan[index] == "P") ? 0 : (plan[index] == "N") ? 1 : (plan[index] == "E") ? 2 : 3;
+      count[kind]++;
+    end
+
+    // A full window of tone packets, then one-packet hops at full rate. Each
+    // set is committed once the previous sweep has surely started.
+    drain(20000);
+    first = completed.size();
+    seen_before = records_seen;
+    program_config(settings[0], "fraction sequence");
+    /* verilator unroll_disable */
+    for (int packet = 0; packet < 32; packet++) begin
+      queue_packet(STYLE_TONE, 64, 1, packet == 31, 0, 0);
+    end
+    wait_csi_drained(20000);
+    core_cycles(START_MARGIN + 30);
+    program_config(settings[1], "fraction sequence");
+    queue_packet(STYLE_TONE, 64, 1, 1, 0, 0);
+    /* verilator unroll_disable */
+    for (int index = 1; index < 16; index++) begin
+      wait_records(seen_before + index, 12000);
+      core_cycles(START_MARGIN + 30);
+      program_config(settings[index + 1], "fraction sequence");
+      queue_packet(STYLE_TONE, 64, 1, 1, 0, 0);
+    end
+    drain(20000);
+
+    // Each sweep must be of its planned kind
+    previous = null;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 17; index++) begin
+      if (completed.size() <= first + index) begin
+        fail("fraction sequence: record missing");
+        break;
+      end
+      result = completed[first + index];
+      peak   = result.peak_bin & 31;
+      rise   = result.profile[peak] - result.profile[(peak + 31) % 32];
+      fall   = result.profile[peak] - result.profile[(peak + 1) % 32];
+      seen   = (rise + fall == 0) ? "F" : (result.fraction > 0) ? "P" : (result.fraction < 0) ? "N" : "E";
+      if (seen != plan[index]) begin
+        fail($sformatf("fraction sequence: sweep %0d is of kind %c (fraction %0d), planned %c",
+                       index, seen, result.fraction, plan[index]));
+      end
+      if (previous != null && (seen == "P" || seen == "N") && result.fraction == previous.fraction) begin
+        fail($sformatf("fraction sequence: sweep %0d repeats fraction %0d", index, result.fraction));
+      end
+      previous = result;
+    end
+  endtask
+
+  // Packets offered four cycles after a hop end, one-beat hop ends among them
+  task automatic next_packet_while_pending();
+    int hops_before;
+    int records_before;
+    drain(20000);
+    hops_before    = hop_ends;
+    records_before = records_seen;
+    /* verilator unroll_disable */
+    for (int round = 0; round < 2; round++) begin
+      queue_packet(STYLE_DOPPLER, 64, 1, 1, 0, 0);
+      queue_packet(STYLE_DOPPLER, 1, 1, 1, 3 * (1 - round), 0);
+      queue_packet(STYLE_DOPPLER, 1, 1, 1, 3 * (1 - round), 0);
+      queue_packet(STYLE_DOPPLER, 64, 1, 1, 3 * (1 - round), 0);
+    end
+    drain(40000);
+    if (hop_ends - hops_before != 8 || records_seen - records_before != 8) begin
+      fail($sformatf("%0d hop ends and %0d records for 8 hops offered behind pending sweeps",
+                     hop_ends - hops_before, records_seen - records_before));
+    end
+  endtask
+
+  // Short packets starting at every offset within a round of a sweep
+  task automatic starts_across_round();
+    int          first;
+    logic [31:0] phases;
+    drain(20000);
+    queue_hop(1, STYLE_DOPPLER);
+    wait_csi_drained(2000);
+    first = packet_start_cycles.size();
+    /* verilator unroll_disable */
+    for (int packet = 0; packet < 33; packet++) begin
+      queue_packet(STYLE_RANDOM, 2, 1, 0, (packet == 0) ? 0 : 28, 0);
+    end
+    queue_hop(1, STYLE_DOPPLER);
+    wait_csi_drained(12000);
+    phases = '0;
+    /* verilator unroll_disable */
+    for (int packet = 0; packet < 33; packet++) begin
+      phases[packet_start_cycles[first + packet] % 32] = 1'b1;
+    end
+    if (phases != '1) begin
+      fail($sformatf("short packets started at offsets %h of a round, not all 32", phases));
+    end
+
+    // Refill the window
+    queue_hop(32, STYLE_DOPPLER);
+    drain(40000);
+  endtask
+
+  // One-packet hops at full rate, each committed just before its hop end
+  task automatic commits_before_hop_ends();
+    dve_config_t sets [4];
+    int          first;
+    int          hops;
+    int          exact;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4; index++) begin
+      sets[index] = random_config(4'b0001 << index);
+    end
+    drain(12000);
+    core_cycles(100);
+    check_readback("before full-rate hops", 0);
+    release_copy();
+    program_config(sets[0], "full-rate hops");
+    first = records_seen;
+    queue_hop(1, STYLE_DOPPLER);
+    exact = 0;
+    /* verilator unroll_disable */
+    for (int hop = 1; hop <= 6; hop++) begin
+      write_staging(sets[hop % 4]);
+      queue_hop(1, STYLE_DOPPLER);
+      while (!(csi_packets.size() == 1 && csi_group >= 61)) begin
+        @(negedge core_clk);
+      end
+      hops = hop_ends;
+      reg_write(ADDR_COMMIT, 32'h1);
+      log_config(staging);
+      wait_commit_idle("full-rate hops");
+      // COMMIT_BUSY read as 0 before the hop end, so the sweep takes this set
+      if (hop_ends == hops) begin
+        require_setting(staging);
+        exact++;
+      end
+      wait_records(first + hop, 12000);
+      check_readback("full-rate hop", 1);
+      release_copy();
+    end
+    drain(12000);
+    core_cycles(100);
+    check_readback("last full-rate hop", 1);
+    release_copy();
+    if (exact < 4) begin
+      fail($sformatf("only %0d of 6 commits completed before their hop end", exact));
+    end
+  endtask
+
+  // Single streams in early and late rounds, with the profile read back
+  task automatic single_streams();
+    int          streams [5];
+    dve_config_t settings;
+    streams = '{1, 254, 2, 255, 0};
+    /* verilator unroll_disable */
+    foreach (streams[index]) begin
+      settings                  = random_config(0);
+      settings.mask             = '0;
+      settings.mask[streams[index]] = 1'b1;
+      if (index == 4) begin
+        settings.mask[253] = 1'b1;
+      end
+      program_config(settings, "single stream");
+      queue_hop(1, STYLE_DOPPLER);
+      drain(12000);
+      core_cycles(100);
+      check_readback($sformatf("single stream %0d", streams[index]), 1);
+      release_copy();
+    end
+  endtask
+
+  // A non-word PROFILE_LO read starts no profile read
+  task automatic profile_byte_read();
+    int          first_bin;
+    int          byte_bin;
+    int          next_bin;
+    int          gap;
+    int          next;
+    bit          with_high;
+    logic [39:0] value [32];
+    ahb_request_t spacer;
+    /* verilator unroll_disable */
+    for (int bin = 0; bin < 32; bin++) begin
+      value[bin] = copy_result.profile[(bin + 16) % 32];
+    end
+    first_bin = (copy_result.peak_bin + 16) % 32;
+    byte_bin  = -1;
+    next_bin  = -1;
+    /* verilator unroll_disable */
+    for (int bin = 0; bin < 32; bin++) begin
+      if (byte_bin < 0 && value[bin][39:32] != value[first_bin][39:32] && value[bin][31:0] != value[first_bin][31:0]) begin
+        byte_bin = bin;
+      end
+    end
+    if (byte_bin < 0) begin
+      fail("profile byte read: no bin with other high bits");
+      return;
+    end
+    /* verilator unroll_disable */
+    for (int bin = 0; bin < 32; bin++) begin
+      if (next_bin < 0 && bin != first_bin && value[bin][31:0] != value[byte_bin][31:0] &&
+          value[bin][39:32] != value[byte_bin][39:32]) begin
+        next_bin = bin;
+      end
+    end
+    if (next_bin < 0) begin
+      next_bin = first_bin;
+    end
+
+    // With and without a PROFILE_HI read after the ERROR, and with other
+    // slaves' transfers in between
+    spacer = '{write: 0, address: 12'h000, wdata: '0, size: 3'd2, other: 1, other_waits: 1};
+    /* verilator unroll_disable */
+    for (int variant = 0; variant < 8; variant++) begin
+      with_high = variant[0];
+      gap       = variant >> 1;
+      ahb_take();
+      ahb_add(0, ADDR_PROFILE + 12'(8 * first_bin), '0);
+      ahb_add(0, ADDR_PROFILE + 12'(8 * byte_bin), '0);
+      ahb_list[1].size = 3'd0;
+      if (with_high) begin
+        ahb_add(0, ADDR_PROFILE + 12'(8 * byte_bin + 4), '0);
+      end
+      /* verilator unroll_disable */
+      for (int index = 0; index < gap; index++) begin
+        ahb_list.push_back(spacer);
+      end
+      ahb_add(0, ADDR_PROFILE + 12'(8 * next_bin), '0);
+      ahb_add(0, ADDR_PROFILE + 12'(8 * next_bin + 4), '0);
+      ahb_run();
+      ahb_lock = 0;
+      next = 2 + with_high + gap;
+      if (ahb_status[0] != AHB_OKAY || ahb_rdata[0] != value[first_bin][31:0]) begin
+        fail($sformatf("profile byte read %0d: PROFILE_LO%0d status %0d data %h", variant, first_bin, ahb_status[0], ahb_rdata[0]));
+      end
+      if (ahb_status[1] != AHB_ERROR) begin
+        fail($sformatf("profile byte read %0d: byte read of PROFILE_LO%0d ended with status %0d", variant, byte_bin, ahb_status[1]));
+      end
+      if (with_high && (ahb_status[2] != AHB_OKAY || ahb_rdata[2] != {24'd0, value[first_bin][39:32]})) begin
+        fail($sformatf("profile byte read %0d: PROFILE_HI reads %h, expected %h from bin %0d",
+                       variant, ahb_rdata[2], value[first_bin][39:32], first_bin));
+      end
+      if (ahb_status[next] != AHB_OKAY || ahb_rdata[next] != value[next_bin][31:0]) begin
+        fail($sformatf("profile byte read %0d: PROFILE_LO%0d status %0d data %h, expected %h",
+                       variant, next_bin, ahb_status[next], ahb_rdata[next], value[next_bin][31:0]));
+      end
+      if (ahb_status[next + 1] != AHB_OKAY || ahb_rdata[next + 1] != {24'd0, value[next_bin][39:32]}) begin
+        fail($sformatf("profile byte read %0d: PROFILE_HI reads %h after PROFILE_LO%0d, expected %h",
+                       variant, ahb_rdata[next + 1], next_bin, value[next_bin][39:32]));
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -1939,6 +2679,7 @@ module genzano_dve_tb;
     void'($urandom(seed));
     doppler_a = 2.0 + ($urandom_range(60) / 10.0);
     doppler_b = 5.0 + ($urandom_range(70) / 10.0);
+    tone_bins = 0.2 + (seed % 21) / 100.0;
     model_failures = dve_self_check::run(500);
     if (model_failures != 0) begin
       fail($sformatf("reference model self-check: %0d failures", model_failures));
