@@ -84,13 +84,13 @@ DR-9    About 100 mW at typical, 64 mW of it in the  medium   Feed points at mos
 SR-1    Records are lost while ``res_tready`` is     high     No change. A sweep starts only after the     ``test=backpressure``
         low, because a sweep starts without room for          previous record has been fully accepted, so
         its record.                                           the interlock holds ingest instead.
-SR-2    With one-packet hops the next sweep          high     No change. A sweep starts only after its     ``test=interlock``
+SR-2    With one-packet hops the next sweep          high     No change. A sweep starts only after its     ``test=commit``
         overwrites the profile and the configuration          predecessor has completed and takes its
         that the previous sweep still uses.                   configuration at its start.
 SR-3    A core reset loads a half-written            medium   No change. The committed set is kept in the  ``test=core_reset``
         configuration that was never committed.               hclk domain, and the core reloads from it.
-SR-4    An hclk reset swallows the core's            high     No change. The request is a level served     ``test=hclk_reset``
-        configuration request, so no sweep starts             whenever the hclk domain is out of reset,
+SR-4    An hclk reset swallows the core's            high     No change. The request is a level served     ``test=hclk_reset``,
+        configuration request, so no sweep starts             whenever the hclk domain is out of reset,    ``test=both_resets``
         again.                                                and the hclk domain sends its committed set
                                                               once after its own reset.
 SR-5    An AHB access just after ``hresetn`` rises   medium   No change. Flops that the internal reset     ``test=hclk_reset``
