@@ -1,5 +1,5 @@
 # ============================================================================
-# poppy.mk   Four-state runs in Poppy
+# four_state.mk   Four-state runs in the simulator
 # ============================================================================
 
 POPPY_DIR := build/bench/poppy

@@ -1,5 +1,5 @@
 # ==============================================================================
-# eqcheck.mk   Equivalence of the placed netlist with the RTL
+# equivalence.mk   Equivalence of the last netlist with the RTL
 # ==============================================================================
 
 EQUIV_TOOL    = eqcheck
@@ -70,7 +70,7 @@ endef
 $(EQUIV_DIR):
 	mkdir -p $@
 
-$(EQUIV_DIR)/job.yaml: tools/eqcheck.mk | $(EQUIV_DIR)
+$(EQUIV_DIR)/job.yaml: tools/equivalence.mk | $(EQUIV_DIR)
 	$(file >$@,$(EQUIV_JOB))
 
 # ------------------------------------------------------------------------------
