@@ -13,7 +13,7 @@ export PLATFORM_DIR     = $(FLOW_HOME)/platforms/asap7
 RTL_PACKAGES            = rtl/dve_tables_pkg.sv
 RTL_FILES               = $(RTL_PACKAGES) $(sort $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv)))
 SDC_FUNC                = constraints/genzano_dve_func.sdc
-SDC_SHIFT               = constraints/genzano_dve_shift.sdc
+export SDC_SHIFT        = constraints/genzano_dve_shift.sdc
 SDC_SHARED              = constraints/genzano_dve_common.tcl
 
 # ------------------------------------------------------------------------------
@@ -27,3 +27,42 @@ export CORE_UTILIZATION = 63
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY    = 0.60
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Signals stay on M2 to M7, because M8 and M9 carry the supply mesh
+export ROUTE_LAYERS     = M2-M7
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Slack in ps below which the ECO repairs a side at all
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
+
+# ------------------------------------------------------------------------------
+# Leakage recovery
+# ------------------------------------------------------------------------------
+
+# Slack in ps that a threshold swap must leave on every path through the
+# cell. It lies a few ps above the worst setup slack that sign-off reads
+# before recovery, because sign-off reads port paths a little tighter.
+export RECOVER_SETUP_MARGIN = 30
+export RECOVER_HOLD_MARGIN  = 5
+# Output slew in ps that a swapped cell may reach, under the SDC's 200
+export RECOVER_SLEW_LIMIT   = 180
+# Rounds of swaps: target flavour and the least cell slack in ps to try it
+export RECOVER_STEPS        = {R 300} {R 200} {R 140} {R 100} {R 70} {R 50} {L 70} {L 50} {L 35}
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# One timing view and one SPEF a corner, each written with only that corner
+# loaded
+HANDOFF_CORNERS             = ss ff
+# Shapes of the abstract grow by this factor to merge into obstructions
+export HANDOFF_LEF_BLOAT    = 10

@@ -133,8 +133,18 @@ set pair_w      [expr {2 * $sram_w + $channel}]
 set band_w      [expr {4 * $pair_w}]
 set band_h      [expr {2 * $sram_h}]
 set band_x      [expr {$die_w - $m - $band_w}]
-set band_y      $m
-set band_top    [expr {$band_y + $band_h}]
+# The macro's M4 pins sit on the track grid only when its origin is a whole
+# number of M4 pitches (48 nm) above the die, so the band starts at the first
+# such height above the core margin. Off the tracks the router finds no way
+# into any pin.
+set m4_pitch    0.048
+set band_y      [expr {ceil($m / $m4_pitch - 1e-9) * $m4_pitch}]
+
+# The lowest pin of an upper macro lies one track above its edge, too near the
+# M4 obstruction of an abutting lower macro, so the tiers stand four tracks
+# apart
+set tier_gap    [expr {4 * $m4_pitch}]
+set band_top    [expr {$band_y + $band_h + $tier_gap}]
 
 # The strip under the notch carries the write bus to the band
 set strip [expr {$notch_y - $m - $band_top}]
@@ -149,7 +159,7 @@ foreach entry $srams {
   set pair [expr {($bank % 8) / 2}]
   set side [expr {$bank % 2}]
   set x [expr {$band_x + $pair * $pair_w + $side * ($sram_w + $channel)}]
-  set y [expr {$band_y + $tier * $sram_h}]
+  set y [expr {$band_y + $tier * ($sram_h + $tier_gap)}]
   place_macro -macro_name $name -location [list $x $y] -orientation [expr {$side ? "R0" : "MY"}] -exact
   [$block findInst $name] setPlacementStatus FIRM
   incr bank

@@ -145,7 +145,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_$chain"]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
       [$latch findITerm Q] connect $net
       $latch setLocation {*}[$inst getLocation]
       $latch setPlacementStatus PLACED

@@ -1,0 +1,164 @@
+# ==============================================================================
+# cts.tcl   Clock trees, SRAM clock branch and timing repair
+# ==============================================================================
+
+read_db $::env(RESULTS_DIR)/4_place.odb
+source flow/corners.tcl
+read_sdc $::env(SDC_FILE)
+source flow/sram_clock.tcl
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Register trees
+# ------------------------------------------------------------------------------
+
+# The SRAM clock pins leave core_clk before the tree is built. Left on it, the
+# tree builder puts them on its macro tree and clocks the far pairs late.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+  }
+}
+
+clock_tree_synthesis -max_skew 25
+
+# ------------------------------------------------------------------------------
+# SRAM branch
+# ------------------------------------------------------------------------------
+
+# Tapped from the core_clk pin ahead of the register tree and built as a tree
+# of its own, with a buffer for each macro in the channels. Buffers at most
+# 20 um apart keep wire a small share of its delay, so that it scales from SS
+# to FF like the register tree.
+set core_clk_net [$block findNet core_clk]
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+set tap_x [expr {$pin_x / double($dbu)}]
+set tap_y [expr {$pin_y / double($dbu) + 2.7}]
+
+set sram_net [odb::dbNet_create $block sram_clock]
+$sram_net setSigType CLOCK
+set tap [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] sram_clock_tap]
+[$tap findITerm A] connect $core_clk_net
+[$tap findITerm Y] connect $sram_net
+$tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
+$tap setPlacementStatus PLACED
+foreach inst $srams {
+  [$inst findITerm clk] connect $sram_net
+}
+
+clock_tree_synthesis -clk_nets sram_clock -max_skew 10 -distance_between_buffers 20 \
+  -buf_list {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_sram_clock
+
+# Routing takes 10 to 15 ps off the lead that placed wires give, so the branch
+# is built early. Where it comes out earlier still, a chain of buffers at the
+# tap delays it until no SRAM pin leads the lane input registers by over 60 ps
+# at either corner, as long as no lead falls below 20 ps.
+set step  20.0
+set trims 0
+set last  ""
+while {$trims < 16} {
+  set least 1e9
+  set most  -1e9
+  dict for {corner values} [sram_clock_lead] {
+    set least [expr {min($least, [lindex $values 1])}]
+    set most  [expr {max($most, [lindex $values 2])}]
+  }
+  if {$last ne ""} { set step [expr {max(5.0, $last - $least)}] }
+  if {$most <= 60.0 || $least - $step < 20.0} break
+  set out_net [[$tap findITerm Y] getNet]
+  insert_buffer -net [$out_net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
+    -location [list $tap_x $tap_y] \
+    -buffer_name sram_clock_trim -net_name sram_clock_trim
+  estimate_parasitics -placement
+  set last $least
+  incr trims
+}
+puts "sram clock trim: $trims buffers"
+report_sram_clock
+
+# Branch kept out of timing repair
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_* [$inst getName]] || [string match *_sram_clock [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Constraints on the built tree
+# ------------------------------------------------------------------------------
+
+# Port budgets now count from the mean arrival of each clock's registers
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_corner_slack
+
+# ------------------------------------------------------------------------------
+# Timing repair at both corners
+# ------------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 10
+
+# Case analysis holds scan_en constant in both modes, which hides its tree
+# from the repair, so it is lifted while slews and loads are repaired
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_sram_clock
+report_corner_slack
+report_tns -max
+report_tns -min
+foreach corner {ss ff} {
+  report_clock_skew -scenes $corner
+}
+report_design_area
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/5_cts_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end -scene ff > $::env(REPORTS_DIR)/5_cts_hold_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::env(REPORTS_DIR)/5_cts_paths.rpt
+
+# ------------------------------------------------------------------------------
+# Hold in shift mode
+# ------------------------------------------------------------------------------
+
+# In shift mode the scan chains and the crossings between core_clk and hclk
+# are timed on one edge, and the two trees are not balanced against each
+# other. Reading the shift constraints as a mode of their own drops the
+# functional ones, so this comes last.
+read_sdc -mode shift $::env(SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "shift mode"
+report_corner_slack
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+report_corner_slack
+
+write_db $::env(RESULTS_DIR)/5_cts.odb

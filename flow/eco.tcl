@@ -1,0 +1,132 @@
+# ==============================================================================
+# eco.tcl   Timing ECO on the routed database
+# ==============================================================================
+
+read_db $::env(RESULTS_DIR)/6_route.odb
+source flow/corners.tcl
+source flow/sram_clock.tcl
+
+# Shift mode first, then the functional constraints as a mode of their own,
+# which replaces it
+set ::clock_tree_built 1
+read_sdc $::env(SDC_SHIFT)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock M4-M7
+
+set block [ord::get_db_block]
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+extract_parasitics -for_timing -ext_model_file $rules
+puts "routed, shift mode"
+report_corner_slack
+set shift_hold [expr {min([corner_slack ss min], [corner_slack ff min])}]
+
+# ------------------------------------------------------------------------------
+# Cells before the edit
+# ------------------------------------------------------------------------------
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+}
+
+set before {}
+set nets_of {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend names [$net getName] }
+  }
+  dict set nets_of [$inst getName] $names
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Only a side that misses the margin is repaired, because a repair of a
+# design that meets timing still resizes cells all over it
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+
+global_route -start_incremental
+if {$shift_hold < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+read_sdc -mode func $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+puts "routed, before the ECO"
+report_corner_slack
+report_sram_clock
+set setup_worst [expr {min([corner_slack ss max], [corner_slack ff max])}]
+set hold_worst  [expr {min([corner_slack ss min], [corner_slack ff min])}]
+
+# Slew on the scan_en tree is judged at sign-off, but the case analysis that
+# holds scan_en makes the timer skip its nets, so it is lifted for this repair
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+if {$setup_worst < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {$hold_worst < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+detailed_placement
+
+# Every net on a new, resized, moved or removed cell loses its wires and is
+# routed again. The router keeps all other wires.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    dict unset before $name
+    continue
+  }
+  if {[dict exists $before $name]} { dict unset before $name }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+  }
+}
+dict for {name state} $before {
+  foreach net_name [dict get $nets_of $name] { dict set touched $net_name 1 }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: [dict size $touched] nets touched, $rerouted of them unrouted again"
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Route and reports
+# ------------------------------------------------------------------------------
+
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1
+}
+
+write_db $::env(RESULTS_DIR)/7_eco.odb
+
+extract_parasitics -for_timing -ext_model_file $rules
+puts "routed, after the ECO"
+report_corner_slack
+report_tns -max
+report_tns -min
+report_sram_clock
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/7_eco_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::env(REPORTS_DIR)/7_eco_paths.rpt
+report_checks -path_delay min -group_path_count 10 -format end -scene ff > $::env(REPORTS_DIR)/7_eco_hold_ends.rpt

@@ -1,0 +1,9 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+C1,cts,28.2,0,10.0,,,,a3c9514
+C2,cts,7.2,0,10.0,,,23255,2fb3398
+R1,route,20.3,0,9.0,0,stopped,23362,2fb3398
+R2,route,20.6,0,7.4,0,272,23478,2fb3398
+S1,signoff_pre,,,-26.4,,,23478,2fb3398
+R3,route,15.9,0,9.8,0,264,23541,2fb3398
+S2,signoff,24.4,0,9.0,0,0,23541,2fb3398
+R4,route,18.7,0,9.8,0,264,,2fb3398
