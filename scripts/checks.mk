@@ -4,7 +4,7 @@
 
 CHECK_DIR      ?= $(BUILD_DIR)/checks
 CHECK_DEF      ?= $(PLACED_DEF)
-NETLIST_DEF    ?= $(PLACED_DEF)
+NETLIST_DEF    ?= $(FINAL_DEF)
 LAYOUT_NETLIST := $(CHECK_DIR)/genzano_dve_layout.v
 
 # Recovered mix of the specification, held only on request (VT_MIX_HOLD=1)
@@ -13,7 +13,7 @@ VT_MIN_RVT     := 35
 VT_MIX_HOLD    ?=
 
 # Steps of make ci, in order
-CI_STEPS       := check place equiv early check-floorplan
+CI_STEPS       := check place final equiv early check-floorplan
 
 .PHONY: check-floorplan check-floorplan-cases vt-mix
 
