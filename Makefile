@@ -52,7 +52,7 @@ $(STAMP_DIR)/synth.inputs: FORCE
 	$(call write_stamp,$(RTL_FILES) $(SDC_FUNC) $(SDC_SHARED) tools/synth.tcl,$(RTL_FILES) $(TOOL_VERSIONS))
 
 $(STAMP_DIR)/1_floorplan.inputs: $(STAMP_DIR)/synth.inputs FORCE
-	$(call write_stamp,$< flow/floorplan.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHARED),$(CORE_UTILIZATION))
+	$(call write_stamp,$< flow/floorplan.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHARED),$(CORE_UTILIZATION) $(DIE_WIDTH) $(DIE_HEIGHT))
 
 $(STAMP_DIR)/2_scan.inputs: $(STAMP_DIR)/1_floorplan.inputs FORCE
 	$(call write_stamp,$< flow/scan.tcl flow/libraries.tcl,)

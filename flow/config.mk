@@ -22,6 +22,11 @@ SDC_SHARED              = constraints/genzano_dve_common.tcl
 
 export CORE_UTILIZATION = 63
 
+# Outline fixed at RTL freeze: W 266.706 um, H 166.590 um, notch 120.042 um by
+# 66.690 um, sized at 63% from the frozen netlist
+export DIE_WIDTH        = 266.706
+export DIE_HEIGHT       = 166.590
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

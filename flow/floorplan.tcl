@@ -75,11 +75,20 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set tap_total [expr {($die_h / $row_height * $per_row + $channel_caps) * $tap_area}]
 }
 
+# From RTL freeze on the outline is fixed, and the area above only checks it
+set die_w [expr {$aspect * $die_h}]
+if {[info exists ::env(DIE_WIDTH)] && $::env(DIE_WIDTH) ne ""} {
+  puts [format "outline   fixed at W %.3f H %.3f um, %.3f um high needed at %.0f%%" \
+    $::env(DIE_WIDTH) $::env(DIE_HEIGHT) $die_h $::env(CORE_UTILIZATION)]
+  set die_w $::env(DIE_WIDTH)
+  set die_h $::env(DIE_HEIGHT)
+}
+
 # Snap every edge of the core to rows and sites
 set core_rows  [expr {round(($die_h - 2 * $margin) / $row_height)}]
-set core_sites [expr {round(($aspect * $die_h - 2 * $margin) / $site_width)}]
+set core_sites [expr {round(($die_w - 2 * $margin) / $site_width)}]
 set low_rows   [expr {round(((1.0 - $notch_height) * $die_h - 2 * $margin) / $row_height)}]
-set left_sites [expr {round(((1.0 - $notch_width) * $aspect * $die_h - 2 * $margin) / $site_width)}]
+set left_sites [expr {round(((1.0 - $notch_width) * $die_w - 2 * $margin) / $site_width)}]
 
 set die_w   [expr {$core_sites * $site_width + 2 * $margin}]
 set die_h   [expr {$core_rows * $row_height + 2 * $margin}]
