@@ -1,4 +1,7 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
+Y1,synth,-37,,,,,20887,9666707
+P1,place,22.9,0,18.5,,,23358,27d7f2f
+P2,place,21.4,0,27.5,,,20887,9666707
 C1,cts,28.2,0,10.0,,,,a3c9514
 C2,cts,7.2,0,10.0,,,23255,2fb3398
 R1,route,20.3,0,9.0,0,stopped,23362,2fb3398
@@ -7,3 +10,4 @@ S1,signoff_pre,,,-26.4,,,23478,2fb3398
 R3,route,15.9,0,9.8,0,264,23541,2fb3398
 S2,signoff,24.4,0,9.0,0,0,23541,2fb3398
 R4,route,18.7,0,9.8,0,264,,2fb3398
+V1,recover,24.7,0,9.0,0,,23541,e439abd

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==========================================
-Run S1: trial synthesis and choice of LANES
+Run Y1: trial synthesis and choice of LANES
 ==========================================
 
 The full RTL was synthesized at the slow corner with the project's
