@@ -1,0 +1,82 @@
+# Genzano-DVE
+
+Genzano-DVE is the CSI-ratio Doppler velocity estimator of a Wi-Fi 7 sensing
+access point, built as one flat hard macro, `genzano_dve`, on ASAP7 at
+1.35 GHz. It forms four antenna-pair quotients for every tone group of
+channel state information, keeps the last 32 packets of 256 streams in 16
+SRAMs, and after each hop runs a sweep: a Hann window and a 32-point FFT per
+stream, a masked 32-bin Doppler profile, a three-point interpolated peak and
+an alpha-beta velocity tracker. One record per sweep leaves on a 64-bit
+AXI4-Stream, and a 32-bit AHB-Lite slave carries configuration and profile
+read-back. The block is built with `LANES` = 2 Doppler lanes.
+
+![Placed layout](doc/images/genzano_dve_place.png)
+
+The design is **not signed off**. The status of each target is given below.
+
+## Targets and results
+
+The table below gives each target of the specification against the latest
+measured figure and the run that made it. Run S2 is the first full
+sign-off, on the routed database of commit e439abd's flow (record
+runs/signoff_full.rst); the other runs are recorded in runs/.
+
+| Target | Specification | Measured | Run | Status |
+|---|---|---|---|---|
+| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +24.4 ps (func, SS) | S2 | met |
+| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +26.4 ps at SS, +9.0 ps at FF | S2 | met |
+| Fabric clock | 400 MHz, 75 ps | included in the slack above | S2 | met |
+| Scan shift | 100 MHz | setup +4.73 ns at SS, hold +9.0 ps at FF | S2 | met |
+| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass, port-register skew 13.5 ps | S2 | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S2 | met |
+| Static IR drop | 3% per rail | VDD 11.9%, VSS 12.4% in one SRAM channel | S2 | open |
+| Slew, capacitance, fanout | Liberty and 200 ps | 48 scan-enable pins at up to 270 ps at SS | S2 | open, repair in the flow since |
+| Clock-domain crossings | every crossing with a scheme | core reset bypass has a consensus term | S2 | open |
+| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 6.9%, RVT 74.2% | V1 (trial) | met in trial, not signed off |
+| Size | about 82,000 placed instances and 16 SRAMs | 81,519 placed cells, 16 SRAMs, LANES = 2 | Y1, S2 | met |
+| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | P2 | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S2 bench | met |
+| Scan | 16 balanced chains | 16 chains of 908 and 909 flops, flushed | P2, scan flush | met |
+| SRAM clock branch | 0 to 50 ps before the lane registers | 30.9 to 38.6 ps (SS), 20.5 to 25.0 ps (FF) | C3 | met |
+| DRC and LVS | no error beyond a stock block's | DRC clean on the windows sign-off sampled, LVS clean | S2 | met |
+| Testbench, coverage, mutants | bars of the sign-off command | 12 runs pass, lines 96.6%, branches 94.5%, mutants 30 of 30 and 18 of 20 | S2 | met |
+| Equivalence | final netlist equal to the RTL | proved | S2 | met |
+| Power | reported | 163.4 mW on the workload at TT, 124.2 mW in the SRAMs | S2 | reported |
+
+The open items stand in signoff/pending with their figures. Only a run of the
+sign-off command that ends in SIGNOFF PASS signs the block off.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| doc/plan.rst | Block specification: function, number formats, interlock, registers, resets, floorplan, grid, clocks, budgets |
+| doc/interface.rst | Ports, streams, registers and the outcome of requests that meet on one resource |
+| doc/integration.rst | Notes for chip integration |
+| doc/design_review.rst | Review findings with their fixes and covering tests |
+| model/README.rst | Protocol models of the overwrite interlock |
+| runs/ | Run table and records |
+| tools/README.rst | Tool versions and which tool runs each step |
+
+## Building
+
+The project needs the sign-off command `signoff` (version 1.6d) on the path,
+together with the synthesis, layout, simulation and equivalence tools that
+tools/README.rst lists, OpenROAD, Verilator and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `build/` holds every result and can
+be a link to a cache folder.
+
+| Command | Result |
+|---|---|
+| `make bench` | testbench, twelve runs |
+| `make model` | interlock models (rumur), not part of CI |
+| `make synth` | synthesized netlist |
+| `make place` | floorplan, grid, scan and placement |
+| `make early` | sign-off constraint check on the placed design |
+| `make ci` | the CI test command |
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs the sign-off checks lock, design, bench and mutants, the flow
+at full size as far as it goes, the equivalence proof of the last netlist,
+the early sign-off check on the placed design and the floorplan check, and
+ends with a line `N passed, N failed`.
