@@ -57,8 +57,7 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 740.7 -ignore_clock_latency -from $reset_inputs -to [all_registers -async_pins]
 set_false_path -hold -from $reset_inputs
 
-# Through the synchronizer flops' clear arcs, and through the consensus term
-# that synthesis adds to the scan bypass multiplexer, the pins also reach the
+# Through the synchronizer flops' clear arcs the pins also reach the
 # synchronous resets of both domains. A reset is held for at least 8 cycles of
 # each clock, so those paths are bounded by 8 core_clk periods.
 set_max_delay 5925.6 -ignore_clock_latency -from $reset_inputs

@@ -23,7 +23,14 @@ module reset_sync (
     end
   end
 
-  // In scan mode the pin drives the reset directly, so a shifted 0 never resets a domain
-  assign rst_out_n = scan_mode ? rst_in_n : stage2_q;
+  // In scan mode the pin drives the reset directly, so a shifted 0 never resets a domain.
+  // The bypass feeds the other domain's synchronizer, where a ?: would be mapped glitch-free
+  // with a consensus term that passes the pin in functional mode. Kept terms hold it to AND-OR.
+  (* keep *) logic pin_term;
+  (* keep *) logic sync_term;
+
+  assign pin_term  = scan_mode & rst_in_n;
+  assign sync_term = !scan_mode & stage2_q;
+  assign rst_out_n = pin_term | sync_term;
 
 endmodule
