@@ -27,9 +27,52 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -pitch 21.6 -offset 4.0
+
+# Channel straps
+# The SRAM grids cut the core's M7 and M9 straps, so a channel that no strap
+# happens to cross keeps its rails on one M7 strap fed from above the band.
+# M7 and M9 therefore repeat at a quarter and a half of the channel pitch,
+# from offsets that put a pair of each inside every channel.
+set block    [ord::get_db_block]
+set dbu      [$block getDbUnitsPerMicron]
+set core_x   [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set tier_y   {}
+set macros   {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set box [$inst getBBox]
+  lappend macros [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [$box yMin]]
+  lappend tier_y [$box yMin]
+}
+set tier_y   [lindex [lsort -integer $tier_y] 0]
+set edges    {}
+foreach macro $macros {
+  if {[lindex $macro 2] == $tier_y} { lappend edges [lrange $macro 0 1] }
+}
+set edges    [lsort -real -index 0 $edges]
+set centres  {}
+for {set i 1} {$i < [llength $edges]} {incr i} {
+  set left  [lindex $edges [expr {$i - 1}] 1]
+  set right [lindex $edges $i 0]
+  if {$right - $left > 1.0} { lappend centres [expr {($left + $right) / 2.0}] }
+}
+set channel_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+for {set i 1} {$i < [llength $centres]} {incr i} {
+  set step [expr {[lindex $centres $i] - [lindex $centres [expr {$i - 1}]]}]
+  if {abs($step - $channel_pitch) > 0.001} {
+    error "SRAM channels are not evenly spaced: [join $centres {, }]"
+  }
+}
+set m7_pitch  [expr {$channel_pitch / 4.0}]
+set m7_offset [expr {fmod([lindex $centres 0] + 2.0 - $core_x, $m7_pitch)}]
+set m9_pitch  [expr {$channel_pitch / 2.0}]
+set m9_offset [expr {fmod([lindex $centres 0] - 1.32 - $core_x, $m9_pitch)}]
+puts [format "channels  %s um, M7 pitch %.3f offset %.3f, M9 pitch %.3f offset %.3f" \
+  [join [lmap centre $centres {format %.3f $centre}] {, }] $m7_pitch $m7_offset $m9_pitch $m9_offset]
+
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.04  -pitch $m9_pitch -offset $m9_offset
 
 # Cut pitches keep the V6, V7 and V8 arrays inside the kit's cut spacing,
 # which the default arrays break on wide straps.

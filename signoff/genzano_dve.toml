@@ -91,7 +91,7 @@ reason = "toggle event synchronizers, a two-flop bit_sync and an edge detector i
 # A chain ends with its hclk flops, and scan_out is timed against core_clk
 [[crossing]]
 scheme = "other"
-from   = ["u_config_sync.committed_q*", "u_config_sync.transmit_q*", "u_regs.mask_q*", "u_regs.phase_word_q*"]
+from   = ["u_config_sync.committed_q*", "u_config_sync.transmit_q*", "u_regs.mask_q*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out carries the last flop of a chain, which only the shift mode reads"
@@ -116,71 +116,71 @@ reason = "the bin index and the read data are held while the request or the ackn
 mode     = "func"
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 138.126, 58.204], ["M9", 138.126, 75.204], ["M9", 129.766, 58.204], ["M9", 129.766, 75.204],
-  ["M9", 113.406, 58.204], ["M9", 113.406, 75.204], ["M9", 105.046, 58.204], ["M9", 105.046, 75.204],
-  ["M9", 262.446, 13.504], ["M9", 262.446, 25.104], ["M9", 254.086, 13.504], ["M9", 254.086, 25.104],
-  ["M9", 237.726, 13.504], ["M9", 237.726, 25.104], ["M9", 229.366, 13.504], ["M9", 229.366, 25.104],
-  ["M9", 221.006, 13.504], ["M9", 221.006, 25.104], ["M9", 212.646, 13.504], ["M9", 212.646, 25.104],
-  ["M9", 196.286, 13.504], ["M9", 196.286, 25.104], ["M9", 187.926, 13.504], ["M9", 187.926, 25.104],
-  ["M9", 179.566, 13.504], ["M9", 179.566, 25.104], ["M9", 171.206, 13.504], ["M9", 171.206, 25.104],
-  ["M9", 154.846, 13.504], ["M9", 154.846, 25.104], ["M9", 146.486, 13.504], ["M9", 146.486, 25.104],
-  ["M9", 138.126, 13.504], ["M9", 138.126, 25.104], ["M9", 129.766, 13.504], ["M9", 129.766, 25.104],
-  ["M9", 262.446, 58.204], ["M9", 262.446, 75.204], ["M9", 254.086, 58.204], ["M9", 254.086, 75.204],
-  ["M9", 237.726, 58.204], ["M9", 237.726, 75.204], ["M9", 229.366, 58.204], ["M9", 229.366, 75.204],
-  ["M9", 221.006, 58.204], ["M9", 221.006, 75.204], ["M9", 212.646, 58.204], ["M9", 212.646, 75.204],
-  ["M9", 196.286, 58.204], ["M9", 196.286, 75.204], ["M9", 187.926, 58.204], ["M9", 187.926, 75.204],
-  ["M9", 179.566, 58.204], ["M9", 179.566, 75.204], ["M9", 171.206, 58.204], ["M9", 171.206, 75.204],
-  ["M9", 154.846, 58.204], ["M9", 154.846, 75.204], ["M9", 146.486, 58.204], ["M9", 146.486, 75.204],
-  ["M9", 113.406, 13.504], ["M9", 113.406, 25.104], ["M9", 105.046, 13.504], ["M9", 105.046, 25.104],
-  ["M9", 245.396, 10.904], ["M9", 245.396, 30.570], ["M9", 245.396, 50.236], ["M9", 245.396, 69.901],
-  ["M9", 245.396, 89.567], ["M9", 202.196, 9.524], ["M9", 202.196, 26.431], ["M9", 202.196, 43.337],
-  ["M9", 202.196, 60.244], ["M9", 202.196, 77.151], ["M9", 119.396, 9.572], ["M9", 119.396, 26.573],
-  ["M9", 119.396, 43.575], ["M9", 119.396, 60.576], ["M9", 119.396, 77.578], ["M9", 119.396, 94.579],
-  ["M9", 253.480, 92.752], ["M9", 231.880, 92.752], ["M9", 210.280, 92.752], ["M9", 188.680, 92.752],
-  ["M9", 167.080, 92.752], ["M9", 145.480, 92.752], ["M9", 123.880, 96.468], ["M9", 123.880, 116.197],
-  ["M9", 123.880, 135.926], ["M9", 123.880, 155.655], ["M9", 102.280, 96.468], ["M9", 102.280, 116.197],
-  ["M9", 102.280, 135.926], ["M9", 102.280, 155.655], ["M9", 80.680, 10.207], ["M9", 80.680, 28.479],
-  ["M9", 80.680, 46.751], ["M9", 80.680, 65.023], ["M9", 80.680, 83.295], ["M9", 80.680, 101.567],
-  ["M9", 80.680, 119.839], ["M9", 80.680, 138.111], ["M9", 80.680, 156.383], ["M9", 59.080, 10.207],
-  ["M9", 59.080, 28.479], ["M9", 59.080, 46.751], ["M9", 59.080, 65.023], ["M9", 59.080, 83.295],
-  ["M9", 59.080, 101.567], ["M9", 59.080, 119.839], ["M9", 59.080, 138.111], ["M9", 59.080, 156.383],
-  ["M9", 37.480, 10.207], ["M9", 37.480, 28.479], ["M9", 37.480, 46.751], ["M9", 37.480, 65.023],
-  ["M9", 37.480, 83.295], ["M9", 37.480, 101.567], ["M9", 37.480, 119.839], ["M9", 37.480, 138.111],
-  ["M9", 37.480, 156.383], ["M9", 15.880, 10.207], ["M9", 15.880, 28.479], ["M9", 15.880, 46.751],
-  ["M9", 15.880, 65.023], ["M9", 15.880, 83.295], ["M9", 15.880, 101.567], ["M9", 15.880, 119.839],
-  ["M9", 15.880, 138.111], ["M9", 15.880, 156.383],
+  ["M9", 138.126, 58.396], ["M9", 138.126, 75.396], ["M9", 129.766, 58.396], ["M9", 129.766, 75.396],
+  ["M9", 113.406, 58.396], ["M9", 113.406, 75.396], ["M9", 105.046, 58.396], ["M9", 105.046, 75.396],
+  ["M9", 262.446, 16.204], ["M9", 262.446, 33.204], ["M9", 254.086, 16.204], ["M9", 254.086, 33.204],
+  ["M9", 237.726, 16.204], ["M9", 237.726, 33.204], ["M9", 229.366, 16.204], ["M9", 229.366, 33.204],
+  ["M9", 221.006, 16.204], ["M9", 221.006, 33.204], ["M9", 212.646, 16.204], ["M9", 212.646, 33.204],
+  ["M9", 196.286, 16.204], ["M9", 196.286, 33.204], ["M9", 187.926, 16.204], ["M9", 187.926, 33.204],
+  ["M9", 179.566, 16.204], ["M9", 179.566, 33.204], ["M9", 171.206, 16.204], ["M9", 171.206, 33.204],
+  ["M9", 154.846, 16.204], ["M9", 154.846, 33.204], ["M9", 146.486, 16.204], ["M9", 146.486, 33.204],
+  ["M9", 138.126, 16.204], ["M9", 138.126, 33.204], ["M9", 129.766, 16.204], ["M9", 129.766, 33.204],
+  ["M9", 262.446, 58.396], ["M9", 262.446, 75.396], ["M9", 254.086, 58.396], ["M9", 254.086, 75.396],
+  ["M9", 237.726, 58.396], ["M9", 237.726, 75.396], ["M9", 229.366, 58.396], ["M9", 229.366, 75.396],
+  ["M9", 221.006, 58.396], ["M9", 221.006, 75.396], ["M9", 212.646, 58.396], ["M9", 212.646, 75.396],
+  ["M9", 196.286, 58.396], ["M9", 196.286, 75.396], ["M9", 187.926, 58.396], ["M9", 187.926, 75.396],
+  ["M9", 179.566, 58.396], ["M9", 179.566, 75.396], ["M9", 171.206, 58.396], ["M9", 171.206, 75.396],
+  ["M9", 154.846, 58.396], ["M9", 154.846, 75.396], ["M9", 146.486, 58.396], ["M9", 146.486, 75.396],
+  ["M9", 113.406, 16.204], ["M9", 113.406, 33.204], ["M9", 105.046, 16.204], ["M9", 105.046, 33.204],
+  ["M9", 246.226, 10.854], ["M9", 246.226, 30.420], ["M9", 246.226, 49.986], ["M9", 246.226, 69.551],
+  ["M9", 246.226, 89.117], ["M9", 225.506, 92.848], ["M9", 204.786, 10.854], ["M9", 204.786, 30.420],
+  ["M9", 204.786, 49.986], ["M9", 204.786, 69.551], ["M9", 204.786, 89.117], ["M9", 184.066, 92.848],
+  ["M9", 163.346, 10.854], ["M9", 163.346, 30.420], ["M9", 163.346, 49.986], ["M9", 163.346, 69.551],
+  ["M9", 163.346, 89.117], ["M9", 142.626, 96.636], ["M9", 142.626, 116.317], ["M9", 142.626, 135.998],
+  ["M9", 142.626, 155.679], ["M9", 121.906, 10.207], ["M9", 121.906, 28.479], ["M9", 121.906, 46.751],
+  ["M9", 121.906, 65.023], ["M9", 121.906, 83.295], ["M9", 121.906, 101.567], ["M9", 121.906, 119.839],
+  ["M9", 121.906, 138.111], ["M9", 121.906, 156.383], ["M9", 101.186, 96.636], ["M9", 101.186, 116.317],
+  ["M9", 101.186, 135.998], ["M9", 101.186, 155.679], ["M9", 80.466, 10.207], ["M9", 80.466, 28.479],
+  ["M9", 80.466, 46.751], ["M9", 80.466, 65.023], ["M9", 80.466, 83.295], ["M9", 80.466, 101.567],
+  ["M9", 80.466, 119.839], ["M9", 80.466, 138.111], ["M9", 80.466, 156.383], ["M9", 59.746, 10.207],
+  ["M9", 59.746, 28.479], ["M9", 59.746, 46.751], ["M9", 59.746, 65.023], ["M9", 59.746, 83.295],
+  ["M9", 59.746, 101.567], ["M9", 59.746, 119.839], ["M9", 59.746, 138.111], ["M9", 59.746, 156.383],
+  ["M9", 39.026, 10.207], ["M9", 39.026, 28.479], ["M9", 39.026, 46.751], ["M9", 39.026, 65.023],
+  ["M9", 39.026, 83.295], ["M9", 39.026, 101.567], ["M9", 39.026, 119.839], ["M9", 39.026, 138.111],
+  ["M9", 39.026, 156.383], ["M9", 18.306, 10.207], ["M9", 18.306, 28.479], ["M9", 18.306, 46.751],
+  ["M9", 18.306, 65.023], ["M9", 18.306, 83.295], ["M9", 18.306, 101.567], ["M9", 18.306, 119.839],
+  ["M9", 18.306, 138.111], ["M9", 18.306, 156.383]
 ]
 sources.VSS = [
-  ["M9", 133.946, 60.904], ["M9", 133.946, 72.504], ["M9", 125.586, 60.904], ["M9", 125.586, 72.504],
-  ["M9", 109.226, 60.904], ["M9", 109.226, 72.504], ["M9", 100.866, 60.904], ["M9", 100.866, 72.504],
+  ["M9", 133.946, 61.096], ["M9", 133.946, 72.696], ["M9", 125.586, 61.096], ["M9", 125.586, 72.696],
+  ["M9", 109.226, 61.096], ["M9", 109.226, 72.696], ["M9", 100.866, 61.096], ["M9", 100.866, 72.696],
   ["M9", 258.266, 10.804], ["M9", 258.266, 27.804], ["M9", 249.906, 10.804], ["M9", 249.906, 27.804],
   ["M9", 233.546, 10.804], ["M9", 233.546, 27.804], ["M9", 216.826, 10.804], ["M9", 216.826, 27.804],
   ["M9", 208.466, 10.804], ["M9", 208.466, 27.804], ["M9", 192.106, 10.804], ["M9", 192.106, 27.804],
   ["M9", 175.386, 10.804], ["M9", 175.386, 27.804], ["M9", 167.026, 10.804], ["M9", 167.026, 27.804],
   ["M9", 150.666, 10.804], ["M9", 150.666, 27.804], ["M9", 133.946, 10.804], ["M9", 133.946, 27.804],
-  ["M9", 125.586, 10.804], ["M9", 125.586, 27.804], ["M9", 258.266, 60.904], ["M9", 258.266, 72.504],
-  ["M9", 249.906, 60.904], ["M9", 249.906, 72.504], ["M9", 233.546, 60.904], ["M9", 233.546, 72.504],
-  ["M9", 216.826, 60.904], ["M9", 216.826, 72.504], ["M9", 208.466, 60.904], ["M9", 208.466, 72.504],
-  ["M9", 192.106, 60.904], ["M9", 192.106, 72.504], ["M9", 175.386, 60.904], ["M9", 175.386, 72.504],
-  ["M9", 167.026, 60.904], ["M9", 167.026, 72.504], ["M9", 150.666, 60.904], ["M9", 150.666, 72.504],
+  ["M9", 125.586, 10.804], ["M9", 125.586, 27.804], ["M9", 258.266, 61.096], ["M9", 258.266, 72.696],
+  ["M9", 249.906, 61.096], ["M9", 249.906, 72.696], ["M9", 233.546, 61.096], ["M9", 233.546, 72.696],
+  ["M9", 216.826, 61.096], ["M9", 216.826, 72.696], ["M9", 208.466, 61.096], ["M9", 208.466, 72.696],
+  ["M9", 192.106, 61.096], ["M9", 192.106, 72.696], ["M9", 175.386, 61.096], ["M9", 175.386, 72.696],
+  ["M9", 167.026, 61.096], ["M9", 167.026, 72.696], ["M9", 150.666, 61.096], ["M9", 150.666, 72.696],
   ["M9", 109.226, 10.804], ["M9", 109.226, 27.804], ["M9", 100.866, 10.804], ["M9", 100.866, 27.804],
-  ["M9", 246.756, 10.904], ["M9", 246.756, 30.570], ["M9", 246.756, 50.236], ["M9", 246.756, 69.901],
-  ["M9", 246.756, 89.567], ["M9", 204.836, 10.854], ["M9", 204.836, 30.420], ["M9", 204.836, 49.986],
-  ["M9", 204.836, 69.551], ["M9", 204.836, 89.117], ["M9", 120.756, 9.572], ["M9", 120.756, 26.573],
-  ["M9", 120.756, 43.575], ["M9", 120.756, 60.576], ["M9", 120.756, 77.578], ["M9", 120.756, 94.579],
-  ["M9", 264.280, 92.752], ["M9", 242.680, 92.752], ["M9", 221.080, 92.752], ["M9", 199.480, 92.752],
-  ["M9", 177.880, 92.752], ["M9", 156.280, 92.752], ["M9", 134.680, 96.468], ["M9", 134.680, 116.197],
-  ["M9", 134.680, 135.926], ["M9", 134.680, 155.655], ["M9", 113.080, 96.468], ["M9", 113.080, 116.197],
-  ["M9", 113.080, 135.926], ["M9", 113.080, 155.655], ["M9", 91.480, 10.207], ["M9", 91.480, 28.479],
-  ["M9", 91.480, 46.751], ["M9", 91.480, 65.023], ["M9", 91.480, 83.295], ["M9", 91.480, 101.567],
-  ["M9", 91.480, 119.839], ["M9", 91.480, 138.111], ["M9", 91.480, 156.383], ["M9", 69.880, 10.207],
-  ["M9", 69.880, 28.479], ["M9", 69.880, 46.751], ["M9", 69.880, 65.023], ["M9", 69.880, 83.295],
-  ["M9", 69.880, 101.567], ["M9", 69.880, 119.839], ["M9", 69.880, 138.111], ["M9", 69.880, 156.383],
-  ["M9", 48.280, 10.207], ["M9", 48.280, 28.479], ["M9", 48.280, 46.751], ["M9", 48.280, 65.023],
-  ["M9", 48.280, 83.295], ["M9", 48.280, 101.567], ["M9", 48.280, 119.839], ["M9", 48.280, 138.111],
-  ["M9", 48.280, 156.383], ["M9", 26.680, 10.207], ["M9", 26.680, 28.479], ["M9", 26.680, 46.751],
-  ["M9", 26.680, 65.023], ["M9", 26.680, 83.295], ["M9", 26.680, 101.567], ["M9", 26.680, 119.839],
-  ["M9", 26.680, 138.111], ["M9", 26.680, 156.383], ["M9", 5.080, 10.207], ["M9", 5.080, 28.479],
-  ["M9", 5.080, 46.751], ["M9", 5.080, 65.023], ["M9", 5.080, 83.295], ["M9", 5.080, 101.567],
-  ["M9", 5.080, 119.839], ["M9", 5.080, 138.111], ["M9", 5.080, 156.383],
+  ["M9", 264.306, 92.848], ["M9", 243.586, 10.854], ["M9", 243.586, 30.420], ["M9", 243.586, 49.986],
+  ["M9", 243.586, 69.551], ["M9", 243.586, 89.117], ["M9", 222.866, 92.848], ["M9", 202.146, 10.854],
+  ["M9", 202.146, 30.420], ["M9", 202.146, 49.986], ["M9", 202.146, 69.551], ["M9", 202.146, 89.117],
+  ["M9", 181.426, 92.848], ["M9", 160.706, 10.854], ["M9", 160.706, 30.420], ["M9", 160.706, 49.986],
+  ["M9", 160.706, 69.551], ["M9", 160.706, 89.117], ["M9", 139.986, 96.636], ["M9", 139.986, 116.317],
+  ["M9", 139.986, 135.998], ["M9", 139.986, 155.679], ["M9", 119.266, 10.207], ["M9", 119.266, 28.479],
+  ["M9", 119.266, 46.751], ["M9", 119.266, 65.023], ["M9", 119.266, 83.295], ["M9", 119.266, 101.567],
+  ["M9", 119.266, 119.839], ["M9", 119.266, 138.111], ["M9", 119.266, 156.383], ["M9", 98.546, 96.636],
+  ["M9", 98.546, 116.317], ["M9", 98.546, 135.998], ["M9", 98.546, 155.679], ["M9", 77.826, 10.207],
+  ["M9", 77.826, 28.479], ["M9", 77.826, 46.751], ["M9", 77.826, 65.023], ["M9", 77.826, 83.295],
+  ["M9", 77.826, 101.567], ["M9", 77.826, 119.839], ["M9", 77.826, 138.111], ["M9", 77.826, 156.383],
+  ["M9", 57.106, 10.207], ["M9", 57.106, 28.479], ["M9", 57.106, 46.751], ["M9", 57.106, 65.023],
+  ["M9", 57.106, 83.295], ["M9", 57.106, 101.567], ["M9", 57.106, 119.839], ["M9", 57.106, 138.111],
+  ["M9", 57.106, 156.383], ["M9", 36.386, 10.207], ["M9", 36.386, 28.479], ["M9", 36.386, 46.751],
+  ["M9", 36.386, 65.023], ["M9", 36.386, 83.295], ["M9", 36.386, 101.567], ["M9", 36.386, 119.839],
+  ["M9", 36.386, 138.111], ["M9", 36.386, 156.383], ["M9", 15.666, 10.207], ["M9", 15.666, 28.479],
+  ["M9", 15.666, 46.751], ["M9", 15.666, 65.023], ["M9", 15.666, 83.295], ["M9", 15.666, 101.567],
+  ["M9", 15.666, 119.839], ["M9", 15.666, 138.111], ["M9", 15.666, 156.383]
 ]
