@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk   Floorplan, scan and Vt checks of the placed design
+# checks.mk   Floorplan, scan, Vt and final database checks
 # ==============================================================================
 
 CHECK_DIR      ?= $(BUILD_DIR)/checks
@@ -13,9 +13,9 @@ VT_MIN_RVT     := 35
 VT_MIX_HOLD    ?=
 
 # Steps of make ci, in order
-CI_STEPS       := check place final equiv early check-floorplan
+CI_STEPS       := check place final check-flow equiv early check-floorplan
 
-.PHONY: check-floorplan check-floorplan-cases vt-mix
+.PHONY: check-floorplan check-floorplan-cases check-flow vt-mix
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan
@@ -45,6 +45,24 @@ check-floorplan-cases: $(PLACED_DEF) $(SYNTH_NETLIST)
 	  fi; \
 	done < $(CHECK_DIR)/cases/cases.txt; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Final database
+# ------------------------------------------------------------------------------
+
+FLOW_CHECK_DEF ?= $(FINAL_DEF)
+PENDING_FILE   ?= signoff/pending
+
+# Run in the layout tool, because OpenROAD takes minutes to read the SDC's
+# port budgets and to check the grid of this design
+check-flow: $(FLOW_CHECK_DEF)
+	@mkdir -p $(CHECK_DIR)
+	@DEF_FILE=$(FLOW_CHECK_DEF) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_DIR)/reports PENDING_FILE=$(PENDING_FILE) \
+	  SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) NUM_CORES=4 \
+	  $(LAYOUT_TOOL) -exit scripts/check_flow.tcl > $(CHECK_DIR)/flow.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|PENDING|NOTE|check_flow)|^Error' $(CHECK_DIR)/flow.log; \
+	  if [ $$status -ne 0 ]; then echo "check-flow: exit $$status, see $(CHECK_DIR)/flow.log"; fi; \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Netlist of the placed design
