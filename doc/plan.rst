@@ -487,6 +487,23 @@ Strip under the notch  115.2 x 12.0 um  0.6H - 84.0
 Standard-cell area     22,351 um2       core less the macros, density 45 %
 ====================== ================ ====================================
 
+The outline was fixed at RTL freeze from the synthesized netlist at two
+lanes (10,940 um2 of cells at their scan sizes). The floorplan script keeps
+a core margin of four rows on every edge, also inside the notch, and snaps
+every edge to rows and sites. The frozen figures are given in the table
+below, as the floorplan check reads them from the placed database.
+
+====================== ==================== ===============================
+Quantity               Frozen value         Note
+====================== ==================== ===============================
+Width W                266.706 um           1.601H
+Height H               166.590 um           609 rows of 0.27 um and margin
+Notch                  120.042 x 66.690 um  0.450W x 0.400H
+Reentrant corner       (146.664, 99.900)
+Core area              35,494 um2           notched core inside the margin
+Utilization            62.9 %               cells, taps and SRAMs, 22,323 um2
+====================== ==================== ===============================
+
 7.2 SRAM band
 -------------
 

@@ -46,6 +46,51 @@ runs/signoff_full.rst); the other runs are recorded in runs/.
 The open items stand in signoff/pending with their figures. Only a run of the
 sign-off command that ends in SIGNOFF PASS signs the block off.
 
+## Status
+
+RTL freeze is declared at commit e8f2de4, the commit that keeps the reset
+synchronizer's scan bypass an AND-OR. From there an RTL change needs a reason
+from a report, a review or a failing test, and the outline stays at
+W 266.706 um by H 166.590 um with a notch of 120.042 um by 66.690 um (core
+35,494 um2), as doc/plan.rst section 7.1 states.
+
+Closed: the specification, review table, interlock models, reference model,
+RTL at full size, testbench, constraints of both modes, every flow stage from
+synthesis to GDS, the leakage recovery and hand-off scripts, and the
+project's own checks (scan flush through every chain, four-state check after
+reset, floorplan and scan targets, flow gate, Vt mix, equivalence).
+
+Open, each with its row in signoff/pending:
+
+* Static IR drop. Run S2 read 11.9% on VDD and 12.4% on VSS in the second
+  SRAM channel, which the grid fed from above the band only. The grid now
+  places M7 and M9 straps in every channel; the drop of the new grid is
+  given in runs/ once measured.
+* Slew on the scan-enable tree, 48 pins at up to 270 ps in run S2. The
+  route and ECO stages now repair it with the scan case analysis lifted; the
+  flow's extraction shows no violation, and no sign-off run has judged it.
+* The record of sign-off figures, written by the first run that passes.
+* The router's 264 markers where the CSI pins touch the notch edge, which
+  sign-off's routing check does not count.
+
+No sign-off run has been made on the database after these changes or on the
+recovered database, so the block is not signed off.
+
+## Own checks
+
+The sign-off command is not copied, wrapped or tested here. The project's
+own scripts cover what it does not measure, and `make signoff` runs the
+command on the final and the recovered database and then these scripts.
+
+| Target | Checks |
+|---|---|
+| `make scan-flush` | shift through all 16 chains of the scan-inserted netlist, chain lengths and balance |
+| `make xcheck` | four-state simulation from X, every control output known after reset |
+| `make check-floorplan` | outline, utilization on the notched core, keep-outs, pin sides and CSI order, macros, chains, layers |
+| `make check-flow` | SDC matches, constrained endpoints, slack in both modes at SS and FF, placement, supplies, routed nets, router markers |
+| `make vt-mix` | instance share of each Vt flavour |
+| `make equiv` | equivalence of the last netlist of the flow with the RTL |
+
 ## Documents
 
 | Document | Content |
@@ -56,7 +101,7 @@ sign-off command that ends in SIGNOFF PASS signs the block off.
 | doc/design_review.rst | Review findings with their fixes and covering tests |
 | model/README.rst | Protocol models of the overwrite interlock |
 | runs/ | Run table and records |
-| tools/README.rst | Tool versions and which tool runs each step |
+| tools/README.rst | Tool versions and which tool runs each step; everything that names a tool is in tools/ |
 
 ## Building
 
@@ -72,7 +117,11 @@ be a link to a cache folder.
 | `make model` | interlock models (rumur), not part of CI |
 | `make synth` | synthesized netlist |
 | `make place` | floorplan, grid, scan and placement |
+| `make final` | clock trees, routing, ECO stage and the final GDS |
+| `make recover` | leakage recovery by Vt swaps on the routed database |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, scan-inserted netlist, SPEF and SDC |
 | `make early` | sign-off constraint check on the placed design |
+| `make signoff` | the whole sign-off of the final and recovered database, then the own checks |
 | `make ci` | the CI test command |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
