@@ -48,7 +48,7 @@ all on M4. Each names one of the 132 CSI pins against an obstruction with no
 owner, and each lies at x = 146.664 um, the notch's inner edge. They are the
 markers that run R3 left (see the run record on routing into the SRAM band),
 and sign-off's own routing check counts none of them, so they are listed in
-the pending file under ``genzano_dve:flow:router_markers/notch``; markers anywhere else fail ``router_markers/other``.
+the pending file under ``check-flow/router_markers/notch``; markers anywhere else fail ``router_markers/other``.
 
 2 Damaged inputs
 ================

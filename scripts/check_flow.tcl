@@ -58,7 +58,7 @@ set file [open $pending_file]
 foreach line [split [read $file] \n] {
   if {[regexp {^\s*(#|$)} $line]} continue
   if {[regexp {^(\S+)\s+(.*)$} $line -> key reason] || [regexp {^(\S+)$} $line -> key]} {
-    set prefix "$design:flow:"
+    set prefix "check-flow/"
     if {[string first $prefix $key] == 0} {
       dict set pending [string range $key [string length $prefix] end] 1
     }
