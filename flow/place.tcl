@@ -31,6 +31,17 @@ source flow/stitch.tcl
 # After stitching, so that the scan outputs get their buffers too
 buffer_ports -inputs -outputs
 
+# buffer_ports leaves a reset pin that feeds asynchronous clears unbuffered,
+# so each reset pin that still meets logic directly gets its buffer here
+foreach port {core_rst_n hresetn} {
+  set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  set direct [lsearch -all -inline -not -glob [get_full_name $loads] *input*]
+  if {[llength $direct] > 0} {
+    insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
