@@ -11,3 +11,6 @@ R3,route,15.9,0,9.8,0,264,23541,2fb3398
 S2,signoff,24.4,0,9.0,0,0,23541,2fb3398
 R4,route,18.7,0,9.8,0,264,,2fb3398
 V1,recover,24.7,0,9.0,0,,23541,e439abd
+R5,route,6.1,0,9.9,0,264,23608,db80749
+S3,signoff_partial,,,,,,23608,db80749
+R6,route,5.9,0,9.5,0,264,,b890a8c

@@ -10,16 +10,19 @@ an alpha-beta velocity tracker. One record per sweep leaves on a 64-bit
 AXI4-Stream, and a 32-bit AHB-Lite slave carries configuration and profile
 read-back. The block is built with `LANES` = 2 Doppler lanes.
 
-![Placed layout](doc/images/genzano_dve_place.png)
+![Routed layout of run R6](doc/images/genzano_dve_route.png)
 
 The design is **not signed off**. The status of each target is given below.
 
 ## Targets and results
 
 The table below gives each target of the specification against the latest
-measured figure and the run that made it. Run S2 is the first full
-sign-off, on the routed database of commit e439abd's flow (record
-runs/signoff_full.rst); the other runs are recorded in runs/.
+measured figure and the run that made it. Run S2 is the first full sign-off,
+on the routed database of run R3 (record runs/signoff_full.rst). Runs S3 and
+S4 are partial sign-off runs on the databases after the fixes that S2 called
+for (runs R5 and R6, record runs/fix_reset_grid.rst). The flow's own slack
+on the latest database (R6) is +5.9 ps setup at SS and +9.5 ps hold at FF.
+The other runs are recorded in runs/.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
@@ -29,9 +32,9 @@ runs/signoff_full.rst); the other runs are recorded in runs/.
 | Scan shift | 100 MHz | setup +4.73 ns at SS, hold +9.0 ps at FF | S2 | met |
 | Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass, port-register skew 13.5 ps | S2 | met |
 | Signal layers | M1 to M7 | signal wires on M2 to M7 only | S2 | met |
-| Static IR drop | 3% per rail | VDD 11.9%, VSS 12.4% in one SRAM channel | S2 | open |
-| Slew, capacitance, fanout | Liberty and 200 ps | 48 scan-enable pins at up to 270 ps at SS | S2 | open, repair in the flow since |
-| Clock-domain crossings | every crossing with a scheme | core reset bypass has a consensus term | S2 | open |
+| Static IR drop | 3% per rail | VDD 1.53%, VSS 2.05% (S2 had 11.9% in one SRAM channel) | S3 | met |
+| Slew, capacitance, fanout | Liberty and 200 ps | no pin over a limit (S2 had 48 scan-enable pins) | S3 | met |
+| Clock-domain crossings | every crossing with a scheme | 9 of 9 items pass after the reset bypass fix | S3 | met |
 | Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 6.9%, RVT 74.2% | V1 (trial) | met in trial, not signed off |
 | Size | about 82,000 placed instances and 16 SRAMs | 81,519 placed cells, 16 SRAMs, LANES = 2 | Y1, S2 | met |
 | Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | P2 | met |
@@ -62,19 +65,15 @@ reset, floorplan and scan targets, flow gate, Vt mix, equivalence).
 
 Open, each with its row in signoff/pending:
 
-* Static IR drop. Run S2 read 11.9% on VDD and 12.4% on VSS in the second
-  SRAM channel, which the grid fed from above the band only. The grid now
-  places M7 and M9 straps in every channel; the drop of the new grid is
-  given in runs/ once measured.
-* Slew on the scan-enable tree, 48 pins at up to 270 ps in run S2. The
-  route and ECO stages now repair it with the scan case analysis lifted; the
-  flow's extraction shows no violation, and no sign-off run has judged it.
-* The record of sign-off figures, written by the first run that passes.
+* The record of sign-off figures (runs/signoff.csv), written by the first
+  run that passes.
 * The router's 264 markers where the CSI pins touch the notch edge, which
-  sign-off's routing check does not count.
+  sign-off's routing check does not count (key check-flow/router_markers/notch).
 
-No sign-off run has been made on the database after these changes or on the
-recovered database, so the block is not signed off.
+Not yet run: a whole sign-off of the latest database (R6) and of the
+recovered database, and `make signoff` end to end. The fixes after run S2
+were judged only by the partial runs S3 and S4, so the block is not signed
+off.
 
 ## Own checks
 
