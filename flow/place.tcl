@@ -37,8 +37,11 @@ foreach port {core_rst_n hresetn} {
   set loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
   set direct [lsearch -all -inline -not -glob [get_full_name $loads] *input*]
   if {[llength $direct] > 0} {
-    insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name ${port}_buffer -net_name ${port}_buffered
+    set buffer [insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered]
+
+    # Later repairs would take a lone buffer on an untimed reset pin out again
+    set_dont_touch $buffer
   }
 }
 
