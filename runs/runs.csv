@@ -14,3 +14,6 @@ V1,recover,24.7,0,9.0,0,,23541,e439abd
 R5,route,6.1,0,9.9,0,264,23608,db80749
 S3,signoff_partial,,,,,,23608,db80749
 R6,route,5.9,0,9.5,0,264,,b890a8c
+S4,signoff_partial,,,,,,,b890a8c
+R7,route,5.4,0,8.9,0,264,,764f391
+S5,signoff_partial,,,,,,,764f391

@@ -18,10 +18,10 @@ The design is **not signed off**. The status of each target is given below.
 
 The table below gives each target of the specification against the latest
 measured figure and the run that made it. Run S2 is the first full sign-off,
-on the routed database of run R3 (record runs/signoff_full.rst). Runs S3 and
-S4 are partial sign-off runs on the databases after the fixes that S2 called
-for (runs R5 and R6, record runs/fix_reset_grid.rst). The flow's own slack
-on the latest database (R6) is +5.9 ps setup at SS and +9.5 ps hold at FF.
+on the routed database of run R3 (record runs/signoff_full.rst). Runs S3 to
+S5 are partial sign-off runs on the databases after the fixes that S2 called
+for (runs R5 to R7, record runs/fix_reset_grid.rst). The flow's own slack on
+the latest database (R7) is +5.4 ps setup at SS and +8.9 ps hold at FF.
 The other runs are recorded in runs/.
 
 | Target | Specification | Measured | Run | Status |
@@ -33,7 +33,7 @@ The other runs are recorded in runs/.
 | Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass, port-register skew 13.5 ps | S2 | met |
 | Signal layers | M1 to M7 | signal wires on M2 to M7 only | S2 | met |
 | Static IR drop | 3% per rail | VDD 1.53%, VSS 2.05% (S2 had 11.9% in one SRAM channel) | S3 | met |
-| Slew, capacitance, fanout | Liberty and 200 ps | no pin over a limit (S2 had 48 scan-enable pins) | S3 | met |
+| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass (S2 had 48 scan-enable pins over) | S5 | met |
 | Clock-domain crossings | every crossing with a scheme | 9 of 9 items pass after the reset bypass fix | S3 | met |
 | Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 6.9%, RVT 74.2% | V1 (trial) | met in trial, not signed off |
 | Size | about 82,000 placed instances and 16 SRAMs | 81,519 placed cells, 16 SRAMs, LANES = 2 | Y1, S2 | met |
@@ -70,9 +70,9 @@ Open, each with its row in signoff/pending:
 * The router's 264 markers where the CSI pins touch the notch edge, which
   sign-off's routing check does not count (key check-flow/router_markers/notch).
 
-Not yet run: a whole sign-off of the latest database (R6) and of the
+Not yet run: a whole sign-off of the latest database (R7) and of the
 recovered database, and `make signoff` end to end. The fixes after run S2
-were judged only by the partial runs S3 and S4, so the block is not signed
+were judged only by the partial runs S3 to S5, so the block is not signed
 off.
 
 ## Own checks
