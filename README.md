@@ -22,7 +22,8 @@ on the routed database of run R3 (record runs/signoff_full.rst). Runs S3 to
 S5 are partial sign-off runs on the databases after the fixes that S2 called
 for (runs R5 to R7, record runs/fix_reset_grid.rst). The flow's own slack on
 the latest database (R7) is +5.4 ps setup at SS and +8.9 ps hold at FF.
-The other runs are recorded in runs/.
+The other runs are recorded in runs/, and runs/runs.csv gives the commit
+that each run was made from.
 
 | Target | Specification | Measured | Run | Status |
 |---|---|---|---|---|
