@@ -55,3 +55,23 @@ The SRAM clock pins led the lane input registers by 30.9 to 38.6 ps at SS and
 20.5 to 25.0 ps at FF on the flow's extraction. The drop check used 130 VDD
 and 127 VSS feed points 20 um apart on the M9 straps. The DRC deck ran on a
 sample of windows only, and the SRAMs have no layout in the GDS.
+
+The report's lines for the checks that decided the next steps read as
+follows (``build/signoff_full/report.json``).
+
+::
+
+   PASS  slack
+   PASS  clocks
+   PASS  routing
+   PASS  drc
+   PASS  lvs
+   FAIL  crossings
+         fail reset/core_rst_n: core_rst_n reaches u_config_sync.u_shadow_gate.u_icg.ENA, which is no flip-flop, ...
+   FAIL  ir
+         fail drop/VDD: 11.87 % (at most 3), 83.1 mV at u_history.u_read_mux._0329_ (159.273, 4.05)
+         fail drop/VSS: 12.371 % (at most 3), 86.6 mV at rebuffer8433 (159.3, 3.78)
+   FAIL  electrical
+         fail slew/func/SS: 48 pins over; worst rebuffer1163/A 0.2696 ns (at most 0.2)
+         fail slew/shift/SS: 48 pins over; worst rebuffer1163/A 0.2696 ns (at most 0.2)
+   SIGNOFF FAIL

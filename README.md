@@ -23,29 +23,30 @@ S5 are partial sign-off runs on the databases after the fixes that S2 called
 for (runs R5 to R7, record runs/fix_reset_grid.rst). The flow's own slack on
 the latest database (R7) is +5.4 ps setup at SS and +8.9 ps hold at FF.
 The other runs are recorded in runs/, and runs/runs.csv gives the commit
-that each run was made from.
+that each run was made from. Run S2 judged a database built from the flow
+that commit e439abd holds, with the same RTL as commit 2fb3398.
 
-| Target | Specification | Measured | Run | Status |
+| Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +24.4 ps (func, SS) | S2 | met |
-| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +26.4 ps at SS, +9.0 ps at FF | S2 | met |
-| Fabric clock | 400 MHz, 75 ps | included in the slack above | S2 | met |
-| Scan shift | 100 MHz | setup +4.73 ns at SS, hold +9.0 ps at FF | S2 | met |
-| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass, port-register skew 13.5 ps | S2 | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S2 | met |
-| Static IR drop | 3% per rail | VDD 1.53%, VSS 2.05% (S2 had 11.9% in one SRAM channel) | S3 | met |
-| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass (S2 had 48 scan-enable pins over) | S5 | met |
-| Clock-domain crossings | every crossing with a scheme | 9 of 9 items pass after the reset bypass fix | S3 | met |
-| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 6.9%, RVT 74.2% | V1 (trial) | met in trial, not signed off |
-| Size | about 82,000 placed instances and 16 SRAMs | 81,519 placed cells, 16 SRAMs, LANES = 2 | Y1, S2 | met |
-| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | P2 | met |
-| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S2 bench | met |
-| Scan | 16 balanced chains | 16 chains of 908 and 909 flops, flushed | P2, scan flush | met |
-| SRAM clock branch | 0 to 50 ps before the lane registers | 30.9 to 38.6 ps (SS), 20.5 to 25.0 ps (FF) | C3 | met |
-| DRC and LVS | no error beyond a stock block's | DRC clean on the windows sign-off sampled, LVS clean | S2 | met |
-| Testbench, coverage, mutants | bars of the sign-off command | 12 runs pass, lines 96.6%, branches 94.5%, mutants 30 of 30 and 18 of 20 | S2 | met |
-| Equivalence | final netlist equal to the RTL | proved | S2 | met |
-| Power | reported | 163.4 mW on the workload at TT, 124.2 mW in the SRAMs | S2 | reported |
+| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +24.4 ps (func, SS) | S2 (e439abd) | met |
+| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +26.4 ps at SS, +9.0 ps at FF | S2 (e439abd) | met |
+| Fabric clock | 400 MHz, 75 ps | included in the slack above | S2 (e439abd) | met |
+| Scan shift | 100 MHz | setup +4.73 ns at SS, hold +9.0 ps at FF | S2 (e439abd) | met |
+| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass, port-register skew 13.5 ps | S2 (e439abd) | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S2 (e439abd) | met |
+| Static IR drop | 3% per rail | VDD 1.53%, VSS 2.05% (S2 had 11.9% in one SRAM channel) | S3 (db80749) | met |
+| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass (S2 had 48 scan-enable pins over) | S5 (764f391) | met |
+| Clock-domain crossings | every crossing with a scheme | 9 of 9 items pass after the reset bypass fix | S3 (db80749) | met |
+| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 6.9%, RVT 74.2% | V1 (e439abd), trial | met in trial, not signed off |
+| Size | about 82,000 placed instances and 16 SRAMs | 81,519 placed cells, 16 SRAMs, LANES = 2 | Y1 (9666707), S2 (e439abd) | met |
+| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | P2 (9666707) | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S2 (e439abd), bench | met |
+| Scan | 16 balanced chains | 16 chains of 908 and 909 flops, flushed | P2 (9666707), scan flush (9480164) | met |
+| SRAM clock branch | 0 to 50 ps before the lane registers | 30.9 to 38.6 ps (SS), 20.5 to 25.0 ps (FF) | C3 (e439abd) | met |
+| DRC and LVS | no error beyond a stock block's | DRC clean on the windows sign-off sampled, LVS clean | S2 (e439abd) | met |
+| Testbench, coverage, mutants | bars of the sign-off command | 12 runs pass, lines 96.6%, branches 94.5%, mutants 30 of 30 and 18 of 20 | S2 (e439abd) | met |
+| Equivalence | final netlist equal to the RTL | proved | S2 (e439abd) | met |
+| Power | reported | 163.4 mW on the workload at TT, 124.2 mW in the SRAMs | S2 (e439abd) | reported |
 
 The open items stand in signoff/pending with their figures. Only a run of the
 sign-off command that ends in SIGNOFF PASS signs the block off.
