@@ -62,11 +62,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_sram_clock
 
-# Routing takes 10 to 15 ps off the lead that placed wires give, so the branch
-# is built early. Where it comes out earlier still, a chain of buffers at the
-# tap delays it until no SRAM pin leads the lane input registers by over 60 ps
-# at either corner, as long as no lead falls below 20 ps.
-set step  20.0
+# Routing takes 12 to 13 ps off the SS lead that placed wires give, and 7 ps
+# off the FF lead, so the branch is built early. Where it comes out earlier
+# still, a chain of buffers at the tap delays it until no SRAM pin leads the
+# lane input registers by over 50 ps at either corner, as long as no lead
+# falls below 15 ps. A buffer takes about 10 ps off the FF lead.
+set step  10.0
 set trims 0
 set last  ""
 while {$trims < 16} {
@@ -77,7 +78,7 @@ while {$trims < 16} {
     set most  [expr {max($most, [lindex $values 2])}]
   }
   if {$last ne ""} { set step [expr {max(5.0, $last - $least)}] }
-  if {$most <= 60.0 || $least - $step < 20.0} break
+  if {$most <= 50.0 || $least - $step < 15.0} break
   set out_net [[$tap findITerm Y] getNet]
   insert_buffer -net [$out_net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
     -location [list $tap_x $tap_y] \
