@@ -15,17 +15,7 @@ set items {
   sdc/shift check_setup/shift setup/shift/ss setup/shift/ff hold/shift/ss hold/shift/ff
   placement macros supplies routed_nets router_markers/notch router_markers/other
 }
-set verdicts {}
-
-proc judge {item passed figure} {
-  global verdicts
-  dict set verdicts $item [list [expr {$passed ? "PASS" : "FAIL"}] $figure]
-}
-
-proc unjudged {item reason} {
-  global verdicts
-  dict set verdicts $item [list UNKNOWN "could not be evaluated: $reason"]
-}
+source scripts/verdicts.tcl
 
 # Runs a command and returns what it printed, the tool's warnings included
 proc captured {command} {
@@ -33,12 +23,6 @@ proc captured {command} {
   set failed [catch {uplevel 1 $command} message]
   set text [utl::redirectStringEnd]
   if {$failed} { error $message }
-  return $text
-}
-
-proc shown {names {count 4}} {
-  set text [join [lrange $names 0 [expr {$count - 1}]] {, }]
-  if {[llength $names] > $count} { append text " and [expr {[llength $names] - $count}] more" }
   return $text
 }
 

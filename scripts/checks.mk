@@ -1,5 +1,5 @@
 # ==============================================================================
-# checks.mk   Floorplan, scan, Vt and final database checks
+# checks.mk   Floorplan, scan, Vt, clock and final database checks
 # ==============================================================================
 
 CHECK_DIR      ?= $(BUILD_DIR)/checks
@@ -15,7 +15,7 @@ VT_MIX_HOLD    ?=
 # Steps of make ci, in order
 CI_STEPS       := check place final check-flow equiv early check-floorplan
 
-.PHONY: check-floorplan check-floorplan-cases check-flow vt-mix
+.PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases vt-mix
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan
@@ -63,6 +63,45 @@ check-flow: $(FLOW_CHECK_DEF)
 	  grep -E '^(PASS|FAIL|PENDING|NOTE|check_flow)|^Error' $(CHECK_DIR)/flow.log; \
 	  if [ $$status -ne 0 ]; then echo "check-flow: exit $$status, see $(CHECK_DIR)/flow.log"; fi; \
 	  exit $$status
+
+# ------------------------------------------------------------------------------
+# Clocks of a routed database
+# ------------------------------------------------------------------------------
+
+CLOCK_CHECK_DB  ?= $(FLOW_DIR)/8_final.odb
+CLOCK_CHECK_DIR ?= $(CHECK_DIR)/clocks
+CLOCK_CASE_DIR  ?= $(CHECK_DIR)/clock_cases
+
+CLOCK_CHECK = DB_FILE=$(1) OUT_DIR=$(2) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) NUM_CORES=4 \
+  $(LAYOUT_TOOL) -exit scripts/check_clocks.tcl > $(2)/clocks.log 2>&1
+
+check-clocks: $(CLOCK_CHECK_DB)
+	@mkdir -p $(CLOCK_CHECK_DIR)
+	@$(call CLOCK_CHECK,$(CLOCK_CHECK_DB),$(CLOCK_CHECK_DIR)); status=$$?; \
+	  grep -E '^(PASS|FAIL|INFO|check_clocks)|^Error' $(CLOCK_CHECK_DIR)/clocks.log; \
+	  if [ $$status -ne 0 ]; then echo "check-clocks: exit $$status, see $(CLOCK_CHECK_DIR)/clocks.log"; fi; \
+	  exit $$status
+
+# Each damaged copy of the database must fail on every item listed for it.
+# The copies take about 230 MB each.
+check-clocks-cases: $(CLOCK_CHECK_DB)
+	@mkdir -p $(CLOCK_CASE_DIR)
+	@SOURCE_DB=$(CLOCK_CHECK_DB) CASE_DIR=$(CLOCK_CASE_DIR) \
+	  $(LAYOUT_TOOL) -exit tests/cases/damage_clocks.tcl > $(CLOCK_CASE_DIR)/damage.log 2>&1 \
+	  || { tail -20 $(CLOCK_CASE_DIR)/damage.log; exit 1; }
+	@failed=0; \
+	while read -r name items; do \
+	  mkdir -p $(CLOCK_CASE_DIR)/$$name; \
+	  $(call CLOCK_CHECK,$(CLOCK_CASE_DIR)/$$name.odb,$(CLOCK_CASE_DIR)/$$name) < /dev/null; status=$$?; \
+	  for item in $$items; do \
+	    if [ $$status -eq 1 ] && grep -qE "^FAIL +$$item " $(CLOCK_CASE_DIR)/$$name/clocks.log; then \
+	      echo "caught  $$name: $$(grep -m1 -E "^FAIL +$$item " $(CLOCK_CASE_DIR)/$$name/clocks.log)"; \
+	    else \
+	      echo "missed  $$name: exit $$status, no FAIL on $$item"; failed=1; \
+	    fi; \
+	  done; \
+	done < $(CLOCK_CASE_DIR)/cases.txt; \
+	exit $$failed
 
 # ------------------------------------------------------------------------------
 # Netlist of the placed design

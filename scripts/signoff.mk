@@ -4,12 +4,18 @@
 
 SIGNOFF_OUT   := $(BUILD_DIR)/signoff
 
+# Cores of a sign-off run, pinned so that runs repeat; SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv
+SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
+
 # Steps of make signoff, in order; every step runs even after a failure
 SIGNOFF_STEPS := recover handoff signoff-final signoff-recovered \
-                 scan-flush-final xcheck check-floorplan-final vt-mix-recovered
+                 scan-flush-final xcheck check-floorplan-final check-clocks-final \
+                 check-clocks-recovered vt-mix-recovered
 
 .PHONY: signoff signoff-final signoff-recovered scan-flush-final \
-        check-floorplan-final vt-mix-recovered
+        check-floorplan-final check-clocks-final check-clocks-recovered vt-mix-recovered
 
 signoff:
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -19,10 +25,10 @@ signoff:
 # ------------------------------------------------------------------------------
 
 signoff-final: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/genzano_dve.toml --out $(SIGNOFF_OUT)/genzano_dve
+	signoff run signoff/genzano_dve.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genzano_dve
 
 signoff-recovered: $(RECOVERED_DEF) $(RECOVERED_GDS)
-	signoff run signoff/genzano_dve_recovered.toml --out $(SIGNOFF_OUT)/genzano_dve_recovered
+	signoff run signoff/genzano_dve_recovered.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/genzano_dve_recovered
 
 # ------------------------------------------------------------------------------
 # Own checks on the hand-off database
@@ -33,6 +39,12 @@ scan-flush-final: $(RECOVERED_GDS)
 
 check-floorplan-final: $(RECOVERED_DEF)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(RECOVERED_DEF) CHECK_DIR=$(BUILD_DIR)/checks_final
+
+check-clocks-final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory check-clocks CLOCK_CHECK_DB=$(FLOW_DIR)/8_final.odb CLOCK_CHECK_DIR=$(BUILD_DIR)/checks_final/clocks
+
+check-clocks-recovered: $(RECOVERED_DEF)
+	$(MAKE) --no-print-directory check-clocks CLOCK_CHECK_DB=$(FLOW_DIR)/9_recover.odb CLOCK_CHECK_DIR=$(BUILD_DIR)/checks_recovered/clocks
 
 vt-mix-recovered: $(RECOVERED_DEF)
 	$(MAKE) --no-print-directory vt-mix VT_MIX_HOLD=1 CHECK_DEF=$(RECOVERED_DEF)
