@@ -13,7 +13,7 @@ VT_MIN_RVT     := 35
 VT_MIX_HOLD    ?=
 
 # Steps of make ci, in order
-CI_STEPS       := check place final check-flow equiv early check-floorplan
+CI_STEPS       := check bench-lanes place final check-flow equiv early check-floorplan
 
 .PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases vt-mix
 

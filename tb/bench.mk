@@ -2,7 +2,9 @@
 # bench.mk   Build and run the testbench of genzano_dve
 # ============================================================================
 
-BENCH_DIR    := build/bench
+# Lanes of the design under test; other counts build in a folder of their own
+BENCH_LANES  ?= 2
+BENCH_DIR    := build/bench$(if $(filter-out 2,$(BENCH_LANES)),_lanes$(BENCH_LANES))
 BENCH_TOP    := genzano_dve_tb
 BENCH_PERIOD := 0.7407
 BENCH_JOBS   := 4
@@ -10,6 +12,9 @@ BENCH_JOBS   := 4
 BENCH_RTL    := rtl/dve_tables_pkg.sv $(filter-out rtl/dve_tables_pkg.sv,$(wildcard rtl/*.sv))
 BENCH_FILES  := tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_R.sv \
                 model/dve_ref_pkg.sv tb/genzano_dve_tb.sv
+
+# Checks on RTL signals, left out where the bench runs on a netlist
+BENCH_DEFINES := +define+BENCH_HIERARCHY_CHECKS
 
 # A run is a test name, with its seed after a colon where it needs one
 BENCH_RUNS   := workload backpressure malformed interlock readback commit \
@@ -25,7 +30,7 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES)
 	verilator --binary --timing --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o bench \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o bench -GLANES=$(BENCH_LANES) $(BENCH_DEFINES) \
 	  --build-jobs $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
@@ -48,5 +53,27 @@ bench: $(BENCH_DIR)/obj/bench
 	  else \
 	    echo "FAIL $$test seed $$seed: $$(grep -m 1 'BENCH FAIL' $$log)"; failed=1; \
 	  fi; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Other lane counts
+# ----------------------------------------------------------------------------
+
+# The block is built at two lanes, and the RTL accepts two to five. At three
+# lanes and more the write queue fills its second entry, which two lanes never do.
+BENCH_OTHER_LANES := 3 4 5
+
+.PHONY: bench-lanes
+bench-lanes:
+	@for lanes in $(BENCH_OTHER_LANES); do \
+	  $(MAKE) --no-print-directory bench BENCH_LANES=$$lanes > build/bench_lanes$$lanes.log 2>&1 & \
+	done; \
+	failed=0; \
+	for lanes in $(BENCH_OTHER_LANES); do \
+	  wait -n || failed=1; \
+	done; \
+	for lanes in $(BENCH_OTHER_LANES); do \
+	  echo "lanes $$lanes"; grep -E '^(PASS|FAIL) ' build/bench_lanes$$lanes.log || { tail -n 20 build/bench_lanes$$lanes.log; failed=1; }; \
 	done; \
 	exit $$failed

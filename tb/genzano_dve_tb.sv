@@ -2,7 +2,9 @@
 // genzano_dve_tb.sv   Self-checking testbench of the estimator
 // ============================================================================
 
-module genzano_dve_tb;
+module genzano_dve_tb #(
+  parameter int LANES = 2
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -123,7 +125,9 @@ module genzano_dve_tb;
     end
   end
 
-  genzano_dve dut (
+  genzano_dve #(
+    .LANES (LANES)
+  ) dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .hclk       (hclk),
@@ -2667,6 +2671,36 @@ module genzano_dve_tb;
       end
     end
   endtask
+
+  // ==========================================================================
+  // Checks inside the RTL hierarchy
+  // ==========================================================================
+
+  // These name RTL signals, which a netlist does not keep, so only the RTL
+  // build defines BENCH_HIERARCHY_CHECKS
+`ifdef BENCH_HIERARCHY_CHECKS
+
+  localparam logic [2:0] PEAK_SPREAD = 3'd3;
+  localparam logic [2:0] PEAK_DIVIDE = 3'd4;
+
+  // At two lanes the reads take one bank per cycle and move on by one or two
+  // banks, so a queued word waits at most one cycle. Words are completed two
+  // cycles apart, which leaves entry 1 of the write queue empty.
+  write_entry_check : assert property (
+    @(posedge core_clk) disable iff (!dut.u_history.rst_n || lanes != 2)
+    !dut.u_history.entry_valid[1]
+  ) else fail("history write queue used its second entry at two lanes");
+
+  // Both neighbour differences change only in NEIGHBOURS, so the sign taken
+  // in SPREAD still holds in every DIVIDE cycle
+  divide_sign_check : assert property (
+    @(posedge dut.u_peak.clk) disable iff (!dut.u_peak.rst_n)
+    dut.u_peak.state_q == PEAK_DIVIDE |->
+      ($past(dut.u_peak.state_q) == PEAK_SPREAD || $past(dut.u_peak.state_q) == PEAK_DIVIDE) &&
+      dut.u_peak.rise_wins_q == !dut.u_peak.rise_minus_fall[40]
+  ) else fail("peak tracker interpolation sign changed during DIVIDE");
+
+`endif
 
   // ==========================================================================
   // Main sequence
