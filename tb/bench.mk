@@ -2,7 +2,9 @@
 # bench.mk   Build and run the testbench of genzano_dve
 # ============================================================================
 
-# Lanes of the design under test; other counts build in a folder of their own
+# Lanes of the design under test. The bench may not override the design's
+# parameters, so another count is built from a copy of the top whose default
+# is changed.
 BENCH_LANES  ?= 2
 BENCH_DIR    := build/bench$(if $(filter-out 2,$(BENCH_LANES)),_lanes$(BENCH_LANES))
 BENCH_TOP    := genzano_dve_tb
@@ -10,6 +12,14 @@ BENCH_PERIOD := 0.7407
 BENCH_JOBS   := 4
 
 BENCH_RTL    := rtl/dve_tables_pkg.sv $(filter-out rtl/dve_tables_pkg.sv,$(wildcard rtl/*.sv))
+ifneq ($(BENCH_LANES),2)
+BENCH_RTL    := $(filter-out rtl/genzano_dve.sv,$(BENCH_RTL)) $(BENCH_DIR)/genzano_dve.sv
+
+$(BENCH_DIR)/genzano_dve.sv: rtl/genzano_dve.sv
+	mkdir -p $(BENCH_DIR)
+	sed 's/parameter int LANES = 2$$/parameter int LANES = $(BENCH_LANES)/' $< > $@
+	grep -q 'parameter int LANES = $(BENCH_LANES)$$' $@
+endif
 BENCH_FILES  := tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_R.sv \
                 model/dve_ref_pkg.sv tb/genzano_dve_tb.sv
 
@@ -30,7 +40,7 @@ $(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES)
 	verilator --binary --timing --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
 	  --x-initial unique --x-assign unique \
-	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o bench -GLANES=$(BENCH_LANES) $(BENCH_DEFINES) \
+	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o bench $(BENCH_DEFINES) \
 	  --build-jobs $(BENCH_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }

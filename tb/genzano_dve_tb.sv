@@ -2,9 +2,7 @@
 // genzano_dve_tb.sv   Self-checking testbench of the estimator
 // ============================================================================
 
-module genzano_dve_tb #(
-  parameter int LANES = 2
-);
+module genzano_dve_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -125,9 +123,7 @@ module genzano_dve_tb #(
     end
   end
 
-  genzano_dve #(
-    .LANES (LANES)
-  ) dut (
+  genzano_dve dut (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .hclk       (hclk),
