@@ -709,19 +709,22 @@ the bottom left.
 ---------------
 
 The SRAMs get a balanced branch of their own, tapped from ``core_clk`` at the
-root, ahead of the register tree's first buffer. It runs from the band's left
-end to the band's centre (x = 173.12), splits to x = 131.68 and 214.56, and
-splits again to the channel centres (x = 110.96, 152.40, 193.84 and 235.28).
-A buffer at mid-height in each channel drives the four clock pins there, at
-the top corners of the macros (y = 41.7 and 83.7).
+root, ahead of the register tree's first buffer. The SRAM clock pins are
+taken off ``core_clk`` before the register tree is built, so that the tree
+builder does not put them on a macro tree of its own. A tap buffer beside the
+``core_clk`` pin then drives a second tree, built with buffers at most 20 um
+apart and a leaf buffer in the channel beside each macro's clock pin, at the
+top corners of the macros (y = 41.7 and 83.7).
 
 The branch arrives at every SRAM clock pin 0 to 50 ps before the mean arrival
 at the lane input registers, at SS and at FF, aiming at 25 ps at the typical
 corner. The SRAMs launch the read path, so an early SRAM clock adds to its
 slack and to the hold slack into the SRAM pins. The 50 ps bound limits what
 the setup into the SRAM pins loses. The branch's delay is matched to the
-register tree with its stage count and a trim delay at the tap, set after the
-first tree. The project's clock-arrival script checks the window on the routed
+register tree with its stage count and a chain of trim buffers at the tap,
+added after the first tree until no lead at the placement estimate is over
+50 ps, as long as no lead falls under 15 ps. Routing then takes 7 to 13 ps
+off the lead. The project's clock-arrival script checks the window on the routed
 database at SS and FF.
 
 9.4 Clock gates

@@ -17,3 +17,5 @@ R6,route,5.9,0,9.5,0,264,,b890a8c
 S4,signoff_partial,,,,,,,b890a8c
 R7,route,5.4,0,8.9,0,264,,764f391
 S5,signoff_partial,,,,,,,764f391
+S6,signoff_partial,,,,,,,764f391
+R8,route,4.9,0,8.8,0,264,23676,58ca69e
