@@ -52,8 +52,8 @@ DR-3    With the reset synchronizers on the chains,  high     Only the synchroni
         whole domain in mid-shift, on about half of           synchronously and datapath flops not at all. scan-inserted netlist, the
         all patterns.                                         ``scan_mode`` bypasses the synchronizers,    shift constraints in sign-off
                                                               and shift holds both reset pins high.
-DR-4    Hung on the register tree, the far SRAMs'    high     The SRAMs get a balanced branch of their own the flow's clock-arrival
-        clock arrives about 200 ps late at SS and             that arrives 0 to 50 ps before the mean of   script at SS and FF, the
+DR-4    Hung on the register tree, the far SRAMs'    high     The SRAMs get a balanced branch of their own ``make check-clocks`` on
+        clock arrives about 200 ps late at SS and             that arrives 0 to 50 ps before the mean of   the routed database at SS and FF, the
         110 ps at FF. The read path then needs about          the lane input registers. The read budget is hold-cell count in the run
         780 ps of 740.7, and hold needs about 130 ps          priced with RVT gates (630 ps).              record, sign-off slack
         on each of 1,184 SRAM inputs, about 9,500
