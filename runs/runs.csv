@@ -19,3 +19,7 @@ R7,route,5.4,0,8.9,0,264,,764f391
 S5,signoff_partial,,,,,,,764f391
 S6,signoff_partial,,,,,,,764f391
 R8,route,4.9,0,8.8,0,264,23676,58ca69e
+S7,signoff_partial,,,,,,,842b7ef
+S8,signoff,7.5,0,8.6,0,0,23676,f922008
+S9,signoff_partial,,,,,,23676,f922008
+S10,signoff,7.5,0,8.5,0,0,23676,a17e5fc
