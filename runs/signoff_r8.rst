@@ -38,7 +38,7 @@ of the clone).
    PASS  lvs          7 of 7 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  mutants      2 of 2 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no lock reference in the clone, so nothing was compared)
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS genzano_dve: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 

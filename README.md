@@ -48,7 +48,7 @@ the make call of S8.
 | DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled, LVS clean | S8 (f922008) | met |
 | Testbench, coverage, mutants | bars of the sign-off command | 12 runs pass, lines 96.6%, branches 94.5%, mutants 100% and 90% | S8 (f922008) | met |
 | Equivalence | final netlist equal to the RTL | proved | S8 (f922008) | met |
-| Power | reported | 163.4 mW on the workload at TT, 124.2 mW in the SRAMs; 163.2 mW after recovery, leakage 2.17 to 2.13 mW | S8, S10 | estimate |
+| Power | reported | 163.4 mW on the workload at TT, 124.2 mW in the SRAMs; 163.2 mW after recovery, leakage 2.17 to 2.13 mW | S8 (f922008), S10 (a17e5fc) | estimate |
 
 Figures marked as estimates rest on the typical-only SRAM views. The open
 items stand in signoff/pending with their figures.
