@@ -92,3 +92,9 @@ load_ff   = 10.0
 figure = "sweep_fill_cycles"
 value  = "bench_sweep_cycles - 8192 / bench_lanes"
 max    = 256
+
+# Outline fixed at RTL freeze: bounding box of the notched die, W 266.706 um by
+# H 166.590 um, sized at 63% utilization over the notched core
+[[goal]]
+figure = "die_area_um2"
+max    = 44431
