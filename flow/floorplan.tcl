@@ -265,6 +265,25 @@ foreach name $csi_pins {
   incr i
 }
 
+# The outline puts an obstruction over the notch on every layer, up to the
+# edge where the CSI pins end. The router takes a pin end that touches the M4
+# obstruction for a short and an end-of-line violation, so the M4 obstruction
+# starts two tracks into the notch, beyond the end-of-line keep-out.
+set m4_layer   [[[ord::get_db] getTech] findLayer M4]
+set notch_dbu  [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}]]
+set setback    [expr {round(0.096 * $dbu)}]
+set moved 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] ne $m4_layer} continue
+  if {[list [$box xMin] [$box yMin]] ne $notch_dbu} continue
+  set corners [list [expr {[$box xMin] + $setback}] [$box yMin] [$box xMax] [$box yMax]]
+  odb::dbObstruction_destroy $obstruction
+  odb::dbObstruction_create $block $m4_layer {*}$corners
+  incr moved
+}
+if {$moved != 1} { error "floorplan: $moved M4 obstructions at the notch, one expected" }
+
 # Result stream and interrupt on the left edge, beside the combiner and tracker
 set left_pins [concat [bus_bits {res_tdata[*]}] {res_tvalid res_tlast res_tready irq}]
 place_edge $left_pins M4 vertical [expr {0.3 * $die_h}] [expr {$die_h - 2.0}] 0 1

@@ -590,20 +590,37 @@ verdict [expr {[llength $bounds] > 0 && [llength $above] == 0}] "routing layers"
          [llength $above] ? "above M7: [join $above {, }]" :
          "[llength $bounds] settings, all at M7 or below ([join [lsort -unique [lmap bound $bounds {lindex $bound 2}]] { }])"}]
 
-# Signal wires of the DEF, once routed, stay at M7 or below
+# Signal wires of the DEF, once routed, stay at M7 or below and out of the
+# notch. A point given as * repeats the coordinate of the point before it,
+# and a patch (RECT) is relative to the point before it, so it is skipped.
 set signal_segments 0
 set signal_high 0
+set in_notch {}
+set notch_x_dbu [expr {round($notch_x * $dbu)}]
+set notch_y_dbu [expr {round($notch_y * $dbu)}]
 set def [open $def_file]
 set in_nets 0
+set net ""
 while {[gets $def line] >= 0} {
   if {!$in_nets} {
     if {[string match "NETS *" $line]} { set in_nets 1 }
     continue
   }
   if {[string match "END NETS*" $line]} break
+  regexp {^\s*-\s+(\S+)} $line -> net
   if {![regexp {(?:ROUTED|NEW|FIXED|COVER)\s+M([0-9]+)\s} $line -> level]} continue
   incr signal_segments
   if {$level > 7} { incr signal_high }
+  regsub -all {RECT\s*\([^)]*\)} $line "" line
+  set x ""
+  set y ""
+  foreach {match px py} [regexp -all -inline {\(\s*(-?[0-9]+|\*)\s+(-?[0-9]+|\*)} $line] {
+    if {$px ne "*"} { set x $px }
+    if {$py ne "*"} { set y $py }
+    if {$x ne "" && $y ne "" && $x > $notch_x_dbu && $y > $notch_y_dbu && $net ni $in_notch} {
+      lappend in_notch $net
+    }
+  }
 }
 close $def
 
@@ -635,6 +652,10 @@ verdict [expr {$mesh_set && $mesh_drawn && $signal_high == 0 && $special_signal 
   [format "grid stripes on %s, supply wires on %s, %d of %d signal wires above M7" \
     [join [lsort -unique $grid_layers] { }] [join [lsort [dict keys $supply_layers]] { }] \
     [expr {$signal_high + $special_signal}] $signal_segments]
+
+verdict [expr {[llength $in_notch] == 0}] "notch wires" \
+  [expr {[llength $in_notch] ? "[llength $in_notch] nets routed into the notch, such as [lindex $in_notch 0]" :
+         "no signal wire point in the notch, $signal_segments wire statements read"}]
 
 # ------------------------------------------------------------------------------
 # Result

@@ -13,7 +13,7 @@ set design       genzano_dve
 set items {
   sdc/func check_setup/func setup/func/ss setup/func/ff hold/func/ss hold/func/ff
   sdc/shift check_setup/shift setup/shift/ss setup/shift/ff hold/shift/ss hold/shift/ff
-  placement macros supplies routed_nets router_markers/notch router_markers/other
+  placement macros supplies routed_nets router_markers
 }
 source scripts/verdicts.tcl
 
@@ -257,37 +257,22 @@ if {[catch {
   set text [read $file]
   close $file
 
-  # Markers where a port shape meets the notch's inner edge
-  set notch_x ""
-  set xs [lsort -integer -unique [lmap point $outline {lindex $point 0}]]
-  if {[llength $outline] == 6 && [llength $xs] == 3} { set notch_x [expr {[lindex $xs 1] / $dbu}] }
-
+  # Every marker of the report counts, whatever its kind or place
   set markers 0
-  set at_notch 0
   set kinds {}
-  foreach {match type sources x0 x1 layer} [regexp -all -inline \
-      {violation type: (\S+)\s+srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), [-0-9.]+\) - \(([-0-9.]+), [-0-9.]+\) on Layer (\S+)} $text] {
+  foreach {match type layer} [regexp -all -inline \
+      {violation type: (\S+)\s+srcs: [^\n]*\n\s*bbox = \([-0-9.]+, [-0-9.]+\) - \([-0-9.]+, [-0-9.]+\) on Layer (\S+)} $text] {
     incr markers
     dict incr kinds "$type $layer"
-    if {$notch_x ne "" && [regexp {^net:csi_\S+ obstruction:\s*$} $sources] &&
-        abs($x0 - $notch_x) < 0.002 && abs($x1 - $notch_x) < 0.002} {
-      incr at_notch
-    }
   }
   set listed [regexp -all {violation type:} $text]
   if {$listed != $markers} { error "$report lists $listed markers, $markers of them readable" }
   set breakdown [lmap {kind count} $kinds {format "%d %s" $count [join $kind " on "]}]
-  # Markers at the notch edge are listed apart, so a new marker elsewhere
-  # can't hide behind their pending row
-  set other [expr {$markers - $at_notch}]
-  judge router_markers/notch [expr {$at_notch == 0}] \
-    "$at_notch CSI pin markers on the notch edge in [file tail $report]"
-  judge router_markers/other [expr {$other == 0}] \
-    [expr {$other ? "$other other markers in [file tail $report] (all kinds: [join $breakdown {, }])" :
-           "no other markers in [file tail $report]"}]
+  judge router_markers [expr {$markers == 0}] \
+    [expr {$markers ? "$markers markers in [file tail $report] ([join $breakdown {, }])" :
+           "no markers in [file tail $report]"}]
 } message]} {
-  unjudged router_markers/notch $message
-  unjudged router_markers/other $message
+  unjudged router_markers $message
 }
 
 # ------------------------------------------------------------------------------

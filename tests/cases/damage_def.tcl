@@ -54,3 +54,21 @@ if {![regexp -indices -start $nets {\( \S+ SI \) } $text cut]} {
   error "damage: no scan input found"
 }
 write_case chain_cut "scan chains" [string replace $text {*}$cut ""]
+
+# ------------------------------------------------------------------------------
+# One CSI net routed into the notch
+# ------------------------------------------------------------------------------
+
+if {![regexp {DIEAREA((?: \( -?[0-9]+ -?[0-9]+ \)){6}) ;} $text -> corners]} {
+  error "damage: no six-corner DIEAREA"
+}
+set xs [lsort -integer -unique [regexp -all -inline {\-?[0-9]+} [regsub -all {\( (-?[0-9]+) -?[0-9]+ \)} $corners {\1}]]]
+set ys [lsort -integer -unique [regexp -all -inline {\-?[0-9]+} [regsub -all {\( -?[0-9]+ (-?[0-9]+) \)} $corners {\1}]]]
+set notch_x [lindex $xs 1]
+set wire_y  [expr {[lindex $ys 1] + 1000}]
+set nets [string first "\nNETS " $text]
+if {![regexp -indices -start $nets {\n    - csi_tdata\[0\] [^;]*( ;)} $text -> end]} {
+  error "damage: no net csi_tdata\[0\]"
+}
+set route [format " + ROUTED M4 ( %d %d ) ( %d * )" [expr {$notch_x - 500}] $wire_y [expr {$notch_x + 2000}]]
+write_case notch_wire "notch wires" [string replace $text [lindex $end 0] [lindex $end 0] "$route "]
