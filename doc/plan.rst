@@ -756,7 +756,11 @@ The SRAM branch has no gate, because each macro's chip enable stops it.
 In shift mode both clocks run at 10 ns from their own pins in one phase,
 through the same trees, with every gate open. The two trees are not balanced
 against each other, so a lockup latch at each change of domain on a chain
-takes up their skew. The SRAMs are not on the chains. ``scan_en`` reaches
+takes up their skew. A chain that holds hclk flops has them in its middle,
+with a lockup latch on each side, and starts and ends on core_clk flops. The
+scan ports are timed against core_clk in both modes, so an hclk flop next to
+a scan port would sit on a crossing path whose bound the core_clk latency
+alone uses up. The SRAMs are not on the chains. ``scan_en`` reaches
 every scan flop and gate through its own buffer tree.
 
 10 Budgets

@@ -46,8 +46,11 @@ foreach inst [$block getInsts] {
 
 # Each chain is a wedge of the die seen from the scan pins, so that it starts
 # and ends next to them. The wedges hold equal counts by angle. A chain runs
-# out along one half of its wedge and back along the other, and ends with its
-# hclk flops, so that it changes domain once at most.
+# out along one half of its wedge and back along the other, with its hclk
+# flops at the far end between the two, so that it starts and ends on a
+# core_clk flop. The scan ports are timed against core_clk, and an hclk flop
+# next to one of them sits on a crossing path that the core_clk latency alone
+# takes past its bound.
 set origin_x 0.0
 set origin_y 0.0
 set pins 0
@@ -92,13 +95,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     incr index
   }
-  set members {}
+  set outward {}
+  set inward  {}
   foreach entry [lsort -integer -index 0 [lsort -real -index 1 $core]] {
-    lappend members [lrange $entry 2 3]
+    if {[lindex $entry 0] == 0} {
+      lappend outward [lrange $entry 2 3]
+    } else {
+      lappend inward [lrange $entry 2 3]
+    }
   }
+  if {[llength $host] && ![llength $inward]} {
+    set inward  [lrange $outward end end]
+    set outward [lrange $outward 0 end-1]
+  }
+  if {[llength $host] && (![llength $outward] || ![llength $inward])} {
+    error "stitch: chain $chain has too few core_clk flops to start and end on"
+  }
+  set members $outward
   foreach entry [lsort -real -index 0 $host] {
     lappend members [lrange $entry 1 2]
   }
+  lappend members {*}$inward
   lappend wedges $members
 }
 
@@ -135,6 +152,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $scan_in connect $net
   }
   set previous ""
+  set changes 0
   foreach member $members {
     lassign $member domain inst
     if {$previous ne "" && [lindex $previous 0] ne $domain} {
@@ -142,14 +160,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       # Lockup latch, open while the launching clock is low, at each change
       # of domain
       set from  [lindex $previous 1]
-      set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+      set latch [odb::dbInst_create $block $lockup "scan_lockup_${chain}_$changes"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$from findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+      set net [odb::dbNet_create $block "scan_lockup_${chain}_${changes}_q"]
       [$latch findITerm Q] connect $net
       $latch setLocation {*}[$inst getLocation]
       $latch setPlacementStatus PLACED
       incr lockups
+      incr changes
     }
     [$inst findITerm SI] connect $net
     set net [output_net $inst QN]

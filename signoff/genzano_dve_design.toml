@@ -39,7 +39,7 @@ reason = "scan chains are stitched by location after global placement"
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "lockup latches (DLLx1) where a scan chain passes from core_clk to hclk"
+reason = "lockup latches (DLLx1) where a scan chain passes between core_clk and hclk"
 
 [[allow]]
 what   = "unread_input"
@@ -73,14 +73,6 @@ scheme = "synchroniser"
 from   = ["u_profile_sync.u_release_sync.toggle_q*", "u_profile_sync.u_sweep_done_sync.toggle_q*",
           "u_profile_sync.u_overrun_sync.toggle_q*"]
 reason = "toggle event synchronizers, a two-flop bit_sync and an edge detector in the receiving domain"
-
-# A chain ends with its hclk flops, and scan_out is timed against core_clk
-[[crossing]]
-scheme = "other"
-from   = ["u_config_sync.committed_q*", "u_config_sync.transmit_q*", "u_regs.mask_q*"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "scan_out carries the last flop of a chain, which only the shift mode reads"
 
 [[crossing]]
 scheme = "qualified"
