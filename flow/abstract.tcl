@@ -13,9 +13,10 @@ set out    $::env(HANDOFF_DIR)
 # ------------------------------------------------------------------------------
 
 # The notch lies outside the outline and is kept for the channel estimator,
-# but its blockages fill it on every layer. They are dropped in this session
-# only, and whatever the growth of nearby shapes still puts into the notch is
-# cut away below.
+# but its blockages fill it on every layer. Every obstruction inside the notch
+# is dropped in this session only, also one set back from the notch edge, and
+# whatever the growth of nearby shapes still puts into the notch is cut away
+# below.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set notch ""
@@ -24,13 +25,16 @@ foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { set notch $box }
 }
 if {$notch eq ""} { error "abstract: no notch blockage at the upper-right corner of the die" }
-set notch_box [list [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]]
+set dropped 0
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $notch_box} {
+  if {[$box xMin] >= [$notch xMin] && [$box yMin] >= [$notch yMin] &&
+      [$box xMax] <= [$notch xMax] && [$box yMax] <= [$notch yMax]} {
     odb::dbObstruction_destroy $obstruction
+    incr dropped
   }
 }
+puts "abstract: $dropped obstructions inside the notch dropped"
 
 write_abstract_lef -bloat_factor $::env(HANDOFF_LEF_BLOAT) $out/work/$design.lef
 
@@ -94,14 +98,14 @@ write_verilog -remove_cells $physical $out/$design.v
 # Constraints
 # ------------------------------------------------------------------------------
 
-# Read with the tree built, so that every port budget is written against a
-# register clock pin and the files need none of the procedures that the
-# constraints source
+# Read with the tree built and its parasitics extracted, so that every port
+# budget is written against the register clock pin that sign-off takes, and
+# the files need none of the procedures that the constraints source
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_sdc $out/${design}_func.sdc
 
 read_sdc -mode shift $::env(SDC_SHIFT)

@@ -57,4 +57,8 @@ set_propagated_clock [all_clocks]
 puts "$corner, functional mode, no driving cells"
 report_worst_slack -max
 report_worst_slack -min
+
+# The model's checks keep the block's derates and its clock-to-output arcs
+# are nominal, so a parent must derate the instance's cell delays as its own
+# cells and set no check derate on it
 write_timing_model -library_name ${design}_${corner} $out/${design}_${corner}.lib

@@ -26,3 +26,4 @@ S10,signoff,7.5,0,8.5,0,0,23676,a17e5fc
 R9,eco,-122.2,-1782.3,7.7,0,0,,1abf329+
 R10,eco,-99.8,-1122.5,8.7,0,0,,1abf329+
 R11,eco,9.3,0,9.1,0,0,23627,1abf329+
+H1,handoff,,,,,,,1abf329+

@@ -1,0 +1,472 @@
+# ==============================================================================
+# readback_views.tcl   Read-back of the hand-off LEF and Liberty views
+# ==============================================================================
+
+set step     $::env(READBACK_STEP)
+set work     $::env(READBACK_DIR)
+set platform $::env(PLATFORM_DIR)
+set design   genzano_dve
+source scripts/verdicts.tcl
+
+proc listed {names} {
+  if {![llength $names]} { return none }
+  shown $names
+}
+
+# Agreement in ps between a view and the block's own timing. The model is a
+# table of a few slews and loads, so it interpolates where the block does not.
+set tolerance 3.0
+
+proc read_corner_libraries {corner} {
+  set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+  set suffix  [string toupper $corner]
+  foreach vt {R L SL} {
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${suffix}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${suffix}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${suffix}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${suffix}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${suffix}_nldm_211120.lib.gz
+  }
+}
+
+# Port group of the timing comparison, or "" for ports left out of it
+proc timing_group {name} {
+  if {[string match csi_* $name]} { return csi }
+  if {[string match res_* $name]} { return result }
+  if {$name eq "irq" || ([string match h* $name] && $name ni {hclk hresetn})} { return ahb }
+  return ""
+}
+
+# Worst of the path ends that a query gives, one for each path group
+proc worst_end {ends} {
+  set worst ""
+  foreach end $ends {
+    if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+  }
+  return $worst
+}
+
+# Times at a port against the edge at the clock pin, in ps. An input gives
+# the latest arrival that meets setup and the earliest that meets hold, an
+# output its latest and earliest arrival.
+proc port_times {port} {
+  set times {}
+  if {[get_property $port direction] eq "input"} {
+    foreach {delay key sign} {max setup 1 min hold -1} {
+      set end [worst_end [find_timing_paths -from $port -path_delay $delay]]
+      if {$end eq ""} continue
+      set arrival [get_property [lindex [get_property $end points] 0] arrival]
+      dict set times $key [expr {$arrival + $sign * [get_property $end slack]}]
+      dict set times ${key}_slack [get_property $end slack]
+    }
+  } else {
+    foreach {delay key} {max late min early} {
+      set end [worst_end [find_timing_paths -to $port -path_delay $delay]]
+      if {$end eq ""} continue
+      dict set times $key [get_property $end arrival]
+      dict set times ${key}_slack [get_property $end slack]
+    }
+  }
+  return $times
+}
+
+proc group_times {} {
+  set figures {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[timing_group $name] eq ""} continue
+    dict set figures $name [port_times $port]
+  }
+  return $figures
+}
+
+proc write_figures {path figures} {
+  set file [open $path w]
+  puts $file $figures
+  close $file
+}
+
+proc read_figures {path} {
+  if {![file readable $path]} { error "readback: $path is missing, run the block step first" }
+  set file [open $path]
+  set figures [read $file]
+  close $file
+  return $figures
+}
+
+# ------------------------------------------------------------------------------
+# Block: outline, pins and own timing at one corner
+# ------------------------------------------------------------------------------
+
+if {$step eq "block"} {
+  set corner $::env(READBACK_CORNER)
+  read_db $::env(DB_FILE)
+  read_corner_libraries $corner
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  set_thread_count $::env(NUM_CORES)
+
+  source $platform/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+
+  # The reentrant corner is the one vertex of the outline inside its box
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set corners {}
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax]} { lappend corners $point }
+  }
+  if {[llength $corners] != 1} { error "readback: the outline has [llength $corners] reentrant corners" }
+  lassign [lindex $corners 0] notch_x notch_y
+  set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
+
+  set band_x [$die xMax]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set band_x [expr {min($band_x, [[$inst getBBox] xMin])}] }
+  }
+
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set pins [$bterm getName] [list [$bterm getIoType] $shapes]
+  }
+
+  write_figures $work/block_$corner.txt [dict create dbu $dbu \
+    die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] notch $notch band_x $band_x \
+    pins $pins times [group_times]]
+  puts "readback: block figures at $corner in $work/block_$corner.txt"
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Abstract: pins on their edges, notch free of obstructions
+# ------------------------------------------------------------------------------
+
+if {$step eq "abstract"} {
+  set items {lef/size lef/ports pins/match pins/notch pins/csi_order pins/left pins/bottom obs/notch obs/layers obs/pins}
+  set facts [read_figures $work/block_ss.txt]
+  set dbu   [dict get $facts dbu]
+  lassign [dict get $facts die] die_x0 die_y0 die_x1 die_y1
+  lassign [dict get $facts notch] notch_x notch_y
+  set band_x [dict get $facts band_x]
+  set pins   [dict get $facts pins]
+
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  read_lef $::env(LEF_FILE)
+  set master ""
+  foreach lib [[ord::get_db] getLibs] {
+    set found [$lib findMaster $design]
+    if {$found ne "NULL"} { set master $found }
+  }
+  if {$master eq ""} { error "readback: no macro $design in $::env(LEF_FILE)" }
+  set lef_dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  if {$lef_dbu != $dbu} { error "readback: LEF in $lef_dbu units a micron, database in $dbu" }
+
+  # Size and origin
+  set size [list [$master getWidth] [$master getHeight]]
+  lassign [$master getOrigin] origin_x origin_y
+  judge lef/size [expr {$size eq [list [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]] &&
+                        $origin_x == 0 && $origin_y == 0 && [$master getType] eq "BLOCK"}] \
+    [format "SIZE %.3f by %.3f um, class %s, the bounding box of the outline" \
+      [expr {[lindex $size 0] / double($dbu)}] [expr {[lindex $size 1] / double($dbu)}] [$master getType]]
+
+  # Pins against the database's ports
+  set lef_pins {}
+  set power {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend power [$mterm getName]
+      continue
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set lef_pins [$mterm getName] [list [$mterm getIoType] $shapes]
+  }
+  set missing {}
+  set extra {}
+  set differ {}
+  dict for {name pin} $pins {
+    if {![dict exists $lef_pins $name]} {
+      lappend missing $name
+    } elseif {[lindex [dict get $lef_pins $name] 0] ne [lindex $pin 0]} {
+      lappend differ "$name direction"
+    } elseif {[lsort [lindex [dict get $lef_pins $name] 1]] ne [lsort [lindex $pin 1]]} {
+      lappend differ $name
+    }
+  }
+  dict for {name pin} $lef_pins {
+    if {![dict exists $pins $name]} { lappend extra $name }
+  }
+  judge lef/ports [expr {![llength $missing] && ![llength $extra] && [lsort $power] eq {VDD VSS}}] \
+    "[dict size $lef_pins] signal pins for [dict size $pins] ports, supplies [lsort $power]; missing [listed $missing], extra [listed $extra]"
+  judge pins/match [expr {![llength $differ] && ![llength $missing]}] \
+    "[expr {[dict size $pins] - [llength $differ] - [llength $missing]}] pins equal to the database's; differ [listed $differ]"
+
+  # Each signal pin is one rectangle on the layer of its edge, touching that
+  # edge from inside the outline
+  set notch_pins {}
+  set left_pins {}
+  set bottom_pins {}
+  set csi_centres {}
+  dict for {name pin} $lef_pins {
+    set shapes [lindex $pin 1]
+    if {[llength $shapes] != 1} {
+      lappend bottom_pins "$name has [llength $shapes] shapes"
+      continue
+    }
+    lassign [lindex $shapes 0] layer x0 y0 x1 y1
+    if {[string match csi_* $name]} {
+      if {$layer ne "M4" || $x1 != $notch_x || $x0 >= $notch_x || $y0 < $notch_y || $y1 > $die_y1} {
+        lappend notch_pins "$name $layer [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]"
+      }
+      lappend csi_centres [list $name [expr {($y0 + $y1) / 2.0}]]
+    } elseif {[string match res_* $name] || $name eq "irq"} {
+      if {$layer ne "M4" || $x0 != $die_x0 || $y0 < $die_y0 || $y1 > $die_y1} {
+        lappend left_pins "$name $layer [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]"
+      }
+    } else {
+      if {$layer ne "M5" || $y0 != $die_y0 || $x1 > $band_x} {
+        lappend bottom_pins "$name $layer [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]"
+      }
+    }
+  }
+  set csi_count [llength $csi_centres]
+  judge pins/notch [expr {$csi_count == 132 && ![llength $notch_pins]}] \
+    [format "%d CSI pins on M4 against x %.3f um, y %.3f to %.3f um; off %s" \
+      $csi_count [expr {$notch_x / double($dbu)}] [expr {$notch_y / double($dbu)}] \
+      [expr {$die_y1 / double($dbu)}] [listed $notch_pins]]
+
+  # The estimator's bit order from the reentrant corner up, 0.48 um apart
+  set expected {}
+  for {set bit 0} {$bit < 128} {incr bit} { lappend expected "csi_tdata\[$bit\]" }
+  lappend expected csi_tvalid csi_tlast csi_tuser csi_tready
+  set ordered [lsort -real -index 1 $csi_centres]
+  set order_errors {}
+  set pitch_errors {}
+  for {set i 0} {$i < [llength $ordered]} {incr i} {
+    lassign [lindex $ordered $i] name centre
+    if {$name ne [lindex $expected $i]} { lappend order_errors "$name at place $i" }
+    if {$i > 0} {
+      set step_um [expr {($centre - [lindex $ordered $i-1 1]) / double($dbu)}]
+      if {abs($step_um - 0.48) > 0.0005} { lappend pitch_errors [format "%s %.3f um" $name $step_um] }
+    }
+  }
+  set first [expr {[llength $ordered] ? ([lindex $ordered 0 1] - $notch_y) / double($dbu) : -1}]
+  judge pins/csi_order [expr {[llength $ordered] == 132 && ![llength $order_errors] && ![llength $pitch_errors] && $first > 0}] \
+    [format "first centre %.3f um above the corner, pitch 0.48 um; out of order %s, off pitch %s" \
+      $first [listed $order_errors] [listed $pitch_errors]]
+  judge pins/left [expr {![llength $left_pins]}] "res_* and irq on M4 at x 0; off [listed $left_pins]"
+  judge pins/bottom [expr {![llength $bottom_pins]}] \
+    [format "other pins on M5 at y 0, left of the SRAM band at x %.3f um; off %s" \
+      [expr {$band_x / double($dbu)}] [listed $bottom_pins]]
+
+  # No obstruction may overlap the notch. Shapes that end on its edges are
+  # counted by layer for the integration notes.
+  set inside {}
+  set layers {}
+  foreach box [$master getObstructions] {
+    set layer [[$box getTechLayer] getName]
+    dict incr layers $layer 0
+    if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+      lappend inside [format "%s %.3f %.3f %.3f %.3f" $layer [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+    if {([$box xMax] == $notch_x && [$box yMax] > $notch_y) || ([$box yMax] == $notch_y && [$box xMax] > $notch_x)} {
+      dict incr layers $layer
+    }
+  }
+  judge obs/notch [expr {![llength $inside]}] \
+    [format "notch x %.3f to %.3f, y %.3f to %.3f um; %d obstructions in it %s" \
+      [expr {$notch_x / double($dbu)}] [expr {$die_x1 / double($dbu)}] [expr {$notch_y / double($dbu)}] \
+      [expr {$die_y1 / double($dbu)}] [llength $inside] [shown $inside 2]]
+  set text {}
+  dict for {layer count} $layers { lappend text "$layer $count" }
+  inform obs/layers "obstruction layers, with the shapes ending on the notch edges: [join $text {, }]"
+
+  # The abstract grows obstructions over the pins of their own layer. Whether
+  # a parent's router still reaches a pin so covered is its own matter.
+  set covered {}
+  dict for {name pin} $lef_pins {
+    lassign [lindex $pin 1 0] layer x0 y0 x1 y1
+    foreach box [$master getObstructions] {
+      if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x0 && [$box yMin] <= $y0 &&
+          [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+        dict incr covered [expr {[string match csi_* $name] ? "notch" : ($layer eq "M5" ? "bottom" : "left")}]
+        break
+      }
+    }
+  }
+  set text {}
+  dict for {edge count} $covered { lappend text "$edge $count" }
+  inform obs/pins "pins lying wholly under an obstruction of their layer: [join $text {, }]"
+}
+
+# ------------------------------------------------------------------------------
+# Timing view: the Liberty cell alone, timed as the block was
+# ------------------------------------------------------------------------------
+
+if {$step eq "view"} {
+  set corner $::env(READBACK_CORNER)
+  set items {}
+  foreach group {csi result ahb} {
+    foreach figure {setup hold late early} { lappend items timing/$corner/$group/$figure }
+  }
+  set block_times [dict get [read_figures $work/block_$corner.txt] times]
+
+  read_corner_libraries $corner
+  read_liberty $::env(LIB_FILE)
+  set cell [get_lib_cells */$design]
+  if {[llength $cell] != 1} { error "readback: [llength $cell] cells $design in $::env(LIB_FILE)" }
+
+  # A wrapper with the cell's ports, so that the same port names are timed
+  set buses {}
+  set scalars {}
+  foreach pin [get_lib_pins [get_full_name $cell]/*] {
+    set name [get_full_name $pin]
+    set direction [get_property $pin direction]
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+      set msb $bit
+      if {[dict exists $buses $base]} { set msb [expr {max($bit, [lindex [dict get $buses $base] 1])}] }
+      dict set buses $base [list $direction $msb]
+    } elseif {$direction in {input output}} {
+      dict set scalars $name $direction
+    }
+  }
+  set ports {}
+  set connections {}
+  set declarations {}
+  dict for {name bus} $buses {
+    lassign $bus direction msb
+    lappend ports $name
+    lappend connections ".$name\($name\)"
+    lappend declarations "  $direction \[$msb:0\] $name;"
+  }
+  dict for {name direction} $scalars {
+    lappend ports $name
+    lappend connections ".$name\($name\)"
+    lappend declarations "  $direction $name;"
+  }
+  set wrapper $work/wrapper_$corner.v
+  set file [open $wrapper w]
+  puts $file "module ${design}_wrapper ([join $ports {, }]);"
+  puts $file [join $declarations \n]
+  puts $file "  $design u_block ([join $connections {, }]);"
+  puts $file "endmodule"
+  close $file
+  read_verilog $wrapper
+  link_design ${design}_wrapper
+
+  # The block's clocks, drivers, loads and derates, as a parent applies them
+  create_clock -name core_clk -period 740.7 [get_ports core_clk]
+  set_clock_uncertainty -setup 22 [get_clocks core_clk]
+  set_clock_uncertainty -hold  8  [get_clocks core_clk]
+  create_clock -name hclk -period 2500 [get_ports hclk]
+  set_clock_uncertainty -setup 75 [get_clocks hclk]
+  set_clock_uncertainty -hold  8  [get_clocks hclk]
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 10.0 [all_outputs]
+  set_load 5.0 [get_ports csi_tready]
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late  1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late  1.05 -net_delay
+
+  # Port delays of zero, since only the times at the ports are compared
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    set group [timing_group $name]
+    if {$group eq ""} continue
+    set clock [expr {$group eq "ahb" ? "hclk" : "core_clk"}]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay 0 -clock $clock $port
+    } else {
+      set_output_delay 0 -clock $clock $port
+    }
+  }
+  set view_times [group_times]
+
+  # Per group, the worst time in the block and in the view, and the largest
+  # difference at one port
+  set rows {}
+  dict for {name times} $block_times {
+    set group [timing_group $name]
+    set view {}
+    if {[dict exists $view_times $name]} { set view [dict get $view_times $name] }
+    dict for {figure value} $times {
+      if {[string match *_slack $figure]} continue
+      set item timing/$corner/$group/$figure
+      if {![dict exists $view $figure]} {
+        dict lappend rows $item [list $name $value "" ""]
+        continue
+      }
+      dict lappend rows $item [list $name $value [dict get $view $figure] [dict get $times ${figure}_slack]]
+    }
+  }
+  foreach item $items {
+    if {![dict exists $rows $item]} {
+      unjudged $item "no port of the group has this figure in the block"
+      continue
+    }
+    set figure [lindex [split $item /] end]
+    set worst_block ""
+    set worst_view ""
+    set worst_slack ""
+    set largest 0.0
+    set largest_port ""
+    set lost {}
+    foreach row [dict get $rows $item] {
+      lassign $row name block_value view_value slack
+      if {$view_value eq ""} {
+        lappend lost $name
+        continue
+      }
+      # Setup and late times are worst when late, hold and early ones when early
+      set pick [expr {$figure in {setup early} ? "min" : "max"}]
+      set worst_block [expr {$worst_block eq "" ? $block_value : [tcl::mathfunc::$pick $worst_block $block_value]}]
+      set worst_view  [expr {$worst_view eq "" ? $view_value : [tcl::mathfunc::$pick $worst_view $view_value]}]
+      set worst_slack [expr {$worst_slack eq "" ? $slack : min($worst_slack, $slack)}]
+      set difference [expr {$view_value - $block_value}]
+      if {abs($difference) > abs($largest)} {
+        set largest $difference
+        set largest_port $name
+      }
+    }
+    judge $item [expr {![llength $lost] && abs($largest) <= $tolerance}] \
+      [format "block %8.2f  view %8.2f ps, largest difference %+6.2f ps at %s, block slack %.2f ps; no arc %s" \
+        $worst_block $worst_view $largest $largest_port $worst_slack [listed $lost]]
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Verdicts
+# ------------------------------------------------------------------------------
+
+set failures 0
+foreach item $items {
+  if {![dict exists $verdicts $item]} { unjudged $item "never reached" }
+  lassign [dict get $verdicts $item] status figure
+  if {$status eq "UNKNOWN"} { set status FAIL }
+  if {$status eq "FAIL"} { incr failures }
+  puts [format "%-5s  %-28s %s" $status $item $figure]
+}
+if {$failures} {
+  puts "readback_views: $step, $failures failed"
+  exit 1
+}
+puts "readback_views: $step, all passed"
