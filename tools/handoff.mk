@@ -9,8 +9,16 @@ HANDOFF_FIXED = $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).
                 $(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc
 HANDOFF_TIMED = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib \
                   $(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef)
+HANDOFF_NOTE  = $(HANDOFF_DIR)/$(DESIGN_NAME)_vt_mix.rst
 
-handoff: $(HANDOFF_FIXED) $(HANDOFF_TIMED)
+# Source of the views, named in the Vt-mix note
+HANDOFF_COMMIT  := $(shell git rev-parse --short HEAD 2>/dev/null)
+HANDOFF_CHANGES := $(shell git status --porcelain 2>/dev/null | wc -l)
+HANDOFF_RUN     ?= $(HANDOFF_COMMIT)
+
+.PHONY: readback-views
+
+handoff: $(HANDOFF_FIXED) $(HANDOFF_TIMED) $(HANDOFF_NOTE)
 	@ls -l $^
 
 # ------------------------------------------------------------------------------
@@ -47,3 +55,60 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: \
 	$(LAYOUT_ENV) SDC_FILE=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* \
 	  $(LAYOUT_TOOL) -exit flow/timing_view.tcl \
 	  > $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Vt-mix note
+# ------------------------------------------------------------------------------
+
+# Rewritten only when the run or the checkout changes, so that the note
+# follows them without being rebuilt on every call
+$(HANDOFF_WORK)/origin.txt: FORCE
+	@test -n "$(HANDOFF_COMMIT)" || { echo "handoff: no git commit for the Vt-mix note" >&2; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "$(HANDOFF_RUN) $(HANDOFF_COMMIT) $(HANDOFF_CHANGES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+VT_NOTE_ENV = $(LAYOUT_ENV) VT_MAX_SLVT=$(VT_MAX_SLVT) VT_MIN_RVT=$(VT_MIN_RVT)
+
+$(HANDOFF_WORK)/vt_final.txt: $(FLOW_DIR)/8_final.odb flow/vt_note.tcl $(SDC_FUNC) $(SDC_SHARED)
+	@mkdir -p $(HANDOFF_WORK)
+	$(VT_NOTE_ENV) VT_DB=$< VT_FIGURES=$@ $(LAYOUT_TOOL) -exit flow/vt_note.tcl \
+	  > $(HANDOFF_WORK)/vt_final.log 2>&1 || { tail -20 $(HANDOFF_WORK)/vt_final.log; exit 1; }
+
+$(HANDOFF_NOTE): $(FLOW_DIR)/9_recover.odb $(HANDOFF_WORK)/vt_final.txt $(HANDOFF_WORK)/origin.txt \
+  flow/vt_note.tcl $(SDC_FUNC) $(SDC_SHARED)
+	$(VT_NOTE_ENV) VT_DB=$< VT_FIGURES=$(HANDOFF_WORK)/vt_recovered.txt VT_BEFORE=$(HANDOFF_WORK)/vt_final.txt \
+	  VT_NOTE=$@ HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT) HANDOFF_CHANGES=$(HANDOFF_CHANGES) \
+	  $(LAYOUT_TOOL) -exit flow/vt_note.tcl \
+	  > $(HANDOFF_WORK)/vt_note.log 2>&1 || { tail -20 $(HANDOFF_WORK)/vt_note.log; exit 1; }
+	@grep '^vt_note: wrote' $(HANDOFF_WORK)/vt_note.log
+
+# ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+
+# Outside CI. A damaged copy is checked by naming it, for example
+# make readback-views READBACK_LEF=/tmp/moved_pin.lef
+READBACK_DIR     ?= $(BUILD_DIR)/readback
+READBACK_LEF     ?= $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+READBACK_LIB_DIR ?= $(HANDOFF_DIR)
+READBACK_LIBS     = $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_LIB_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+READBACK = $(LAYOUT_ENV) READBACK_DIR=$(READBACK_DIR) SDC_FUNC=$(SDC_FUNC) DB_FILE=$(FLOW_DIR)/9_recover.odb \
+  $(LAYOUT_TOOL) -exit scripts/readback_views.tcl
+
+$(READBACK_DIR)/block_%.txt: $(FLOW_DIR)/9_recover.odb scripts/readback_views.tcl $(SDC_FUNC) $(SDC_SHARED)
+	@mkdir -p $(READBACK_DIR)
+	READBACK_STEP=block READBACK_CORNER=$* $(READBACK) \
+	  > $(READBACK_DIR)/block_$*.log 2>&1 || { tail -20 $(READBACK_DIR)/block_$*.log; exit 1; }
+
+readback-views: $(foreach corner,$(HANDOFF_CORNERS),$(READBACK_DIR)/block_$(corner).txt) $(READBACK_LEF) $(READBACK_LIBS)
+	@status=0; \
+	READBACK_STEP=abstract LEF_FILE=$(READBACK_LEF) $(READBACK) > $(READBACK_DIR)/abstract.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|INFO|readback_views)|^Error' $(READBACK_DIR)/abstract.log; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  READBACK_STEP=view READBACK_CORNER=$$corner LIB_FILE=$(READBACK_LIB_DIR)/$(DESIGN_NAME)_$$corner.lib $(READBACK) \
+	    > $(READBACK_DIR)/view_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|INFO|readback_views)|^Error' $(READBACK_DIR)/view_$$corner.log; \
+	done; \
+	exit $$status
