@@ -847,3 +847,36 @@ The sign-off goal counts the fill against 8,192/LANES, which adds the idle
 lanes of the last round at LANES = 3 (21 cycles) and LANES = 5 (26 cycles).
 The worst fill is then 164 cycles against 256. The workload run measures it:
 158 cycles at the two lanes built.
+
+10.5 Leakage recovery margin
+----------------------------
+
+The recovery stage swaps cells of the routed database to a slower threshold
+flavour where every path through the cell keeps a setup margin, and it takes
+back every swap that leaves less. It reads the constraints after extracting
+the routed parasitics, with the trees built and propagated clocks, as
+sign-off does, because the port budgets are taken from the mean arrival of
+the register trees. Read before extraction, that mean moved and the stage
+saw the CSI input paths 5.8 ps tighter than sign-off (run S8).
+
+On the recovered database of run R11 (runs V2 and V3, margin 30 and 15 ps,
+which gave the same worst paths) the stage and sign-off agree as given in
+the table below.
+
+=========================== ================ ================
+Slack after recovery        Recovery stage   Sign-off
+=========================== ================ ================
+Setup, SS                   +9.16 ps         +10.59 ps
+Setup, FF                   +145.57 ps       +146.2 ps
+Hold, SS                    +25.30 ps        +25.3 ps
+Hold, FF                    +8.89 ps         +8.84 ps
+=========================== ================ ================
+
+The stage reads setup 1.4 ps tighter than sign-off and hold within 0.1 ps.
+The margin must also cover the load that a swapped cell puts on its
+driver's other loads, which the check through the cell does not see; on
+R11 that moved the worst setup slack by 0.09 ps. A margin of 15 ps leaves
+ten times the measured difference, so no swap can bring a path near zero
+at sign-off. The margin was 30 ps while the stage read port paths before
+extraction. The hold margin stays at 5 ps, or at the worst hold slack
+before recovery where that is lower.

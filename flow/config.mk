@@ -53,9 +53,8 @@ export ECO_HOLD_MARGIN  = 5
 # ------------------------------------------------------------------------------
 
 # Slack in ps that a threshold swap must leave on every path through the
-# cell. It lies a few ps above the worst setup slack that sign-off reads
-# before recovery, because sign-off reads port paths a little tighter.
-export RECOVER_SETUP_MARGIN = 30
+# cell, derived in the block specification, section 10.5
+export RECOVER_SETUP_MARGIN = 15
 export RECOVER_HOLD_MARGIN  = 5
 # Output slew in ps that a swapped cell may reach, under the SDC's 200
 export RECOVER_SLEW_LIMIT   = 180

@@ -6,11 +6,7 @@ read_db $::env(RESULTS_DIR)/8_final.odb
 source flow/corners.tcl
 source flow/sram_clock.tcl
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -49,7 +45,13 @@ proc report_leakage {} {
   }
 }
 
+# The port budgets follow the clock tree's latency, so the constraints are
+# read once the routed parasitics are in, as sign-off reads them
 extract_parasitics -for_timing -ext_model_file $rules
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 puts "final, before recovery"
 report_corner_slack
 report_sram_clock

@@ -27,3 +27,6 @@ R9,eco,-122.2,-1782.3,7.7,0,0,,1abf329+
 R10,eco,-99.8,-1122.5,8.7,0,0,,1abf329+
 R11,eco,9.3,0,9.1,0,0,23627,1abf329+
 H1,handoff,,,,,,,1abf329+
+H2,handoff,,,,,,,9a2d1bc+
+V2,recover,9.2,0,8.9,0,0,23627,2396acc+
+V3,recover,9.2,0,8.9,0,0,23627,2396acc+
