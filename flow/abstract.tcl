@@ -12,11 +12,8 @@ set out    $::env(HANDOFF_DIR)
 # Abstract
 # ------------------------------------------------------------------------------
 
-# The notch lies outside the outline and is kept for the channel estimator,
-# but its blockages fill it on every layer. Every obstruction inside the notch
-# is dropped in this session only, also one set back from the notch edge, and
-# whatever the growth of nearby shapes still puts into the notch is cut away
-# below.
+# The notch lies outside the outline and is kept for the channel estimator.
+# Its corner blockage gives the notch's box.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set notch ""
@@ -25,61 +22,100 @@ foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} { set notch $box }
 }
 if {$notch eq ""} { error "abstract: no notch blockage at the upper-right corner of the die" }
-set dropped 0
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[$box xMin] >= [$notch xMin] && [$box yMin] >= [$notch yMin] &&
-      [$box xMax] <= [$notch xMax] && [$box yMax] <= [$notch yMax]} {
-    odb::dbObstruction_destroy $obstruction
-    incr dropped
+
+# Supply pins on every M9 strap
+# The grid's pins cover the core mesh only, but sign-off feeds the SRAM grid's
+# M9 straps as well, and every strap carries feed points. Each M9 strap that
+# no pin covers becomes a pin of its net here, in this session only.
+foreach name {VDD VSS} {
+  set net   [$block findNet $name]
+  set bterm [lindex [$net getBTerms] 0]
+  if {$bterm eq ""} { error "abstract: $name has no block terminal" }
+  set pinned {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M9"} { lappend pinned $box }
+    }
   }
+  set before [llength $pinned]
+  set added 0
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
+      set covered 0
+      foreach box $pinned {
+        if {[$box xMin] <= [$wire xMin] && [$box yMin] <= [$wire yMin] &&
+            [$box xMax] >= [$wire xMax] && [$box yMax] >= [$wire yMax]} { set covered 1 }
+      }
+      if {$covered} continue
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      $bpin setPlacementStatus FIRM
+      incr added
+    }
+  }
+  puts "abstract: $name M9 pin shapes $before from the grid, $added added on the SRAM straps"
 }
-puts "abstract: $dropped obstructions inside the notch dropped"
 
-write_abstract_lef -bloat_factor $::env(HANDOFF_LEF_BLOAT) $out/work/$design.lef
+write_abstract_lef -bloat_occupied_layers $out/work/$design.lef
 
-# Obstructions are kept on routing and cut layers, which are all that a
-# router of the top level reads
+# Obstructions
+# The abstract blocks the whole box on every layer in use. Its rectangles are
+# replaced by the notched body less the pin shapes of each layer, on the
+# routing layers up to M9. Pad and the cut layers stay open, because the SoC
+# grid lands on the M9 pins from above.
 set units [expr {double([$block getDefUnits])}]
-set notch_x [expr {[$notch xMin] / $units}]
-set notch_y [expr {[$notch yMin] / $units}]
-set routed {}
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} { lappend routed [$layer getName] }
+set tech  [[ord::get_db] getTech]
+set top   [[$tech findLayer M9] getRoutingLevel]
+set body  [odb::orSet [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$notch yMin]] \
+                      [odb::newSetFromRect [$die xMin] [$notch yMin] [$notch xMin] [$die yMax]]]
+set cover {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top} continue
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend pins [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set shapes $body
+  if {[llength $pins]} { set shapes [odb::subtractSet $body [odb::orSets $pins]] }
+  set rects {}
+  foreach rect [odb::getRectangles $shapes] {
+    lappend rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {[$rect xMin] / $units}] \
+      [expr {[$rect yMin] / $units}] [expr {[$rect xMax] / $units}] [expr {[$rect yMax] / $units}]]
+  }
+  dict set cover [$layer getName] $rects
 }
 
 set source [open $out/work/$design.lef]
 set target [open $out/$design.lef w]
 set in_obs 0
-set keep 1
+set obs_sections 0
 while {[gets $source line] >= 0} {
   set words [string map {";" ""} [string trim $line]]
-  if {$words eq "OBS"} { set in_obs 1 }
-  if {$in_obs && [lindex $words 0] eq "LAYER"} {
-    set keep [expr {[lindex $words 1] in $routed}]
-    if {$keep} { puts $target $line }
+  if {$words eq "OBS"} {
+    puts $target $line
+    dict for {layer rects} $cover {
+      puts $target "    LAYER $layer ;"
+      puts $target [join $rects \n]
+    }
+    set in_obs 1
+    incr obs_sections
     continue
   }
-  if {$in_obs && [lindex $words 0] eq "RECT"} {
-    if {!$keep} continue
-    lassign [lrange $words 1 4] x1 y1 x2 y2
-    if {$x2 <= $notch_x || $y2 <= $notch_y} {
-      puts $target $line
-      continue
-    }
-    if {$y1 < $notch_y} {
-      puts $target [format "     RECT  %g %g %g %g ;" $x1 $y1 $x2 $notch_y]
-    }
-    if {$x1 < $notch_x} {
-      puts $target [format "     RECT  %g %g %g %g ;" $x1 [expr {max($y1, $notch_y)}] $notch_x $y2]
-    }
-    continue
-  }
-  if {$words eq "END"} { set in_obs 0 }
+  if {$in_obs && $words ne "END"} continue
+  set in_obs 0
   puts $target $line
 }
 close $source
 close $target
+if {$obs_sections != 1} { error "abstract: $obs_sections OBS sections in the tool's abstract" }
+puts "abstract: obstructions on [join [dict keys $cover] {, }]"
 
 # ------------------------------------------------------------------------------
 # Netlist

@@ -68,5 +68,3 @@ export RECOVER_STEPS        = {R 300} {R 200} {R 140} {R 100} {R 70} {R 50} {L 7
 # One timing view and one SPEF a corner, each written with only that corner
 # loaded
 HANDOFF_CORNERS             = ss ff
-# Shapes of the abstract grow by this factor to merge into obstructions
-export HANDOFF_LEF_BLOAT    = 10

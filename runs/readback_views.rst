@@ -187,3 +187,133 @@ delays, pin capacitances and transition limits, and the timing of the reset
 and scan ports. The reset ports' figures would also be tighter than the
 block's, since the model leaves out exceptions with ``-to``. The trial
 parent routed four of the 132 CSI pins and no pin of the other edges.
+
+7 Run H2: supply pins and obstructions
+======================================
+
+Run H2 is ``make handoff THREADS=4`` and ``make readback-views THREADS=4``
+from commit 9a2d1bc with the changes that this section lands with. The
+flow's inputs had changed since run H1, so the stages from the floorplan to
+the recovered database were run again first.
+
+7.1 Cause
+---------
+
+The grid script makes pins of the core mesh's M9 straps only, so the
+abstract gave 12 VDD and 13 VSS shapes. The M9 straps of the SRAM grid were
+written as obstructions. Sign-off's IR analysis takes feed points on every
+M9 strap, and 64 of the 134 VDD points and 52 of the 123 VSS points lie on
+SRAM straps. A parent that connects to pins alone would leave those straps
+unfed, and the sign-off drop would not hold for it.
+
+The obstructions were the abstract's own shapes grown by a factor of 10. They
+left gaps over the body on every layer, largest on M5 to M9, where a parent's
+router could run wires next to the block's own wires, unseen by either
+extraction.
+
+7.2 Fix
+-------
+
+The abstract session now adds a pin of its net on every M9 strap of VDD and
+VSS that no pin covers. The flow database, the grid and the sign-off
+configuration are unchanged. The abstract is written with
+``-bloat_occupied_layers``, and its obstructions are then replaced by the
+notched body less the pin shapes, on every routing layer from M1 to M9. The
+notch stays free on every layer, and nothing above M9 is obstructed, so the
+SoC grid can land on the supply pins from above. The parent's router reaches
+a signal pin only from outside the edge that it touches.
+
+M8 and M9 are obstructed as well. The block's mesh fills them, and a parent
+wire there would couple to the mesh or short to it, while the SoC needs no
+more than the pins. The setting ``HANDOFF_LEF_BLOAT`` was dropped, because
+nothing reads it now.
+
+The read-back gained two items. ``lef/feeds`` reads the power sources of
+``signoff/genzano_dve_design.toml`` and fails when a feed point does not lie
+on an M9 pin of its own net, when the nets with sources differ from the
+LEF's supply pins, or when a line of a sources array is not a point.
+``obs/body`` fails when any part of the notched body outside the pins is
+left open on M1 to M9, or when a layer above M9 is obstructed. The coverage
+is measured exactly, by polygon operations on the LEF's shapes.
+
+7.3 Before and after
+--------------------
+
+The old figures are those of the unchanged abstract script on the same
+recovered database. The figures of the read-back are given in the table
+below.
+
+=========================================== ================= =================
+Figure                                      Before            After
+=========================================== ================= =================
+VDD pin shapes on M9                        12                44
+VSS pin shapes on M9                        13                39
+VDD feed points on a VDD pin                70 of 134         134 of 134
+VSS feed points on a VSS pin                71 of 123         123 of 123
+Body obstructed, M1                         94.9%             100.0%
+Body obstructed, M2                         96.1%             100.0%
+Body obstructed, M3                         84.3%             100.0%
+Body obstructed, M4                         78.2%             100.0%
+Body obstructed, M5                         44.4%             100.0%
+Body obstructed, M6                         56.0%             100.0%
+Body obstructed, M7                         24.3%             100.0%
+Body obstructed, M8                         21.7%             100.0%
+Body obstructed, M9                         23.3%             80.5%
+Signal pins under an obstruction            280 of 331        none
+Obstruction rectangles                      23,583            705
+LEF size                                    1,035,161 bytes   86,224 bytes
+=========================================== ================= =================
+
+On M1 to M8 the pins take less than 0.05% of the body, so the coverage rounds
+to 100%. On M9 the remaining 19.5% is the 83 supply pin shapes. The figures
+of run H1 (95% to 21%) were read on a 0.1 um grid from an earlier database.
+The read-back's lines after the fix are shown below.
+
+.. code-block:: text
+
+   PASS   lef/feeds     feed points of signoff/genzano_dve_design.toml: VDD 134 of 134 on its 44 pin shapes, VSS 123 of 123 on its 39 pin shapes; off none
+   PASS   obs/notch     notch x 146.664 to 266.706, y 99.900 to 166.590 um; 0 obstructions in it
+   PASS   obs/body      body obstructed M1 100.0%, M2 100.0%, M3 100.0%, M4 100.0%, M5 100.0%, M6 100.0%, M7 100.0%, M8 100.0%, M9 80.5%; open outside the pins none; obstructed above M9 none
+
+Every other item of the abstract and the 24 timing items passed as well.
+
+7.4 Parent routing
+------------------
+
+A trial parent, which is not kept in the repository, placed the new LEF in a
+290 by 180 um die at the origin, with buffers in the notch wired to
+``csi_tdata[0]``, ``[64]``, ``[127]`` and ``csi_tready``. A second one
+placed it at 10.8 um from the die's corner, which keeps the tracks in step,
+and added buffers outside the left and bottom edges on ``res_tvalid``,
+``irq`` and ``hclk``. The router finished both with no violation. Every wire
+reached its pin on the pin's layer from outside the edge (M4 across the
+notch edge and the left edge, M5 across the bottom edge) and ended 12 nm
+inside the outline, on the pin.
+
+7.5 Damaged inputs
+------------------
+
+The read-back was run on damaged inputs and failed each time, as the table
+below shows. In the first two runs every other item passed. In the last two
+the abstract step stopped before any verdict, and the timing items passed.
+
+============================================ =====================================================
+Damaged input                                Result
+============================================ =====================================================
+LEF of the unchanged abstract script         lef/feeds (VDD 70 of 134, VSS 71 of 123 on a pin),
+                                             obs/body (open area on M1 to M9)
+Configuration with one VDD point moved onto  lef/feeds (``VDD M9 133.946 61.096`` off)
+a VSS strap
+Configuration with a comma dropped in a      stopped with ``line 97 not parsed``, make exits
+sources line                                 with status 2
+Configuration file missing                   stopped with ``is missing``, make exits with
+                                             status 2
+============================================ =====================================================
+
+7.6 Not checked
+---------------
+
+The trial parents routed 7 of the 331 signal pins and connected no supply.
+No parent grid was built on the M9 pins, and sign-off's IR check was not run
+again, since the feed points and the grid are unchanged. The notch cannot be
+described in the LEF's SIZE, so a parent's placer still takes the whole box.

@@ -94,6 +94,58 @@ proc read_figures {path} {
   return $figures
 }
 
+# Power sources of the sign-off configuration, as a dict of net to points
+# {layer x y}. Only the sources arrays of the [power] table are read, and a
+# line in them that holds anything but points stops the read-back.
+proc feed_points {path} {
+  if {![file readable $path]} { error "readback: $path is missing" }
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set table ""
+  set net ""
+  set points {}
+  set number 0
+  foreach line $lines {
+    incr number
+    set text [string trim [regsub {#.*$} $line ""]]
+    if {$net eq ""} {
+      if {[regexp {^\[\[?\s*([A-Za-z0-9_.-]+)\s*\]\]?$} $text -> table]} continue
+      if {$table ne "power" || ![string match sources* $text]} continue
+      if {![regexp {^sources\.(\w+)\s*=\s*\[(.*)$} $text -> net text]} {
+        error "readback: $path line $number not parsed: $line"
+      }
+      dict set points $net {}
+    }
+    while {[regexp {^\[\s*"(\w+)"\s*,\s*(-?[0-9.]+)\s*,\s*(-?[0-9.]+)\s*\]\s*,?\s*(.*)$} $text -> layer x y text]} {
+      dict lappend points $net [list $layer $x $y]
+    }
+    if {$text eq "]"} {
+      set net ""
+    } elseif {$text ne ""} {
+      error "readback: $path line $number not parsed: $line"
+    }
+  }
+  if {$net ne ""} { error "readback: $path ends inside sources.$net" }
+  if {![dict size $points]} { error "readback: no power sources in $path" }
+  return $points
+}
+
+proc shape_area {shapes} {
+  set area 0.0
+  foreach rect [odb::getRectangles $shapes] {
+    set area [expr {$area + double([$rect xMax] - [$rect xMin]) * ([$rect yMax] - [$rect yMin])}]
+  }
+  return $area
+}
+
+proc shape_union {boxes} {
+  set sets {}
+  foreach box $boxes { lappend sets [odb::newSetFromRect {*}$box] }
+  if {![llength $sets]} { return [odb::newSetFromRect 0 0 0 0] }
+  odb::orSets $sets
+}
+
 # ------------------------------------------------------------------------------
 # Block: outline, pins and own timing at one corner
 # ------------------------------------------------------------------------------
@@ -149,11 +201,12 @@ if {$step eq "block"} {
 }
 
 # ------------------------------------------------------------------------------
-# Abstract: pins on their edges, notch free of obstructions
+# Abstract: pins, feed points and obstructions
 # ------------------------------------------------------------------------------
 
 if {$step eq "abstract"} {
-  set items {lef/size lef/ports pins/match pins/notch pins/csi_order pins/left pins/bottom obs/notch obs/layers obs/pins}
+  set items {lef/size lef/ports lef/feeds pins/match pins/notch pins/csi_order pins/left pins/bottom
+             obs/notch obs/body obs/layers obs/pins}
   set facts [read_figures $work/block_ss.txt]
   set dbu   [dict get $facts dbu]
   lassign [dict get $facts die] die_x0 die_y0 die_x1 die_y1
@@ -183,16 +236,21 @@ if {$step eq "abstract"} {
   # Pins against the database's ports
   set lef_pins {}
   set power {}
+  set supply_shapes {}
+  set pin_boxes {}
   foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {POWER GROUND}} {
-      lappend power [$mterm getName]
-      continue
-    }
     set shapes {}
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [[$box getTechLayer] getName]
+        lappend shapes [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        dict lappend pin_boxes $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
+    }
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend power [$mterm getName]
+      dict set supply_shapes [$mterm getName] $shapes
+      continue
     }
     dict set lef_pins [$mterm getName] [list [$mterm getIoType] $shapes]
   }
@@ -215,6 +273,45 @@ if {$step eq "abstract"} {
     "[dict size $lef_pins] signal pins for [dict size $pins] ports, supplies [lsort $power]; missing [listed $missing], extra [listed $extra]"
   judge pins/match [expr {![llength $differ] && ![llength $missing]}] \
     "[expr {[dict size $pins] - [llength $differ] - [llength $missing]}] pins equal to the database's; differ [listed $differ]"
+
+  # Every feed point of sign-off's IR analysis on an M9 pin of its own net,
+  # since a parent that connects to pins only would miss any other
+  set toml signoff/genzano_dve_design.toml
+  if {[info exists ::env(FEED_TOML)]} { set toml $::env(FEED_TOML) }
+  set feeds  [feed_points $toml]
+  set off    {}
+  set text   {}
+  dict for {net points} $feeds {
+    set straps {}
+    if {[dict exists $supply_shapes $net]} {
+      foreach shape [dict get $supply_shapes $net] {
+        if {[lindex $shape 0] eq "M9"} { lappend straps [lrange $shape 1 4] }
+      }
+    }
+    set on 0
+    foreach point $points {
+      lassign $point layer x y
+      set x [expr {round($x * $dbu)}]
+      set y [expr {round($y * $dbu)}]
+      set hit 0
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        if {$layer eq "M9" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        incr on
+      } else {
+        lappend off [format "%s %s %.3f %.3f" $net $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
+    }
+    set count [expr {[dict exists $supply_shapes $net] ? [llength [dict get $supply_shapes $net]] : 0}]
+    lappend text "$net $on of [llength $points] on its $count pin shapes"
+  }
+  judge lef/feeds [expr {![llength $off] && [lsort [dict keys $feeds]] eq [lsort $power]}] \
+    "feed points of $toml: [join $text {, }]; off [listed $off]"
 
   # Each signal pin is one rectangle on the layer of its edge, touching that
   # edge from inside the outline
@@ -293,12 +390,47 @@ if {$step eq "abstract"} {
     [format "notch x %.3f to %.3f, y %.3f to %.3f um; %d obstructions in it %s" \
       [expr {$notch_x / double($dbu)}] [expr {$die_x1 / double($dbu)}] [expr {$notch_y / double($dbu)}] \
       [expr {$die_y1 / double($dbu)}] [llength $inside] [shown $inside 2]]
+
+  # The body is obstructed on M1 to M9 wherever no pin lies, so that a
+  # parent routes no wire over it. Nothing is obstructed above M9, where the
+  # SoC grid lands on the supply pins.
+  set tech   [[ord::get_db] getTech]
+  set top    [[$tech findLayer M9] getRoutingLevel]
+  set body   [odb::orSet [odb::newSetFromRect $die_x0 $die_y0 $die_x1 $notch_y] \
+                         [odb::newSetFromRect $die_x0 $notch_y $notch_x $die_y1]]
+  set body_area [shape_area $body]
+  set obstructed {}
+  foreach box [$master getObstructions] {
+    dict lappend obstructed [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set coverage {}
+  set open {}
+  set above {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set name [$layer getName]
+    if {[$layer getRoutingLevel] > $top} {
+      if {[dict exists $obstructed $name]} { lappend above $name }
+      continue
+    }
+    set boxes {}
+    set pins  {}
+    if {[dict exists $obstructed $name]} { set boxes [dict get $obstructed $name] }
+    if {[dict exists $pin_boxes $name]} { set pins [dict get $pin_boxes $name] }
+    set shapes [shape_union $boxes]
+    lappend coverage [format "%s %.1f%%" $name [expr {100.0 * [shape_area [odb::andSet $body $shapes]] / $body_area}]]
+    set gaps [shape_area [odb::subtractSet [odb::subtractSet $body $shapes] [shape_union $pins]]]
+    if {$gaps > 0} { lappend open [format "%s %.1f um2" $name [expr {$gaps / double($dbu) / $dbu}]] }
+  }
+  judge obs/body [expr {![llength $open] && ![llength $above]}] \
+    "body obstructed [join $coverage {, }]; open outside the pins [listed $open]; obstructed above M9 [listed $above]"
+
   set text {}
   dict for {layer count} $layers { lappend text "$layer $count" }
   inform obs/layers "obstruction layers, with the shapes ending on the notch edges: [join $text {, }]"
 
-  # The abstract grows obstructions over the pins of their own layer. Whether
-  # a parent's router still reaches a pin so covered is its own matter.
+  # Pins under an obstruction of their own layer, which a parent's router
+  # may or may not reach
   set covered {}
   dict for {name pin} $lef_pins {
     lassign [lindex $pin 1 0] layer x0 y0 x1 y1
@@ -312,7 +444,7 @@ if {$step eq "abstract"} {
   }
   set text {}
   dict for {edge count} $covered { lappend text "$edge $count" }
-  inform obs/pins "pins lying wholly under an obstruction of their layer: [join $text {, }]"
+  inform obs/pins "pins lying wholly under an obstruction of their layer: [listed $text]"
 }
 
 # ------------------------------------------------------------------------------
