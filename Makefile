@@ -139,7 +139,7 @@ ci:
 	bash scripts/ci_steps.sh $(CI_STEPS)
 
 check:
-	signoff run signoff/genzano_dve.toml -j 12 --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_check
+	signoff run signoff/genzano_dve.toml -j 12 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff_check
 
 early: $(PLACED_DEF)
 	signoff run signoff/genzano_dve.toml --early $(PLACED_DEF) --out $(EARLY_DIR)

@@ -145,8 +145,8 @@ be a link to a cache folder.
 | `make ci` | the CI test command |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the sign-off checks lock, design, bench and mutants, the bench at
-three to five lanes, the flow
+needs. It runs the sign-off checks lock, design, bench, coverage and mutants, the
+bench at three to five lanes, the flow
 at full size as far as it goes, the equivalence proof of the last netlist,
 the early sign-off check on the placed design and the floorplan check, and
 ends with a line `N passed, N failed`.
