@@ -17,12 +17,117 @@ resets and scan pins are on the bottom edge. The block runs one sweep after
 each hop of sounding packets and then idles, so its energy is dominated by
 leakage.
 
+The figures below are those of the frozen design, database R8 (commit
+58ca69e). Its final database was signed off as run S8 (commit f922008), and
+its leakage-recovered database as run S10 (commit a17e5fc). Recovery swaps
+threshold flavours only, so cells, places and wires are the same in both.
+The hand-off views are written from the recovered database. Figures marked
+R8 were read or measured on that recovered database.
+
 What the block does at its pins is specified in the Genzano-DVE interface.
 Its floorplan, grid and clocks are specified in the Genzano-DVE block
 specification, sections 7 to 10.
 
-2 Clocks and resets
+2 Outline and orientation
+=========================
+
+2.1 Outline
+-----------
+
+The outline is a rectangle with its upper-right corner notched. Its corners
+in the block's own frame are given in the table below, counter-clockwise
+from the origin, in um (R8, die area of the DEF).
+
+====== ========= ========= ===========================
+Corner x         y         Note
+====== ========= ========= ===========================
+1      0.000     0.000     origin
+2      266.706   0.000
+3      266.706   99.900    lower corner of the notch
+4      146.664   99.900    reentrant corner
+5      146.664   166.590   upper corner of the notch
+6      0.000     166.590
+====== ========= ========= ===========================
+
+The bounding box is 266.706 um by 166.590 um (44,430.6 um2, run S8). The
+notch spans x = 146.664 to 266.706 and y = 99.900 to 166.590, 120.042 um by
+66.690 um, so the block itself covers 36,425.0 um2. The core keeps a margin
+of 1.08 um (four rows) inside every edge, the notch edges included, and its
+notched area is 35,493.7 um2 (floorplan check in the make call of run S8).
+Every pin lies on the outline.
+
+2.2 Orientation
+---------------
+
+The pins and supply straps run in their layers' preferred directions only in
+the four orientations below. A rotation by 90 degrees would put the M4 pins
+on horizontal edges, the M5 pins on vertical ones and the M9 straps across
+the vertical M9 direction, so it is not allowed.
+
+=========== ============ ====================== ============ ===========
+Orientation Notch corner CSI order from corner  AHB, clocks  Result pins
+=========== ============ ====================== ============ ===========
+R0          upper right  upward                 bottom edge  left edge
+MY          upper left   upward                 bottom edge  right edge
+MX          lower right  downward               top edge     left edge
+R180        lower left   downward               top edge     right edge
+=========== ============ ====================== ============ ===========
+
+In every orientation ``csi_tdata[0]`` stays nearest the reentrant corner.
+The channel estimator must be mirrored with the block in MY, MX and R180, so
+that its pins face the notch edge in the same order, and the SoC grid's feed
+points (section 7.3) are mirrored with it. The block was signed off and its
+views were written in R0 only. The other three orientations rest on the
+mirror image and are checked only by the SoC's own runs.
+
+3 Pins
+======
+
+The pins are placed as given in the table below (R8, pins of the DEF).
+Coordinates are pin centres in the block's frame. Every M4 pin is 0.096 um
+by 0.024 um and every M5 pin 0.024 um by 0.096 um, each reaching the
+outline. The bottom and left pins are spread evenly and snapped to the
+tracks, so two pitches alternate there.
+
+======== ======================= ===== ===== ================== =================== ===================
+Edge     Pins                    Count Layer Pitch (um)         First pin (um)      Last pin (um)
+======== ======================= ===== ===== ================== =================== ===================
+notch    ``csi_*``               132   M4    0.480              (146.616, 100.476)  (146.616, 163.356)
+bottom   scan, AHB-Lite, clocks, 131   M5    0.720 or 0.768     (2.364, 0.048)      (97.500, 0.048)
+         resets
+left     ``res_*``, ``irq``      68    M4    1.680 or 1.728     (0.048, 50.796)     (0.048, 163.740)
+======== ======================= ===== ===== ================== =================== ===================
+
+The bottom pins run from the left in the order ``scan_in[0]`` to
+``scan_in[15]``, ``scan_out[0]`` to ``scan_out[15]``, ``scan_en``,
+``scan_mode``, ``hsel``, ``hwrite``, ``hready``, ``htrans``, ``hsize``,
+``hburst``, ``hprot``, ``haddr``, ``hwdata``, ``hrdata`` (each bus from bit
+0), ``hreadyout``, ``hresp``, ``hresetn``, ``hclk``, ``core_rst_n`` and
+``core_clk``. The left pins run upward from ``res_tdata[0]`` to
+``res_tdata[63]``, then ``res_tvalid``, ``res_tlast``, ``res_tready`` and
+``irq``.
+
+The CSI pins cross the notch's vertical inner edge (x = 146.664 um) in the
+order given in the table below, upward from the reentrant corner at a
+constant pitch of 0.48 um (R8, every position read from the DEF). The
+estimator's pins must follow the same order, so that the 132 wires run
+straight across the notch.
+
+============ ================== ==================== ============================
+Position     Pin                Centre y (um)        Above the corner (um)
+============ ================== ==================== ============================
+i (0 to 127) ``csi_tdata[i]``   100.476 + 0.48 i     0.576 + 0.48 i
+128          ``csi_tvalid``     161.916              62.016
+129          ``csi_tlast``      162.396              62.496
+130          ``csi_tuser``      162.876              62.976
+131          ``csi_tready``     163.356              63.456
+============ ================== ==================== ============================
+
+4 Clocks and resets
 ===================
+
+4.1 Clocks and resets at the pins
+---------------------------------
 
 The SoC provides the clocks and resets given in the table below.
 
@@ -39,21 +144,55 @@ Pin                        Provide              Notes
                                                 synchronizer
 ``hresetn``                active low           asserted asynchronously, released inside through a
                                                 synchronizer
-``scan_en``, ``scan_mode`` 0 in functional mode 1 and 1 in shift mode
+``scan_en``, ``scan_mode`` 0 in functional mode 1 and 1 in shift mode (section 6)
 ========================== ==================== ====================================================
 
+Each reset must stay low for at least 8 cycles of ``core_clk`` and 8 cycles
+of ``hclk`` with both clocks running, which is 20 ns at the nominal
+frequencies. Either reset can be asserted alone at any time, and both must be
+asserted at power-on. The release needs no timing relation to either clock.
+
+4.2 Insertion delay and skew
+----------------------------
+
+The insertion delays of the register trees are given in the table below,
+from the clock pin to every register clock pin (R8, clock check on the
+recovered database in the make call of run S8). Each arrival is taken midway
+between early and late, so the figures can differ by a few picoseconds from
+the Liberty models.
+
+========== ====== ========= ========== ========== ========== =========
+Clock      Corner Registers Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
+========== ====== ========= ========== ========== ========== =========
+core_clk   SS     13,534    324.4      338.2      359.0      34.6
+core_clk   FF     13,534    174.4      187.6      197.1      22.8
+hclk       SS     1,017     231.8      235.6      238.9      7.1
+hclk       FF     1,017     124.1      127.6      131.9      7.8
+========== ====== ========= ========== ========== ========== =========
+
 The SoC balances ``core_clk`` at the block's pin against the channel
-estimator and the result sink, using the insertion delays in the Liberty
+estimator and the result sink with the clock tree path arcs of the Liberty
 models. The CSI and result interfaces are synchronous across the boundary.
 
-Each reset must stay low for at least 8 cycles of ``core_clk`` and 8 cycles of
-``hclk`` with both clocks running, which is 20 ns at the nominal frequencies.
-Either reset can be asserted alone at any time, and both must be asserted at
-power-on. The release needs no timing relation to either clock. In shift mode
-both clocks are driven at 10 ns from their own pins in one phase, and both
-reset pins are held high.
+4.3 SRAM clock branch
+---------------------
 
-3 Port timing budgets
+The 16 SRAMs are clocked from a branch of their own, tapped from
+``core_clk`` next to its pin, which must arrive 0 to 50 ps before the mean
+arrival at the 64 lane input registers. Its figures are given in the table
+below (R8, same clock check, and run record of the SRAM clock trim).
+
+====== ====================== ====================== ==================
+Corner SRAM clock pins (ps)   Lane input mean (ps)   Lead (ps)
+====== ====================== ====================== ==================
+SS     293.7 to 299.5         332.8                  33.4 to 39.1
+FF     152.3 to 154.8         178.3                  23.4 to 25.9
+====== ====================== ====================== ==================
+
+The branch and the lead lie inside the block and need nothing from the SoC.
+They rest on the typical-only SRAM view and are estimates.
+
+5 Port timing budgets
 =====================
 
 The port budgets of the block's sign-off are given in the table below. The
@@ -75,111 +214,242 @@ every port, shift shift clocks 0 to 4.0 ns  0 to 4.0 ns  BUFx2_ASAP7_75t_R 10 fF
 
 ``hresetn`` falls under ``h*`` and ``core_rst_n`` under the other ports. Both
 reset pins drive only the first stage of their synchronizer. ``scan_en`` and
-``scan_mode`` are constant in functional mode. Every input of the block feeds
-one register level through at most a few gates, and every output comes from a
-register.
+``scan_mode`` are held constant in both modes, so they are not timed
+(section 6.3). Every input of the block feeds one register level through at most a few
+gates, and every output comes from a register.
 
-4 Outline and pins
-==================
-
-The outline is a rectangle of 256 um by 160 um with its upper-right corner
-notched 115.2 um wide and 64 um tall. These are planning figures, and the
-outline is fixed at RTL freeze from the synthesized area. The LEF view gives
-the bounding box as the macro size and puts obstructions only over the
-block's body, so the notch is free for the channel estimator. A placer treats
-the whole bounding box as taken, so the estimator is placed in the notch by
-hand. The block is placed in R0, or in MY, which puts the notch at the
-upper-left corner and keeps the CSI order upward.
-
-The block uses M1 to M7 for signals and M8 and M9 for its grid over its whole
-body, so no SoC wire crosses it. The pins are grouped as given in the table
-below.
-
-========================== =============================== ========================================
-Edge                       Pins                            Connects to
-========================== =============================== ========================================
-notch, inner vertical edge ``csi_*`` (132)                 the channel estimator placed in the
-                                                           notch
-bottom, left of the band   ``core_clk``, ``hclk``, resets, the SoC clock and reset tree, the fabric
-                           AHB-Lite, scan (131)            and the test controller
-left                       ``res_*``, ``irq`` (68)         the result sink and the interrupt
-                                                           controller
-========================== =============================== ========================================
-
-The CSI pins lie on M4 at a pitch of 0.48 um, ``csi_tdata[0]`` nearest the
-reentrant corner and the data bits upward, with ``csi_tvalid``, ``csi_tlast``,
-``csi_tuser`` and ``csi_tready`` above them. The exact order is given in the
-Genzano-DVE interface, section 7. The estimator's pins must follow the same
-order, so that the 132 wires run straight across the notch edge.
-
-5 Scan
+6 Scan
 ======
 
-The block has full scan in 16 chains, from ``scan_in[i]`` to ``scan_out[i]``,
-whose lengths differ by at most one flop. Each chain mixes both clock domains,
-with a lockup latch at each change of domain. For shift, the SoC's test
-controller sets ``scan_en`` and ``scan_mode`` to 1, holds both reset pins high,
-and drives ``core_clk`` and ``hclk`` at 100 MHz in one phase. Every clock gate
-is open while ``scan_en`` is 1.
+6.1 Chains
+----------
 
-Only the shift mode is signed off. Capture cycles are applied with
-``scan_mode`` at 1 and ``scan_en`` at 0 at the shift frequency. With
-``scan_mode`` at 1 the reset pins reach the control flops directly, so the
-pattern generator can control them. The 16 SRAMs are not on the chains and
-have no test logic in the block, so their read data are unknown during
-capture and their own test belongs to the SoC.
+The block has full scan in 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``, which hold all 14,531 scan flops. Each chain shifts its
+``core_clk`` flops first and its ``hclk`` flops last, and a lockup latch
+(DLLx1) sits at its one change of domain. The latch is clocked from the
+last ``core_clk`` flop's clock and is open while that clock is low. Every
+scan flop stores on QN, so a chain of odd length inverts. The chains are
+given in the table below (R8, chains traced in the database, and the chain
+flush in the make call of run S8).
 
-6 Power
+===== ===== ======== ===== ============================== ==========
+Chain Flops core_clk hclk  Lockup latch at (um)           scan_out
+===== ===== ======== ===== ============================== ==========
+0     909   762      147   (54.594, 7.560)                inverted
+1     909   783      126   (54.864, 11.610)               inverted
+2     909   835      74    (54.540, 13.770)               inverted
+3     908   841      67    (47.520, 18.090)               true
+4     908   825      83    (45.576, 20.250)               true
+5     908   841      67    (39.798, 26.460)               true
+6     908   854      54    (32.832, 26.190)               true
+7     908   860      48    (38.772, 34.290)               true
+8     908   872      36    (59.076, 82.620)               true
+9     908   878      30    (31.590, 34.830)               true
+10    908   873      35    (27.540, 29.970)               true
+11    908   878      30    (24.192, 30.240)               true
+12    908   873      35    (23.220, 58.320)               true
+13    908   877      31    (16.092, 30.510)               true
+14    908   876      32    (15.174, 29.430)               true
+15    908   788      120   (11.448, 30.780)               true
+===== ===== ======== ===== ============================== ==========
+
+The 16 SRAMs are not on the chains and have no test logic in the block, so
+their read data are unknown during capture and their own test belongs to the
+SoC. The four reset synchronizer flops are the only flops off the chains.
+
+6.2 Pin states
+--------------
+
+The states of the test and reset pins are given in the table below, from the
+shift mode's constraints and the block specification, section 5.3. Only the
+shift mode is signed off.
+
+============== ========= ========= ============== ===========
+Phase          scan_en   scan_mode ``core_rst_n`` ``hresetn``
+============== ========= ========= ============== ===========
+functional     0         0         as required    as required
+shift          1         1         1 (inactive)   1 (inactive)
+capture        0         1         from pattern   from pattern
+============== ========= ========= ============== ===========
+
+In shift, ``core_clk`` and ``hclk`` are driven at 10 ns (100 MHz) from their
+own pins in one phase, and every clock gate is open while ``scan_en`` is 1.
+Holding both resets inactive keeps shifting from clearing any flop. Capture
+cycles are applied at the shift frequency. With ``scan_mode`` at 1 the reset
+synchronizers pass their pins straight through, so the pattern generator
+controls the reset of the control flops.
+
+6.3 Scan enable timing
+----------------------
+
+Both signed-off modes hold ``scan_en`` constant, so neither the sign-off nor
+the Liberty models time it. Its delays from the pin are given in the table
+below (R8, with extracted parasitics, the BUFx2 driver of the port budgets
+and 5% OCV). The figures are the same in mode func and mode shift, since
+``scan_en`` reaches the 14,531 scan flops and 7 clock gates through a buffer
+tree only.
+
+====== ================= ================= ================= ================= =================
+Corner Latest at a scan  Earliest at a     Latest at a clock Settle before an  Hold after an
+       flop (ps)         scan flop (ps)    gate (ps)         edge (ps)         edge (ps)
+====== ================= ================= ================= ================= =================
+SS     865.8             21.5              699.2             703.7             246.4
+FF     440.6             11.0              346.3             368.4             141.8
+====== ================= ================= ================= ================= =================
+
+The last two columns are taken against the active edge of both shift clocks
+at their pins, and count the clock insertion delay, the setup or hold time
+and the shift mode's uncertainty. After ``scan_en`` changes at its pin, the
+test program must wait at least 0.87 ns before the next capture or shift
+edge, which is the latest arrival at SS and 0.16 ns more than the setup
+check asks. ``scan_en`` must not change within 0.25 ns after an active
+edge. A change at the falling edge of the 10 ns shift clocks meets both,
+with 4.13 ns to spare before the next edge and 4.75 ns after the last.
+
+7 Power
 =======
 
+7.1 Supply and consumption
+--------------------------
+
 The block has one always-on supply on the nets VDD and VSS, with no power
-switch, isolation or retention. Its grid ends in M9 straps, which the LEF
-gives as the VDD and VSS pins. They run every 12.5 um over the SRAM band and
-every 25 um elsewhere. The SoC grid must land on every M9 strap at feed points
-no more than 25 um apart along it. The block's IR analysis takes only those
-points as sources.
+switch, isolation or retention. The power on the testbench's workload run,
+which streams packets at full rate, is 163.2 mW at TT (run S10). The final
+database before recovery gave 163.4 mW (run S8). Between hops the block idles, and leakage
+sets its energy. The leakage at each corner is given in the table below.
 
-The estimate for a sweep is about 100 mW at the typical corner. The 16 SRAMs
-take 64 mW of it at 4 mW each, an estimate marked as such, because the SRAM
-model is typical-only. Between hops the block idles, and leakage sets its
-energy. The Vt mix follows the SoC power plan (SLVT at most 25% and RVT at
-least 35% of instances) and is reported in the Vt-mix note.
+====== ================== ============ ============ ===========================
+Corner Conditions         Total (mW)   SRAMs (mW)   Run
+====== ================== ============ ============ ===========================
+SS     0.63 V, 100 C      2.55         2.06         R8
+TT     0.70 V, 25 C       2.13                      S10 (2.17 in S8)
+FF     0.77 V, 0 C        2.10         2.06         R8
+====== ================== ============ ============ ===========================
 
-The block's sign-off limits its static IR drop to 3% of the supply on VDD and
-on VSS, from its feed points to its cells and macros. That 3% is the block's
-share of the chip's allowance. The SoC grid's own drop down to the feed points
-adds to it, and the SoC power plan must hold the sum.
+The SRAMs have only a typical view, so their 2.06 mW is the same at every
+corner and every power figure here is an estimate. The recovered database
+holds 6.0% SLVT, 20.2% LVT and 73.7% RVT of its 83,513 instances (make call
+of run S8), within the SoC power plan's SLVT at most 25% and RVT at least
+35%.
 
-7 Hand-off views
+7.2 IR drop
+-----------
+
+The static IR drop is 2.05% of 0.7 V on the worst rail (runs S8 and S10),
+against the block's limit of 3% on VDD and on VSS each. It is computed with
+4 mW for each SRAM, an estimate, and with only the feed points of section
+7.3 as ideal sources. That 3% is the block's share of the chip's allowance.
+The SoC grid's own drop down to the feed points adds to it, and the SoC
+power plan must hold the sum.
+
+7.3 Feed points
+---------------
+
+The block's grid ends in vertical M9 straps 1.6 um wide. The drop of
+section 7.2 holds only if the SoC grid lands on every strap at the points
+given in the table below (R8 and the sign-off configuration of runs S8 and
+S10, 134 points on VDD and 123 on VSS). The points lie at most 20 um apart
+along each strap, with half a spacing left at each end of a strap piece.
+
+=============== ===================== ===================== =============== ==================================
+Straps          VDD strap x (um)      VSS strap x (um)      Span y (um)     Feed points y (um)
+=============== ===================== ===================== =============== ==================================
+Full height     18.306, 39.026,       15.666, 36.386,       1.071 to        10.207 + 18.272 k, k = 0 to 8
+                59.746, 80.466,       57.106, 77.826,       165.519
+                121.906               119.266
+Above band      101.186, 142.626      98.546, 139.986       86.796 to       96.636, 116.317, 135.998, 155.679
+                                                            165.519
+Channels 1 to 3 163.346, 204.786,     160.706, 202.146,     1.071 to        10.854, 30.420, 49.986, 69.551,
+                246.226               243.586               98.900          89.117
+Strip           184.066, 225.506      181.426, 222.866,     86.796 to       92.848
+                                      264.306               98.900
+SRAM, VDD       105.046, 113.406,                           7.704 to 41.704 16.204, 33.204 (tier 0),
+                129.766, 138.126,                           and 49.896 to   58.396, 75.396 (tier 1)
+                146.486, 154.846,                           83.896
+                171.206, 179.566,
+                187.926, 196.286,
+                212.646, 221.006,
+                229.366, 237.726,
+                254.086, 262.446
+SRAM, VSS                             100.866, 109.226,     2.304 to 36.304 10.804, 27.804 (tier 0),
+                                      125.586, 133.946,     and 55.296 to   61.096, 72.696 (tier 1)
+                                      150.666, 167.026,     78.496
+                                      175.386, 192.106,
+                                      208.466, 216.826,
+                                      233.546, 249.906,
+                                      258.266
+=============== ===================== ===================== =============== ==================================
+
+The first four rows are the core mesh, which the LEF gives as the VDD and
+VSS pins. The SRAM straps stand in one piece over each macro and carry 64 of
+the VDD points and 52 of the VSS points, but the LEF gives them as
+obstructions, not as pins. A SoC flow that connects to pins only will miss
+them, so they must be connected at those points explicitly. The drop with
+feeds on the core mesh alone has not been computed. The same points stand as the power sources of the
+sign-off configuration (``signoff/genzano_dve_design.toml``), and a denser
+landing only lowers the drop.
+
+8 Hand-off views
 ================
 
-The views handed off are listed in the table below. They are built by the
-project's Makefile from the recovered database, which is the routed and
-closed block after leakage recovery.
+The views handed off are listed in the table below. ``make handoff`` writes
+them into ``build/handoff`` from the recovered database of run R8, signed
+off as run S10.
 
-=========== ============================================== =========================================
-View        Content                                        Use in the SoC
-=========== ============================================== =========================================
-GDS         layout of the recovered, routed block          chip assembly, DRC and LVS
-LEF         bounding box, pins with their layers,          floorplan, placement and routing
-            obstructions over the body, VDD and VSS on the
-            M9 straps
-Liberty, SS timing model at SS, 0.63 V, 100 C, with clock  setup analysis of the SoC
-            insertion delays
-Liberty, FF timing model at the kit's FF corner            hold analysis of the SoC
-Netlist     scan-inserted gate-level netlist with the 16   gate-level simulation, test pattern
-            chains                                         generation, equivalence and LVS
-SPEF        parasitics of the routed block                 flat timing of the SoC through the block,
-                                                           with the netlist
-SDC         constraints of the block for the func and      checking the port budgets and merging
-            shift modes                                    constraints
-Vt-mix note final shares of SLVT and RVT instances         the SoC power plan
-=========== ============================================== =========================================
+============ ============================= ========================================== ======================================
+View         File                          Content                                    Use in the SoC
+============ ============================= ========================================== ======================================
+GDS          ``genzano_dve.gds``           layout of the recovered, routed block,     chip assembly, DRC and LVS
+                                           without the SRAM layout
+LEF          ``genzano_dve.lef``           outline, pins with their layers,           floorplan, placement and routing
+                                           obstructions, VDD and VSS on the M9
+                                           straps of the core mesh
+Liberty, SS  ``genzano_dve_ss.lib``        timing model at SS, 0.63 V, 100 C, with    setup analysis of the SoC
+                                           clock tree path arcs
+Liberty, FF  ``genzano_dve_ff.lib``        timing model at FF, 0.77 V, 0 C, with      hold analysis of the SoC
+                                           clock tree path arcs
+Netlist      ``genzano_dve.v``             scan-inserted gate-level netlist with the  gate-level simulation, test pattern
+                                           16 chains                                  generation, equivalence and LVS
+SPEF         ``genzano_dve_ss.spef``,      parasitics of the routed block             flat timing of the SoC through the
+             ``genzano_dve_ff.spef``                                                  block, with the netlist
+SDC          ``genzano_dve_func.sdc``,     constraints of the block for the func and  checking the port budgets and merging
+             ``genzano_dve_shift.sdc``     shift modes                                constraints
+Vt-mix note  ``genzano_dve_vt_mix.rst``    final shares of SLVT, LVT and RVT          the SoC power plan
+                                           instances, written by ``make handoff``
+============ ============================= ========================================== ======================================
 
-8 Figures
-=========
+9 The notch in the abstract
+===========================
 
-These notes give the planned figures only. The final outline, the pin
-coordinates, the clock insertion delays, the chain lengths, the power, the
-IR drop and the Vt mix come later from the runs named in the README, and the
-views above carry them.
+.. PLACEHOLDER: this section is filled in from the measurements of the LEF view.
+
+**Placeholder, to be filled in from the LEF view of run R8.** The facts of
+the abstract at the notch (obstructions near the notch edges, what the LEF
+leaves free inside the notch, how a placer and the router treat the bounding
+box, and the access to the CSI pins from the notch side) are measured
+separately and will be stated here.
+
+10 What the views leave out
+===========================
+
+The views and the figures above leave out or estimate the items below.
+
+* The SRAMs have only a typical view. Their timing carries a 10% derate at
+  SS and FF, so slack through the SRAMs, the SRAM clock lead, the power and
+  the IR drop are estimates.
+* The GDS holds no SRAM layout. The sign-off's DRC and LVS took the SRAMs as
+  black boxes at their LEF pins, and the SoC merges their layout.
+* The sign-off's DRC ran on a sample of 92 of the die's 459 windows (runs S8
+  and S10). The other windows were not checked, and markers in 14 rules that
+  stock blocks also break were not judged. ASAP7 has no LVS deck, so LVS
+  traced metal and vias to the cell pins and extracted no devices.
+* The router reports 264 markers (short and end-of-line spacing on M4) where
+  the 132 CSI pins meet the notch edge. The sign-off's routing check counts
+  none of them, and they stand in the block's list of pending items.
+* The Liberty models cover the functional mode only. ``scan_en`` and
+  ``scan_mode`` have no arcs, and the shift mode has no model (section 6.3).
+  The models carry no power or leakage data, and the figures of section 7.1
+  stand in for them.
+* One set of extraction rules serves both corners, so the SS and FF SPEF
+  carry the same resistances and capacitances.

@@ -15,7 +15,7 @@ VT_MIX_HOLD    ?=
 # Steps of make ci, in order
 CI_STEPS       := check bench-lanes place final check-flow equiv early check-floorplan
 
-.PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases vt-mix
+.PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases report-scan-enable vt-mix
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan
@@ -102,6 +102,24 @@ check-clocks-cases: $(CLOCK_CHECK_DB)
 	  done; \
 	done < $(CLOCK_CASE_DIR)/cases.txt; \
 	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Scan enable timing
+# ------------------------------------------------------------------------------
+
+SCAN_ENABLE_DB  ?= $(FLOW_DIR)/9_recover.odb
+SCAN_ENABLE_DIR ?= $(CHECK_DIR)/scan_enable
+
+# Both modes hold scan_en constant, so its delays are reported for the test
+# program rather than timed. There is no limit, and only an item that can't
+# be measured fails.
+report-scan-enable: $(SCAN_ENABLE_DB)
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@DB_FILE=$(SCAN_ENABLE_DB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) NUM_CORES=4 \
+	  $(LAYOUT_TOOL) -threads 4 -exit scripts/scan_enable.tcl > $(SCAN_ENABLE_DIR)/scan_enable.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|INFO|scan_enable)|^Error' $(SCAN_ENABLE_DIR)/scan_enable.log; \
+	  if [ $$status -ne 0 ]; then echo "report-scan-enable: exit $$status, see $(SCAN_ENABLE_DIR)/scan_enable.log"; fi; \
+	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Netlist of the placed design
