@@ -6,6 +6,7 @@ read_db $::env(RESULTS_DIR)/4_place.odb
 source flow/corners.tcl
 read_sdc $::env(SDC_FILE)
 source flow/sram_clock.tcl
+source flow/input_hold.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -116,7 +117,8 @@ report_corner_slack
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+pad_csi_data 10 placement
+repair_hold 10
 
 # Case analysis holds scan_en constant in both modes, which hides its tree
 # from the repair, so it is lifted while slews and loads are repaired
@@ -157,7 +159,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "shift mode"
 report_corner_slack
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 check_placement
 report_corner_slack

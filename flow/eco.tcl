@@ -5,6 +5,7 @@
 read_db $::env(RESULTS_DIR)/6_route.odb
 source flow/corners.tcl
 source flow/sram_clock.tcl
+source flow/input_hold.tcl
 
 # Shift mode first, then the functional constraints as a mode of their own,
 # which replaces it
@@ -54,7 +55,7 @@ set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 global_route -start_incremental
 if {$shift_hold < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 }
 
 read_sdc -mode func $::env(SDC_FILE)
@@ -75,7 +76,7 @@ if {$setup_worst < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 if {$hold_worst < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 }
 detailed_placement
 

@@ -7,6 +7,7 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source flow/sram_clock.tcl
+source flow/input_hold.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
@@ -38,7 +39,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+pad_csi_data 8 global_routing
+repair_hold 8
 
 estimate_parasitics -global_routing
 puts "global route, after repair"
@@ -56,7 +58,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "global route, shift mode"
 report_corner_slack
-repair_timing -hold -hold_margin 8
+repair_hold 8
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion_repair.rpt
