@@ -30,3 +30,4 @@ H1,handoff,,,,,,,1abf329+
 H2,handoff,,,,,,,9a2d1bc+
 V2,recover,9.2,0,8.9,0,0,23627,2396acc+
 V3,recover,9.2,0,8.9,0,0,23627,2396acc+
+R12,eco,16.4,0,9.4,0,0,23615,f4c0c75
