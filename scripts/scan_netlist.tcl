@@ -41,7 +41,7 @@ proc scan_stops {net inversions latches} {
       lappend stops [list flop $inst $inversions $latches]
     } elseif {[regexp {^(BUF|HB)} $master] && $term eq "A"} {
       lappend stops {*}[scan_stops [[$inst findITerm Y] getNet] $inversions $latches]
-    } elseif {[string match INV* $master] && $term eq "A"} {
+    } elseif {[regexp {^(INV|CKINV)} $master] && $term eq "A"} {
       lappend stops {*}[scan_stops [[$inst findITerm Y] getNet] [expr {$inversions + 1}] $latches]
     } elseif {[string match DLL* $master] && $term eq "D"} {
       lappend stops {*}[scan_stops [[$inst findITerm Q] getNet] $inversions [expr {$latches + 1}]]
