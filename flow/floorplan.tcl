@@ -267,22 +267,33 @@ foreach name $csi_pins {
 
 # The outline puts an obstruction over the notch on every layer, up to the
 # edge where the CSI pins end. The router takes a pin end that touches the M4
-# obstruction for a short and an end-of-line violation, so the M4 obstruction
-# starts two tracks into the notch, beyond the end-of-line keep-out.
-set m4_layer   [[[ord::get_db] getTech] findLayer M4]
-set notch_dbu  [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}]]
-set setback    [expr {round(0.096 * $dbu)}]
-set moved 0
+# obstruction for a short and an end-of-line violation. In front of each pin
+# the M4 obstruction therefore starts two tracks into the notch, beyond the
+# 72 nm that a wide shape needs, in a window two tracks above and below the
+# pin. Between the windows it stays at the edge, so that other M4 wires keep
+# their spacing to the notch.
+set m4_layer  [[[ord::get_db] getTech] findLayer M4]
+set notch_dbu [list [expr {round($notch_x * $dbu)}] [expr {round($notch_y * $dbu)}]]
+set setback   [expr {round(0.096 * $dbu)}]
+set window    [expr {round((0.012 + 0.096) * $dbu)}]
+set notch_m4  {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   if {[$box getTechLayer] ne $m4_layer} continue
   if {[list [$box xMin] [$box yMin]] ne $notch_dbu} continue
-  set corners [list [expr {[$box xMin] + $setback}] [$box yMin] [$box xMax] [$box yMax]]
-  odb::dbObstruction_destroy $obstruction
-  odb::dbObstruction_create $block $m4_layer {*}$corners
-  incr moved
+  lappend notch_m4 [list $obstruction [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-if {$moved != 1} { error "floorplan: $moved M4 obstructions at the notch, one expected" }
+if {[llength $notch_m4] != 1} { error "floorplan: [llength $notch_m4] M4 obstructions at the notch, one expected" }
+lassign [lindex $notch_m4 0] obstruction x0 y0 x1 y1
+odb::dbObstruction_destroy $obstruction
+odb::dbObstruction_create $block $m4_layer [expr {$x0 + $setback}] $y0 $x1 $y1
+set bottom $y0
+foreach name $csi_pins {
+  lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+  odb::dbObstruction_create $block $m4_layer $x0 $bottom [expr {$x0 + $setback}] [expr {$y - $window}]
+  set bottom [expr {$y + $window}]
+}
+odb::dbObstruction_create $block $m4_layer $x0 $bottom [expr {$x0 + $setback}] $y1
 
 # Result stream and interrupt on the left edge, beside the combiner and tracker
 set left_pins [concat [bus_bits {res_tdata[*]}] {res_tvalid res_tlast res_tready irq}]
