@@ -2,9 +2,9 @@
 .. router_markers.rst   CSI pin markers at the notch edge
 .. ===========================================================================
 
-=========================================================
-Runs R9 to R11: router markers at the notch and scan ends
-=========================================================
+============================================================
+Runs R9 to R13: router markers at the notch and scan ends
+============================================================
 
 Cause
 =====
@@ -37,9 +37,11 @@ the same shape and track pitch.
 Fix
 ===
 
-The floorplan now sets the M4 obstruction over the notch back by 0.096 um
-(two M4 tracks, beyond the end-of-line keep-out), so that it starts at
-x = 146.760 um. Every other layer keeps its obstruction up to the edge. The
+The floorplan of runs R9 to R12 set the M4 obstruction over the notch back
+by 0.096 um (two M4 tracks, beyond the end-of-line keep-out), so that it
+started at x = 146.760 um. Every other layer keeps its obstruction up to the
+edge. Section "Spacing at the notch edge" below gives why R13 narrows the
+set-back to windows in front of the pins. The
 pins keep their place, shape, layer, order and pitch, and still reach the
 outline. The hand-off abstract drops every obstruction inside the notch, as
 before. The floorplan check gained the item ``notch wires``, which reads
@@ -77,27 +79,55 @@ scan port then meets an hclk flop, and the ``[[crossing]]`` entry that had
 excused hclk flops at ``scan_out`` in functional mode was removed. Sign-off's
 crossings check passed on R11 with 8 of 8 items.
 
+Spacing at the notch edge
+=========================
+
+The whole sign-off of R12 (run S13, commit b3a2313) passed every check but
+routing, which found one M4 spacing fault:
+
+::
+
+   fail rules/Metal_Spacing/M4: 1 ... csi_tdata[74] and obstruction ... at 146.642 138.300 um
+
+With the M4 obstruction set back along the whole edge, the router had
+ended a wire of ``csi_tdata[74]`` at y = 138.300 um, between two pins, 43 nm
+from the notch edge. Sign-off counts the notch edge as a wide obstruction,
+which needs 72 nm on M4, while the router saw the obstruction 139 nm away.
+In R8 the obstruction at the edge had kept every other wire 72 nm off it.
+
+Run R13 (commit c60a40e) keeps the M4 obstruction at the edge and opens a
+window in front of each CSI pin only, 0.096 um deep and reaching two tracks
+(0.096 um) above and below the pin, so the pin end keeps the 72 nm to the
+obstruction on all sides. Sign-off's routing check on R13 passed 5 of 5
+items (``--only routing``), the router's report held no marker, and the
+view read-back and the floorplan check passed, ``notch wires`` included.
+
 Results
 =======
 
-The figures of the three runs and of R8 are given in the table below, from
-the flow's own extraction after the ECO stage, the router's report and the
+The figures of the runs and of R8 are given in the table below, from the
+flow's own extraction after the ECO stage, the router's report and the
 project's checks. R9 to R11 were made from the working tree on top of commit
-1abf329, each from the floorplan on.
+1abf329, each from the floorplan on. R12 adds the hold delay of the CSI data
+inputs (run record "Runs R8 and R12: worst paths of the recovered database")
+and R13 the windows.
 
-==================================== ========== ========== ========== ==========
-Figure                               R8         R9         R10        R11
-==================================== ========== ========== ========== ==========
-Router markers                       264        0          0          0
-Setup slack, SS, after the ECO       +4.9 ps    -122.2 ps  -99.8 ps   +9.3 ps
-Worst setup endpoint, SS             scan_out   scan_out   hclk SI    res_tready
-Hold slack, FF                       +8.8 ps    +7.7 ps    +8.7 ps    +9.1 ps
-Lockup latches                       16         16         16         32
-SRAM lead, SS (ps)                   33 to 39   19 to 24   13 to 18   37 to 41
-Design area                          23,676     not read   not read   23,627 um2
-==================================== ========== ========== ========== ==========
+============================== ======== ========= ========= ========== ======== ========
+Figure                         R8       R9        R10       R11        R12      R13
+============================== ======== ========= ========= ========== ======== ========
+Router markers                 264      0         0         0          0        0
+Setup slack, SS, after the ECO +4.9 ps  -122.2 ps -99.8 ps  +9.3 ps    +16.4 ps +17.1 ps
+Worst setup endpoint, SS       scan_out scan_out  hclk SI   res_tready lane     lane
+Hold slack, FF                 +8.8 ps  +7.7 ps   +8.7 ps   +9.1 ps    +9.4 ps  +9.5 ps
+Lockup latches                 16       16        16        32         32       32
+SRAM lead, SS (ps)             33 to 39 19 to 24  13 to 18  37 to 41   36 to 41 not read
+Design area (um2)              23,676   not read  not read  23,627     23,615   23,650
+Sign-off routing               pass     not run   not run   not run    1 fault  pass
+============================== ======== ========= ========= ========== ======== ========
 
 In R11 the flow check passed every item, with no marker in the router's
 report, and the floorplan check passed on the recovered DEF, ``notch wires``
 included. Sign-off's routing, DRC and LVS checks were not run on R9 to R11.
-They run in the next whole sign-off.
+On R12 the whole sign-off (S13) passed DRC and LVS and failed routing as
+described above. The whole sign-off of R13 is recorded in the run record of
+the closing sign-off.

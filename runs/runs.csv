@@ -31,3 +31,9 @@ H2,handoff,,,,,,,9a2d1bc+
 V2,recover,9.2,0,8.9,0,0,23627,2396acc+
 V3,recover,9.2,0,8.9,0,0,23627,2396acc+
 R12,eco,16.4,0,9.4,0,0,23615,f4c0c75
+W1,recover,16.8,0,9.2,0,0,23615,a527094+
+W2,recover,15.0,0,9.0,,0,23476,a527094+
+S11,signoff_partial,,,,,,,a527094
+S12,signoff_error,,,,,,,0f881ff
+S13,signoff,21.0,0,9.4,0,1,23615,b3a2313
+R13,eco,17.1,0,9.5,0,0,23650,c60a40e
