@@ -2,20 +2,20 @@ name,figure,value
 genzano_dve,bench_hop_cycles,5909
 genzano_dve,bench_lanes,2
 genzano_dve,bench_sweep_cycles,4254
-genzano_dve,cell_area_um2,12292
+genzano_dve,cell_area_um2,12265.8
 genzano_dve,core_area_um2,43499.3
 genzano_dve,die_area_um2,44430.6
 genzano_dve,excepted_endpoints,836
 genzano_dve,exceptions,13
-genzano_dve,hold_slack_ns,0.008619
+genzano_dve,hold_slack_ns,0.008926
 genzano_dve,max_delays_ns,6.6663
 genzano_dve,period_ns,0.7407
-genzano_dve,power_mw,163.448
-genzano_dve,setup_slack_ns,0.007534
+genzano_dve,power_mw,163.378
+genzano_dve,setup_slack_ns,0.022345
 genzano_dve,sweep_fill_cycles,158
 genzano_dve,synth_cells,67779
-genzano_dve,timed_endpoints,60754
-genzano_dve,wire_length_um,409539
+genzano_dve,timed_endpoints,60786
+genzano_dve,wire_length_um,417049
 genzano_dve_recovered,bench_hop_cycles,5909
 genzano_dve_recovered,bench_lanes,2
 genzano_dve_recovered,bench_sweep_cycles,4254
