@@ -19,17 +19,17 @@ genzano_dve,wire_length_um,417049
 genzano_dve_recovered,bench_hop_cycles,5909
 genzano_dve_recovered,bench_lanes,2
 genzano_dve_recovered,bench_sweep_cycles,4254
-genzano_dve_recovered,cell_area_um2,12292
+genzano_dve_recovered,cell_area_um2,12265.8
 genzano_dve_recovered,core_area_um2,43499.3
 genzano_dve_recovered,die_area_um2,44430.6
 genzano_dve_recovered,excepted_endpoints,836
 genzano_dve_recovered,exceptions,13
-genzano_dve_recovered,hold_slack_ns,0.008481
+genzano_dve_recovered,hold_slack_ns,0.008625
 genzano_dve_recovered,max_delays_ns,6.6663
 genzano_dve_recovered,period_ns,0.7407
-genzano_dve_recovered,power_mw,163.218
-genzano_dve_recovered,setup_slack_ns,0.007534
+genzano_dve_recovered,power_mw,163.123
+genzano_dve_recovered,setup_slack_ns,0.010951
 genzano_dve_recovered,sweep_fill_cycles,158
 genzano_dve_recovered,synth_cells,67779
-genzano_dve_recovered,timed_endpoints,60754
-genzano_dve_recovered,wire_length_um,409539
+genzano_dve_recovered,timed_endpoints,60786
+genzano_dve_recovered,wire_length_um,417049
