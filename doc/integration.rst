@@ -17,12 +17,12 @@ resets and scan pins are on the bottom edge. The block runs one sweep after
 each hop of sounding packets and then idles, so its energy is dominated by
 leakage.
 
-The figures below are those of the frozen design, database R8 (commit
-58ca69e). Its final database was signed off as run S8 (commit f922008), and
-its leakage-recovered database as run S10 (commit a17e5fc). Recovery swaps
-threshold flavours only, so cells, places and wires are the same in both.
-The hand-off views are written from the recovered database. Figures marked
-R8 were read or measured on that recovered database.
+The figures below are those of database R13 (commit c60a40e). Run S14 of
+the sign-off command checks its final database, and run S15 its
+leakage-recovered database. Recovery swaps threshold flavours only, so
+cells, places and wires are the same in both. The hand-off views are written
+from the recovered database. Figures marked R13 were read or measured on
+that recovered database.
 
 What the block does at its pins is specified in the Genzano-DVE interface.
 Its floorplan, grid and clocks are specified in the Genzano-DVE block
@@ -36,7 +36,7 @@ specification, sections 7 to 10.
 
 The outline is a rectangle with its upper-right corner notched. Its corners
 in the block's own frame are given in the table below, counter-clockwise
-from the origin, in um (R8, die area of the DEF).
+from the origin, in um (R13, die area of the DEF).
 
 ====== ========= ========= ===========================
 Corner x         y         Note
@@ -49,11 +49,11 @@ Corner x         y         Note
 6      0.000     166.590
 ====== ========= ========= ===========================
 
-The bounding box is 266.706 um by 166.590 um (44,430.6 um2, run S8). The
+The bounding box is 266.706 um by 166.590 um (44,430.6 um2). The
 notch spans x = 146.664 to 266.706 and y = 99.900 to 166.590, 120.042 um by
 66.690 um, so the block itself covers 36,425.0 um2. The core keeps a margin
 of 1.08 um (four rows) inside every edge, the notch edges included, and its
-notched area is 35,493.7 um2 (floorplan check in the make call of run S8).
+notched area is 35,493.7 um2 (R13, floorplan check on the recovered DEF).
 Every pin lies on the outline.
 
 2.2 Orientation
@@ -76,14 +76,14 @@ R180        lower left   downward               top edge     right edge
 In every orientation ``csi_tdata[0]`` stays nearest the reentrant corner.
 The channel estimator must be mirrored with the block in MY, MX and R180, so
 that its pins face the notch edge in the same order, and the SoC grid's feed
-points (section 7.3) are mirrored with it. The block was signed off and its
-views were written in R0 only. The other three orientations rest on the
+points (section 7.3) are mirrored with it. The block's sign-off and its
+views are in R0 only. The other three orientations rest on the
 mirror image and are checked only by the SoC's own runs.
 
 3 Pins
 ======
 
-The pins are placed as given in the table below (R8, pins of the DEF).
+The pins are placed as given in the table below (R13, pins of the DEF).
 Coordinates are pin centres in the block's frame. Every M4 pin is 0.096 um
 by 0.024 um and every M5 pin 0.024 um by 0.096 um, each reaching the
 outline. The bottom and left pins are spread evenly and snapped to the
@@ -109,7 +109,7 @@ The bottom pins run from the left in the order ``scan_in[0]`` to
 
 The CSI pins cross the notch's vertical inner edge (x = 146.664 um) in the
 order given in the table below, upward from the reentrant corner at a
-constant pitch of 0.48 um (R8, every position read from the DEF). The
+constant pitch of 0.48 um (R13, every position read from the DEF). The
 estimator's pins must follow the same order, so that the 132 wires run
 straight across the notch.
 
@@ -156,18 +156,18 @@ asserted at power-on. The release needs no timing relation to either clock.
 ----------------------------
 
 The insertion delays of the register trees are given in the table below,
-from the clock pin to every register clock pin (R8, clock check on the
-recovered database in the make call of run S8). Each arrival is taken midway
-between early and late, so the figures can differ by a few picoseconds from
-the Liberty models.
+from the clock pin to every register clock pin, the lockup latches included
+(R13, clock check on the recovered database, with equal figures on the final
+database). Each arrival is taken midway between early and late, so the
+figures can differ by a few picoseconds from the Liberty models.
 
 ========== ====== ========= ========== ========== ========== =========
 Clock      Corner Registers Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========= ========== ========== ========== =========
-core_clk   SS     13,534    324.4      338.2      359.0      34.6
-core_clk   FF     13,534    174.4      187.6      197.1      22.8
-hclk       SS     1,017     231.8      235.6      238.9      7.1
-hclk       FF     1,017     124.1      127.6      131.9      7.8
+core_clk   SS     13,534    294.2      308.9      319.6      25.4
+core_clk   FF     13,534    156.5      170.1      175.5      19.0
+hclk       SS     1,033     317.1      340.7      348.9      31.7
+hclk       FF     1,033     171.3      185.8      191.3      20.1
 ========== ====== ========= ========== ========== ========== =========
 
 The SoC balances ``core_clk`` at the block's pin against the channel
@@ -180,13 +180,13 @@ models. The CSI and result interfaces are synchronous across the boundary.
 The 16 SRAMs are clocked from a branch of their own, tapped from
 ``core_clk`` next to its pin, which must arrive 0 to 50 ps before the mean
 arrival at the 64 lane input registers. Its figures are given in the table
-below (R8, same clock check, and run record of the SRAM clock trim).
+below (R13, same clock check on the recovered and the final database).
 
 ====== ====================== ====================== ==================
 Corner SRAM clock pins (ps)   Lane input mean (ps)   Lead (ps)
 ====== ====================== ====================== ==================
-SS     293.7 to 299.5         332.8                  33.4 to 39.1
-FF     152.3 to 154.8         178.3                  23.4 to 25.9
+SS     288.7 to 292.9         304.6                  11.6 to 15.9
+FF     149.8 to 154.0         166.7                  12.6 to 16.9
 ====== ====================== ====================== ==================
 
 The branch and the lead lie inside the block and need nothing from the SoC.
@@ -225,34 +225,38 @@ gates, and every output comes from a register.
 ----------
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``, which hold all 14,531 scan flops. Each chain shifts its
-``core_clk`` flops first and its ``hclk`` flops last, and a lockup latch
-(DLLx1) sits at its one change of domain. The latch is clocked from the
-last ``core_clk`` flop's clock and is open while that clock is low. Every
-scan flop stores on QN, so a chain of odd length inverts. The chains are
-given in the table below (R8, chains traced in the database, and the chain
-flush in the make call of run S8).
+``scan_out[i]``, which hold all 14,531 scan flops. Every chain starts and
+ends on ``core_clk`` flops and holds its ``hclk`` flops in the middle, so
+that no scan port meets an ``hclk`` flop. A lockup latch (DLLx1) sits at
+each of the two changes of domain, 32 latches in all. The first, where the
+chain enters ``hclk``, is clocked by ``core_clk`` and the second, where it
+returns, by ``hclk``. Each takes the clock of the flop before it and is open
+while that clock is low. Every scan flop stores on QN, so a chain of odd
+length inverts. The chains are given in the table below, with the
+``core_clk`` flops before and after the ``hclk`` flops and the placement
+origin of each latch (R13, chains traced in the recovered database and
+flushed in simulation of its netlist).
 
-===== ===== ======== ===== ============================== ==========
-Chain Flops core_clk hclk  Lockup latch at (um)           scan_out
-===== ===== ======== ===== ============================== ==========
-0     909   762      147   (54.594, 7.560)                inverted
-1     909   783      126   (54.864, 11.610)               inverted
-2     909   835      74    (54.540, 13.770)               inverted
-3     908   841      67    (47.520, 18.090)               true
-4     908   825      83    (45.576, 20.250)               true
-5     908   841      67    (39.798, 26.460)               true
-6     908   854      54    (32.832, 26.190)               true
-7     908   860      48    (38.772, 34.290)               true
-8     908   872      36    (59.076, 82.620)               true
-9     908   878      30    (31.590, 34.830)               true
-10    908   873      35    (27.540, 29.970)               true
-11    908   878      30    (24.192, 30.240)               true
-12    908   873      35    (23.220, 58.320)               true
-13    908   877      31    (16.092, 30.510)               true
-14    908   876      32    (15.174, 29.430)               true
-15    908   788      120   (11.448, 30.780)               true
-===== ===== ======== ===== ============================== ==========
+===== ===== ========= ==== ================== ================== ========
+Chain Flops core_clk  hclk First latch (um)   Second latch (um)  scan_out
+===== ===== ========= ==== ================== ================== ========
+0     909   394 + 367 148  (97.902, 7.560)    (242.136, 39.960)  inverted
+1     909   373 + 410 126  (97.686, 34.020)   (242.838, 76.680)  inverted
+2     909   421 + 414 74   (97.902, 51.840)   (223.236, 89.370)  inverted
+3     908   423 + 417 68   (62.046, 43.740)   (191.106, 97.740)  true
+4     908   414 + 411 83   (54.000, 38.340)   (136.350, 107.460) true
+5     908   420 + 421 67   (74.790, 55.080)   (138.132, 138.510) true
+6     908   419 + 435 54   (59.616, 42.930)   (139.212, 155.790) true
+7     908   434 + 430 44   (44.766, 59.400)   (132.084, 159.570) true
+8     908   434 + 436 38   (74.466, 85.590)   (101.520, 157.140) true
+9     908   436 + 442 30   (55.674, 55.890)   (93.312, 157.680)  true
+10    908   431 + 443 34   (28.836, 44.550)   (74.952, 162.000)  true
+11    908   437 + 439 32   (51.408, 49.950)   (59.616, 162.810)  true
+12    908   442 + 435 31   (40.824, 71.010)   (42.768, 164.970)  true
+13    908   434 + 439 35   (16.848, 34.020)   (25.218, 163.890)  true
+14    908   438 + 438 32   (16.038, 34.290)   (12.744, 143.100)  true
+15    908   435 + 354 119  (3.564, 36.450)    (4.644, 92.880)    true
+===== ===== ========= ==== ================== ================== ========
 
 The 16 SRAMs are not on the chains and have no test logic in the block, so
 their read data are unknown during capture and their own test belongs to the
@@ -285,27 +289,29 @@ controls the reset of the control flops.
 
 Both signed-off modes hold ``scan_en`` constant, so neither the sign-off nor
 the Liberty models time it. Its delays from the pin are given in the table
-below (R8, with extracted parasitics, the BUFx2 driver of the port budgets
-and 5% OCV). The figures are the same in mode func and mode shift, since
-``scan_en`` reaches the 14,531 scan flops and 7 clock gates through a buffer
-tree only.
+below (R13, scan enable report on the recovered database, with extracted
+parasitics, the BUFx2 driver of the port budgets and 5% OCV). The figures
+are the same in mode func and mode shift, since ``scan_en`` reaches the
+14,531 scan flops and 7 clock gates through a buffer tree only.
 
 ====== ================= ================= ================= ================= =================
 Corner Latest at a scan  Earliest at a     Latest at a clock Settle before an  Hold after an
        flop (ps)         scan flop (ps)    gate (ps)         edge (ps)         edge (ps)
 ====== ================= ================= ================= ================= =================
-SS     865.8             21.5              699.2             703.7             246.4
-FF     440.6             11.0              346.3             368.4             141.8
+SS     907.0             36.4              681.3             768.0             343.9
+FF     440.0             18.1              342.8             391.0             195.4
 ====== ================= ================= ================= ================= =================
 
 The last two columns are taken against the active edge of both shift clocks
 at their pins, and count the clock insertion delay, the setup or hold time
-and the shift mode's uncertainty. After ``scan_en`` changes at its pin, the
-test program must wait at least 0.87 ns before the next capture or shift
-edge, which is the latest arrival at SS and 0.16 ns more than the setup
-check asks. ``scan_en`` must not change within 0.25 ns after an active
-edge. A change at the falling edge of the 10 ns shift clocks meets both,
-with 4.13 ns to spare before the next edge and 4.75 ns after the last.
+and the shift mode's uncertainty. The latest arrival is at a register of
+the ingest and ratio logic at the reentrant corner. After ``scan_en``
+changes at its pin, the test program must wait at least 0.91 ns before the
+next capture or shift edge, which is the latest arrival at SS and 0.14 ns
+more than the setup check asks. ``scan_en`` must not change within 0.35 ns
+after an active edge. A change at the falling edge of the 10 ns shift clocks
+meets both, with 4.09 ns to spare before the next edge and 4.65 ns after the
+last.
 
 7 Power
 =======
@@ -315,28 +321,29 @@ with 4.13 ns to spare before the next edge and 4.75 ns after the last.
 
 The block has one always-on supply on the nets VDD and VSS, with no power
 switch, isolation or retention. The power on the testbench's workload run,
-which streams packets at full rate, is 163.2 mW at TT (run S10). The final
-database before recovery gave 163.4 mW (run S8). Between hops the block idles, and leakage
-sets its energy. The leakage at each corner is given in the table below.
+which streams packets at full rate, is 163.1 mW at TT (run S15). The final
+database before recovery gave 163.4 mW (run S14). Between hops the block
+idles, and leakage sets its energy. The leakage at each corner is given in
+the table below.
 
 ====== ================== ============ ============ ===========================
 Corner Conditions         Total (mW)   SRAMs (mW)   Run
 ====== ================== ============ ============ ===========================
-SS     0.63 V, 100 C      2.55         2.06         R8
-TT     0.70 V, 25 C       2.13                      S10 (2.17 in S8)
-FF     0.77 V, 0 C        2.10         2.06         R8
+SS     0.63 V, 100 C      2.48         2.06         R13
+TT     0.70 V, 25 C       2.12                      S15 (2.16 in S14)
+FF     0.77 V, 0 C        2.09         2.06         R13
 ====== ================== ============ ============ ===========================
 
 The SRAMs have only a typical view, so their 2.06 mW is the same at every
 corner and every power figure here is an estimate. The recovered database
-holds 6.0% SLVT, 20.2% LVT and 73.7% RVT of its 83,513 instances (make call
-of run S8), within the SoC power plan's SLVT at most 25% and RVT at least
+holds 3.9% SLVT, 20.2% LVT and 75.9% RVT of its 82,625 instances (R13,
+Vt-mix check), within the SoC power plan's SLVT at most 25% and RVT at least
 35%.
 
 7.2 IR drop
 -----------
 
-The static IR drop is 2.05% of 0.7 V on the worst rail (runs S8 and S10),
+The static IR drop is 2.05% of 0.7 V on the worst rail (run S15),
 against the block's limit of 3% on VDD and on VSS each. It is computed with
 4 mW for each SRAM, an estimate, and with only the feed points of section
 7.3 as ideal sources. That 3% is the block's share of the chip's allowance.
@@ -348,9 +355,10 @@ power plan must hold the sum.
 
 The block's grid ends in vertical M9 straps 1.6 um wide. The drop of
 section 7.2 holds only if the SoC grid lands on every strap at the points
-given in the table below (R8 and the sign-off configuration of runs S8 and
-S10, 134 points on VDD and 123 on VSS). The points lie at most 20 um apart
-along each strap, with half a spacing left at each end of a strap piece.
+given in the table below (R13 and the sign-off configuration of runs S14
+and S15, 134 points on VDD and 123 on VSS). The points lie at most 20 um
+apart along each strap, with half a spacing left at each end of a strap
+piece.
 
 =============== ===================== ===================== =============== ==================================
 Straps          VDD strap x (um)      VSS strap x (um)      Span y (um)     Feed points y (um)
@@ -381,30 +389,30 @@ SRAM, VSS                             100.866, 109.226,     2.304 to 36.304 10.8
                                       258.266
 =============== ===================== ===================== =============== ==================================
 
-The first four rows are the core mesh, which the LEF gives as the VDD and
-VSS pins. The SRAM straps stand in one piece over each macro and carry 64 of
-the VDD points and 52 of the VSS points, but the LEF gives them as
-obstructions, not as pins. A SoC flow that connects to pins only will miss
-them, so they must be connected at those points explicitly. The drop with
-feeds on the core mesh alone has not been computed. The same points stand as the power sources of the
-sign-off configuration (``signoff/genzano_dve_design.toml``), and a denser
-landing only lowers the drop.
+The first four rows are the core mesh. The SRAM straps stand in one piece
+over each macro and carry 64 of the VDD points and 52 of the VSS points. The
+LEF gives every M9 strap as a pin of its net, 44 shapes on VDD and 39 on
+VSS, and every feed point lies on a pin of its own net (R13, read-back of
+the abstract). The same points stand as the power sources of the sign-off
+configuration (``signoff/genzano_dve_design.toml``), and a denser landing
+only lowers the drop.
 
 8 Hand-off views
 ================
 
 The views handed off are listed in the table below. ``make handoff`` writes
-them into ``build/handoff`` from the recovered database of run R8, signed
-off as run S10.
+them into ``build/handoff`` from the recovered database of run R13, which
+run S15 signs off.
 
 ============ ============================= ========================================== ======================================
 View         File                          Content                                    Use in the SoC
 ============ ============================= ========================================== ======================================
 GDS          ``genzano_dve.gds``           layout of the recovered, routed block,     chip assembly, DRC and LVS
                                            without the SRAM layout
-LEF          ``genzano_dve.lef``           outline, pins with their layers,           floorplan, placement and routing
-                                           obstructions, VDD and VSS on the M9
-                                           straps of the core mesh
+LEF          ``genzano_dve.lef``           bounding box, pins with their layers,      floorplan, placement and routing
+                                           VDD and VSS pins on every M9 strap,
+                                           obstructions over the notched body on
+                                           M1 to M9 (section 9)
 Liberty, SS  ``genzano_dve_ss.lib``        timing model at SS, 0.63 V, 100 C, with    setup analysis of the SoC
                                            clock tree path arcs
 Liberty, FF  ``genzano_dve_ff.lib``        timing model at FF, 0.77 V, 0 C, with      hold analysis of the SoC
@@ -419,16 +427,51 @@ Vt-mix note  ``genzano_dve_vt_mix.rst``    final shares of SLVT, LVT and RVT    
                                            instances, written by ``make handoff``
 ============ ============================= ========================================== ======================================
 
-9 The notch in the abstract
-===========================
+9 Use of the views in the SoC
+=============================
 
-.. PLACEHOLDER: this section is filled in from the measurements of the LEF view.
+9.1 The notch
+-------------
 
-**Placeholder, to be filled in from the LEF view of run R8.** The facts of
-the abstract at the notch (obstructions near the notch edges, what the LEF
-leaves free inside the notch, how a placer and the router treat the bounding
-box, and the access to the CSI pins from the notch side) are measured
-separately and will be stated here.
+The notch is the rectangle x = 146.664 to 266.706 um, y = 99.900 to
+166.590 um in the block's frame. The LEF cannot describe it, since its SIZE
+gives the bounding box, 266.706 um by 166.590 um. On every routing layer
+from M1 to M9 the LEF obstructs the whole notched body except the pin
+shapes, and it obstructs nothing inside the notch and nothing above M9. Its
+coverage of the body is given in the table below (R13, read-back of the
+abstract).
+
+=========== ======================== ===========================================
+Layer       Body obstructed          Open parts of the body
+=========== ======================== ===========================================
+M1 to M8    100.0%                   the signal pins on M4 and M5, under 0.05%
+                                     of the body
+M9          80.5%                    the 83 VDD and VSS pin shapes
+above M9    none                     the whole block, so the SoC grid can land
+                                     on the M9 pins
+=========== ======================== ===========================================
+
+The parent's router can therefore reach a signal pin only on its own layer
+and from outside the edge that the pin touches. The CSI pins are reached
+across the notch edge on M4. Two trial parents routed pins on all three
+edges in this way with no violation, each wire ending 12 nm inside the
+outline on its pin (run H2).
+
+A placer takes the whole SIZE box as occupied, notch included. In a trial
+parent, detailed placement moved buffers out of the notch to the top of the
+block's box (run H1). The channel estimator must therefore be placed by hand
+in the notch and fixed. The SoC must put no routing blockage on M2 to M4 in
+the notch, because the CSI wires cross the notch edge on M4.
+
+9.2 Timing derates
+------------------
+
+The Liberty views' clock-to-output arcs are nominal, while their setup and
+hold checks carry the block's derates. The parent must derate the instance's
+cell delays as it derates its own cells, by 5% as in the block's sign-off,
+and must set no check derate on it. Without the derate on the instance the
+late outputs read up to 27 ps early and the early outputs up to 25 ps late
+at SS (14 and 13 ps at FF), which hides hold misses in the parent (run H1).
 
 10 What the views leave out
 ===========================
@@ -440,13 +483,11 @@ The views and the figures above leave out or estimate the items below.
   the IR drop are estimates.
 * The GDS holds no SRAM layout. The sign-off's DRC and LVS took the SRAMs as
   black boxes at their LEF pins, and the SoC merges their layout.
-* The sign-off's DRC ran on a sample of 92 of the die's 459 windows (runs S8
-  and S10). The other windows were not checked, and markers in 14 rules that
-  stock blocks also break were not judged. ASAP7 has no LVS deck, so LVS
-  traced metal and vias to the cell pins and extracted no devices.
-* The router reports 264 markers (short and end-of-line spacing on M4) where
-  the 132 CSI pins meet the notch edge. The sign-off's routing check counts
-  none of them, and they stand in the block's list of pending items.
+* The sign-off's DRC ran on a sample of 92 of the die's 459 windows (run
+  S15). The other windows were not checked, and markers in 14
+  rules that stock blocks also break were not judged. ASAP7 has no LVS deck,
+  so LVS traced metal and vias to the cell pins and extracted no devices.
+  The router's own report of R13 is clean.
 * The Liberty models cover the functional mode only. ``scan_en`` and
   ``scan_mode`` have no arcs, and the shift mode has no model (section 6.3).
   The models carry no power or leakage data, and the figures of section 7.1

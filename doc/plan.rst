@@ -873,10 +873,14 @@ Hold, FF                    +8.89 ps         +8.84 ps
 =========================== ================ ================
 
 The stage reads setup 1.4 ps tighter than sign-off and hold within 0.1 ps.
+On the signed-off database of run R13 (run S15) the stage read +15.04 ps
+and sign-off +10.95 ps, on the clock-gating check from the core reset
+synchronizer into the enable of ``u_profile_sync.u_buffer_gate``, which the
+stage reads 4.3 ps looser. Hold agreed within 0.6 ps (+9.20 and +8.63 ps).
 The margin must also cover the load that a swapped cell puts on its
 driver's other loads, which the check through the cell does not see; on
 R11 that moved the worst setup slack by 0.09 ps. A margin of 15 ps leaves
-ten times the measured difference, so no swap can bring a path near zero
-at sign-off. The margin was 30 ps while the stage read port paths before
+more than three times the largest difference measured, so no swap can bring
+a path near zero at sign-off. The margin was 30 ps while the stage read port paths before
 extraction. The hold margin stays at 5 ps, or at the worst hold slack
 before recovery where that is lower.

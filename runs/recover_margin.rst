@@ -2,9 +2,9 @@
 .. recover_margin.rst   Recovery stage timed as sign-off times it
 .. ===========================================================================
 
-==================================================
+===================================================
 Runs V2 and V3: recovery with constraints read late
-==================================================
+===================================================
 
 Cause
 =====

@@ -37,3 +37,6 @@ S11,signoff_partial,,,,,,,a527094
 S12,signoff_error,,,,,,,0f881ff
 S13,signoff,21.0,0,9.4,0,1,23615,b3a2313
 R13,eco,17.1,0,9.5,0,0,23650,c60a40e
+S14,signoff,22.3,0,8.9,0,0,23650,c60a40e
+S15,signoff,11.0,0,8.6,0,0,23650,c60a40e
+S16,signoff_release,22.3,0,8.9,0,0,23650,2e3b0b5

@@ -10,48 +10,88 @@ an alpha-beta velocity tracker. One record per sweep leaves on a 64-bit
 AXI4-Stream, and a 32-bit AHB-Lite slave carries configuration and profile
 read-back. The block is built with `LANES` = 2 Doppler lanes.
 
-![Routed layout of run R8](doc/images/genzano_dve_route.png)
+![Routed layout of run R13](doc/images/genzano_dve_route.png)
 
-The final database of run R8 is **signed off**: run S8 of the sign-off
-command ended in SIGNOFF PASS in both modes at SS, TT and FF. The
-leakage-recovered database, which the hand-off views are written from,
-passed as well (run S10), with the same cells, places and wires.
+The final database of run R13 and its leakage-recovered database are
+**signed off**: one `make signoff` call in a fresh clone of commit c60a40e,
+with the lock reference present, ended in SIGNOFF PASS on both (runs S14 and
+S15), and every own check of that call passed. The hand-off views are
+written from the recovered database.
 
 ## Targets and results
 
-The table below gives each target of the specification against the latest
-measured figure and the run that made it. Run S8 is `make signoff` in a
-fresh clone of commit f922008, whose rebuilt final database equals that of
-run R8 byte for byte (record runs/signoff_r8.rst). Run S10 is the sign-off of
-the leakage-recovered database of the same clone, at commit a17e5fc, whose
-changes from f922008 are documents and the sign-off configuration files.
-runs/runs.csv gives the commit that each run was made from. The own checks in the table ran in
-the make call of S8.
+The table below gives each target of the specification against the figure
+of the signed-off runs. Runs S14 and S15 are one `make signoff` call in a
+fresh clone of commit c60a40e with the lock reference present: S14 judged
+the final database of run R13, S15 its leakage-recovered database, and the
+own checks in the table ran in the same call (record runs/signoff_r13.rst).
+runs/runs.csv gives the commit that each run was made from.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +7.5 ps (func, SS) | S8 (f922008) | met |
-| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +27.1 ps at SS, +8.6 ps at FF | S8 (f922008) | met |
-| Fabric clock | 400 MHz, 75 ps | included in the slack above | S8 (f922008) | met |
-| Scan shift | 100 MHz | setup +4.66 ns at SS, hold +8.6 ps at FF | S8 (f922008) | met |
-| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass, port-register skew 9.0 ps | S8 (f922008) | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S8 (f922008) | met |
-| Static IR drop | 3% per rail | 2.05% on the worst rail | S8 (f922008) | met, estimate |
-| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S8 (f922008) | met |
-| Clock-domain crossings | every crossing with a scheme | 9 of 9 items pass | S8 (f922008) | met |
-| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 6.0%, RVT 73.7% | S8 (f922008), Vt mix | met |
-| Size | about 82,000 placed instances and 16 SRAMs | 83,497 placed cells, 16 SRAMs, LANES = 2 | S8 (f922008) | met |
-| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | P2 (9666707) | met |
-| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S8 (f922008) | met |
-| Scan | 16 balanced chains | 16 chains of 908 and 909 flops, flushed on the recovered netlist | S8 (f922008), scan flush | met |
-| SRAM clock branch | 0 to 50 ps before the lane registers | 33.4 to 39.1 ps (SS), 23.4 to 25.9 ps (FF) | S8 (f922008), clock check | met, estimate |
-| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled, LVS clean | S8 (f922008) | met |
-| Testbench, coverage, mutants | bars of the sign-off command | 12 runs pass, lines 96.6%, branches 94.5%, mutants 100% and 90% | S8 (f922008) | met |
-| Equivalence | final netlist equal to the RTL | proved | S8 (f922008) | met |
-| Power | reported | 163.4 mW on the workload at TT, 124.2 mW in the SRAMs; 163.2 mW after recovery, leakage 2.17 to 2.13 mW | S8 (f922008), S10 (a17e5fc) | estimate |
+| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +22.3 ps final, +11.0 ps recovered (func, SS) | S14, S15 (c60a40e) | met |
+| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +27.6 ps at SS, +8.9 ps at FF final; +8.6 ps at FF recovered | S14, S15 (c60a40e) | met |
+| Fabric clock | 400 MHz, 75 ps | included in the slack above | S14 (c60a40e) | met |
+| Scan shift | 100 MHz | setup +4.48 ns at SS, hold +8.9 ps at FF | S14 (c60a40e) | met |
+| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass, port-register skew 6.7 ps | S14 (c60a40e) | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S14 (c60a40e) | met |
+| Router report | clean | 0 markers, and 0 in sign-off's routing check | R13, S14 (c60a40e) | met |
+| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S14 (c60a40e), goals | met |
+| Static IR drop | 3% per rail | 2.05% on VSS, 1.53% on VDD | S14 (c60a40e) | met, estimate |
+| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S14 (c60a40e) | met |
+| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S14 (c60a40e) | met |
+| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 3.9%, RVT 75.9% of 82,625 instances | S15 (c60a40e), Vt mix | met |
+| Size | about 82,000 placed instances and 16 SRAMs | 82,609 placed cells, 16 SRAMs, LANES = 2 | S14 (c60a40e) | met |
+| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | R13 (c60a40e), floorplan check | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S14 (c60a40e) | met |
+| Scan | 16 balanced chains | 16 chains of 908 and 909 flops with 32 lockup latches, flushed on the recovered netlist | S15 (c60a40e), scan flush | met |
+| SRAM clock branch | 0 to 50 ps before the lane registers | 11.6 to 15.9 ps (SS), 12.6 to 16.9 ps (FF) | S15 (c60a40e), clock check | met, estimate |
+| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled, LVS clean | S14 (c60a40e) | met |
+| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 100% and 90% | S14 (c60a40e) | met |
+| Equivalence | final netlist equal to the RTL | 6 of 6 items pass, 1,665 of 44,909 points by 20,000 random cycles | S14 (c60a40e) | met |
+| Power | reported | 163.4 mW on the workload at TT, 124.2 mW in the SRAMs, leakage 2.16 mW; 163.1 mW and leakage 2.12 mW after recovery | S14, S15 (c60a40e) | estimate |
 
-Figures marked as estimates rest on the typical-only SRAM views. The open
-items stand in signoff/pending with their figures.
+Figures marked as estimates rest on the typical-only SRAM views.
+
+## Release 1.0
+
+Release 1.0 is commit c60a40e, the commit of the signed-off `make signoff`
+call (runs S14 and S15). The commits after it change documents and run
+records only: runs/signoff.csv as recorded by S14 and S15, the run records
+and run table, doc/integration.rst, doc/plan.rst section 10.5, the routed
+picture and this README. Nothing that the build reads has changed.
+
+What is signed off: the final database of run R13 (S14) and its
+leakage-recovered database (S15), which `make signoff` rebuilds from a clean
+checkout and judges in one call, followed by the project's own checks, all
+of which passed. The sign-off command was then run with `--release`, which
+allows nothing open, on the final configuration (run S16, SIGNOFF PASS,
+record 19 of 19 figures). The same run on the recovered configuration (S17)
+had not ended at this landing.
+
+The hand-off views are written from the recovered database by `make
+handoff` into `build/handoff`: GDS, LEF, Liberty at SS and FF, the
+scan-inserted netlist, SPEF at SS and FF, SDC of both modes and the Vt-mix
+note. doc/integration.rst gives their figures and how the SoC uses them.
+`make readback-views` reads the LEF and both Liberty views back against
+the block (runs/readback_views.rst).
+
+Open, or not judged:
+
+* The sign-off command's DRC ran on a sample of 92 of the die's 459
+  windows, and the SRAMs have no layout in the GDS, so the SoC's DRC and
+  LVS must cover them.
+* The SRAMs have typical views only, so every figure through them (SRAM
+  path slack, the SRAM clock lead, power and IR drop) is an estimate.
+* Two control mutants survive in the sign-off command's draw. Neither
+  changes an output at two lanes (runs/mutant_survivors.rst).
+* The equivalence proof holds scan off and leaves the scan outputs out, and
+  the scan flush leaves out logic that only feeds D pins.
+* The views were checked in orientation R0 only, and the read-back compares
+  no minimum period, insertion delay, pin capacitance or transition limit.
+* The route stage pads hold in shift mode where no endpoint misses its
+  margin (1,711 buffers on R13; run W2 on R12 in runs/worst_paths.rst). The flow
+  was left as it is, since timing and area are met with them.
 
 ## Status
 
@@ -59,38 +99,8 @@ RTL freeze is declared at commit e8f2de4, the commit that keeps the reset
 synchronizer's scan bypass an AND-OR. From there an RTL change needs a reason
 from a report, a review or a failing test, and the outline stays at
 W 266.706 um by H 166.590 um with a notch of 120.042 um by 66.690 um (core
-35,494 um2), as doc/plan.rst section 7.1 states. No RTL change has been made
-since.
-
-Closed: the specification, review table, interlock models, reference model,
-RTL at full size, testbench at two to five lanes, constraints of both modes,
-every flow stage from synthesis to GDS, the leakage recovery and hand-off
-views, the project's own checks, and whole sign-offs of the final and the
-recovered database that pass.
-
-Open, or not judged:
-
-* The `make signoff` call of run S8 ended with 9 steps passed and one
-  failed: the recovered database's sign-off (run S9) ran from a stale copy
-  of the configuration and was stopped. The configurations now share one
-  design file, and that sign-off alone was run again (S10, PASS); the whole
-  make call has not been repeated since.
-* The clone that made S8 and S10 has no lock reference, so sign-off's lock
-  check was not applicable there. Run on its own in the working tree
-  (`--only lock`), it passes.
-* The router reports 264 markers where the CSI pins touch the notch edge,
-  which sign-off's routing check does not count. The row
-  check-flow/router_markers/notch in signoff/pending holds them.
-* The sign-off command's DRC ran on 92 of the die's 459 windows, and the
-  SRAMs have no layout in the GDS.
-* Two control mutants survive in the sign-off command's draw. Neither changes
-  an output at two lanes; runs/mutant_survivors.rst gives the reasons, the
-  lane counts at which the bench catches one of them, and the assertions
-  that hold both invariants.
-* The equivalence proof holds scan off and leaves the scan outputs out, and
-  the scan flush leaves out logic that only feeds D pins.
-* The setup slack at SS is +7.5 ps, on paths from the last flop of a chain
-  to `scan_out` and from `csi_tvalid` into the ingest registers.
+35,494 um2), as doc/plan.rst section 7.1 states and the locked die-area goal
+holds. No RTL change has been made since. signoff/pending holds no row.
 
 ## Own checks
 
@@ -103,12 +113,13 @@ Each of them has been seen to fail on a damaged input.
 |---|---|
 | `make scan-flush` | shift through all 16 chains of the scan-inserted netlist, chain lengths and balance |
 | `make xcheck` | four-state simulation from X, every control output known after reset |
-| `make check-floorplan` | outline, utilization on the notched core, keep-outs, pin sides and CSI order, macros, chains, layers |
+| `make check-floorplan` | outline, utilization on the notched core, keep-outs, pin sides and CSI order, macros, chains, layers, no signal wire in the notch |
 | `make check-clocks` | insertion delay and skew of both clocks, SRAM clock lead against its window, slew at every clock-tree pin, at SS and FF and in both modes |
-| `make check-flow` | SDC matches, constrained endpoints, slack in both modes at SS and FF, placement, supplies, routed nets, router markers |
+| `make check-flow` | SDC matches, constrained endpoints, slack in both modes at SS and FF, placement, supplies, routed nets, every marker of the router's report |
 | `make vt-mix` | instance share of each Vt flavour |
 | `make equiv` | equivalence of the last netlist of the flow with the RTL |
 | `make bench-lanes` | the twelve bench runs at three, four and five lanes |
+| `make readback-views` | the hand-off LEF and Liberty views read back: pins, notch, obstructions, feed points on pins, port timing against the block (not in `make signoff` or CI) |
 
 ## Documents
 
@@ -139,7 +150,7 @@ be a link to a cache folder.
 | `make place` | floorplan, grid, scan and placement |
 | `make final` | clock trees, routing, ECO stage and the final GDS |
 | `make recover` | leakage recovery by Vt swaps on the routed database |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, scan-inserted netlist, SPEF and SDC |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, scan-inserted netlist, SPEF, SDC and the Vt-mix note |
 | `make early` | sign-off constraint check on the placed design |
 | `make signoff` | the whole sign-off of the final and recovered database, then the own checks |
 | `make ci` | the CI test command |
