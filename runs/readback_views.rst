@@ -317,3 +317,19 @@ The trial parents routed 7 of the 331 signal pins and connected no supply.
 No parent grid was built on the M9 pins, and sign-off's IR check was not run
 again, since the feed points and the grid are unchanged. The notch cannot be
 described in the LEF's SIZE, so a parent's placer still takes the whole box.
+
+8 Read-back of R13
+==================
+
+The views of run R13, the database signed off as runs S14 and S15, were
+written by ``make handoff`` and read back by ``make readback-views`` at
+four threads, outside the make call of the sign-off (run H3, commit
+c60a40e). Every item passed: 34 items, the feed points and the fully
+obstructed body among them, with no obstruction in the notch. The view's
+port figures lay within 0.7 ps of the block's at both corners. Two lines
+of the run read:
+
+::
+
+   PASS   timing/ss/csi/setup          block   660.28  view   660.27 ps, largest difference  -0.09 ps at csi_tdata[35], block slack 21.32 ps; no arc none
+   PASS   timing/ff/csi/hold           block   138.72  view   138.77 ps, largest difference  +0.10 ps at csi_tdata[3], block slack 18.69 ps; no arc none

@@ -40,3 +40,4 @@ R13,eco,17.1,0,9.5,0,0,23650,c60a40e
 S14,signoff,22.3,0,8.9,0,0,23650,c60a40e
 S15,signoff,11.0,0,8.6,0,0,23650,c60a40e
 S16,signoff_release,22.3,0,8.9,0,0,23650,2e3b0b5
+H3,handoff,,,,,,,c60a40e
