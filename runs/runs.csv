@@ -41,3 +41,4 @@ S14,signoff,22.3,0,8.9,0,0,23650,c60a40e
 S15,signoff,11.0,0,8.6,0,0,23650,c60a40e
 S16,signoff_release,22.3,0,8.9,0,0,23650,2e3b0b5
 H3,handoff,,,,,,,c60a40e
+C5,ci,,,,,0,,c489150

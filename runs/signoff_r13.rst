@@ -159,6 +159,16 @@ Run S17 is the same on the recovered configuration, in a clone of commit
 548411f (with S15's record), started when S15 had ended. It had not
 ended when this record was written, and its verdict is not claimed here.
 
+CI
+==
+
+``bash .ci/run`` in a fresh clone of commit c489150, whose build equals
+c60a40e's, with an empty ``HOME``, ended with ``8 passed, 0 failed`` in
+16 min 49 s. Its sign-off step now runs coverage as well
+(``PASS  coverage     3 of 3 items passed``), its flow routed with no
+marker in the router's report, and its lock check is not applicable there,
+since a clone in CI has no lock reference.
+
 Not judged
 ==========
 
