@@ -55,7 +55,12 @@ notch) fails on that item:
    caught  notch_wire: FAIL  notch wires        1 nets routed into the notch, such as csi_tdata[0]
 
 The flow check now counts every marker of the router's report in one item,
-``router_markers``, and no longer lists the notch markers apart.
+``router_markers``, and no longer lists the notch markers apart. Given R8's
+report in place of R13's, the item fails:
+
+::
+
+   FAIL     router_markers       264 markers in 6_route_drc.rpt (132 Lef58SpacingEndOfLine on M4, 132 Short on M4)
 
 Scan chain ends
 ===============
