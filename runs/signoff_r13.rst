@@ -156,8 +156,15 @@ ended as follows; its record check compared 19 figures with S14's:
    SIGNOFF PASS genzano_dve: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Run S17 is the same on the recovered configuration, in a clone of commit
-548411f (with S15's record), started when S15 had ended. It had not
-ended when this record was written, and its verdict is not claimed here.
+548411f (with S15's record), started when S15 had ended. It took 69
+minutes and ended as follows:
+
+::
+
+   PASS  frozen       16 of 16 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS genzano_dve_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 CI
 ==

@@ -65,9 +65,9 @@ What is signed off: the final database of run R13 (S14) and its
 leakage-recovered database (S15), which `make signoff` rebuilds from a clean
 checkout and judges in one call, followed by the project's own checks, all
 of which passed. The sign-off command was then run with `--release`, which
-allows nothing open, on the final configuration (run S16, SIGNOFF PASS,
-record 19 of 19 figures). The same run on the recovered configuration (S17)
-had not ended at this landing.
+allows nothing open, on both configurations: SIGNOFF PASS on the final
+(run S16) and on the recovered configuration (run S17), each with the
+record check at 19 of 19 figures.
 
 The hand-off views are written from the recovered database by `make
 handoff` into `build/handoff`: GDS, LEF, Liberty at SS and FF, the
