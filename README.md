@@ -102,6 +102,15 @@ W 266.706 um by H 166.590 um with a notch of 120.042 um by 66.690 um (core
 35,494 um2), as doc/plan.rst section 7.1 states and the locked die-area goal
 holds. No RTL change has been made since. signoff/pending holds no row.
 
+Closed: the specification, review table, interlock models, reference model,
+RTL at full size, testbench at two to five lanes, constraints of both modes,
+every flow stage from synthesis to GDS with a clean router report, the
+leakage recovery, the hand-off views with the Vt-mix note and their
+read-back, the project's own checks, and one `make signoff` call that signs
+off the final and the recovered database (S14, S15), with `--release`
+passing on both (S16, S17). What stays open or was not judged is listed
+under Release 1.0 above.
+
 ## Own checks
 
 The sign-off command is not copied, wrapped or tested here. The project's
