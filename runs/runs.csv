@@ -43,3 +43,4 @@ S16,signoff_release,22.3,0,8.9,0,0,23650,2e3b0b5
 H3,handoff,,,,,,,c60a40e
 C5,ci,,,,,0,,c489150
 S17,signoff_release,11.0,0,8.6,0,0,23650,548411f
+C6,ci,,,,,0,,6735434

@@ -171,7 +171,8 @@ CI
 
 ``bash .ci/run`` in a fresh clone of commit c489150, whose build equals
 c60a40e's, with an empty ``HOME``, ended with ``8 passed, 0 failed`` in
-16 min 49 s. Its sign-off step now runs coverage as well
+16 min 49 s, and again in a fresh clone of commit 6735434, whose changes
+from c489150 are documents and run records only, in 16 min 0 s. Its sign-off step now runs coverage as well
 (``PASS  coverage     3 of 3 items passed``), its flow routed with no
 marker in the router's report, and its lock check is not applicable there,
 since a clone in CI has no lock reference.
