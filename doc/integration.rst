@@ -322,9 +322,18 @@ last.
 The block has one always-on supply on the nets VDD and VSS, with no power
 switch, isolation or retention. The power on the testbench's workload run,
 which streams packets at full rate, is 163.1 mW at TT (run S15). The final
-database before recovery gave 163.4 mW (run S14). Between hops the block
-idles, and leakage sets its energy. The leakage at each corner is given in
-the table below.
+database before recovery gave 163.4 mW (run S14), of which 7.99 mW is
+clock power and 2.16 mW leakage. The leakage at each corner is given in the
+table below.
+
+The block's power in idle, between hops, has not been measured, since no run
+holds it idle with its clocks running. In idle the sweep clock gate closes
+and stops the lanes, the combiner and the peak tracker. core_clk keeps
+running at the ingest, the ratio unit, the history control, the SRAM clock
+branch with the 16 SRAM clock pins, and the synchronizers, because none of
+these has a clock gate that closes in idle. hclk runs at the register file
+whenever the host drives it. Leakage alone therefore does not set the idle
+power.
 
 ====== ================== ============ ============ ===========================
 Corner Conditions         Total (mW)   SRAMs (mW)   Run
@@ -336,8 +345,8 @@ FF     0.77 V, 0 C        2.09         2.06         R13
 
 The SRAMs have only a typical view, so their 2.06 mW is the same at every
 corner and every power figure here is an estimate. The recovered database
-holds 3.9% SLVT, 20.2% LVT and 75.9% RVT of its 82,625 instances (R13,
-Vt-mix check), within the SoC power plan's SLVT at most 25% and RVT at least
+holds 3.9% SLVT, 20.2% LVT and 75.9% RVT of its 82,609 standard cells
+(R13, Vt-mix check), a count without the 16 SRAMs, within the SoC power plan's SLVT at most 25% and RVT at least
 35%.
 
 7.2 IR drop

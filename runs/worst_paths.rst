@@ -316,14 +316,14 @@ SRAM write, hold FF (estimate)      +13.82 ps          +16.45 ps          +11.90
 Hold buffers                        8,995              7,230              7,872              session
 ``csi_hold`` buffers                0                  157                107                session
 Lockup latches                      16                 32                 32                 log
-Instances, taps and fillers out     83,513             82,182             82,625             log
+Cells and SRAMs, no taps or fillers 83,513             82,182             82,625             log
 Recovery floor, setup               30 ps              15 ps              15 ps              log
 Recovery stage, worst setup SS      -0.11 ps           +15.48 ps          +15.04 ps          log
 Leakage at SS, before recovery      2.750 mW           2.650 mW           2.690 mW           log
 Leakage at SS, after recovery       2.550 mW           2.490 mW           2.480 mW           log
 SLVT and RVT after recovery         6.0%, 73.7%        4.5%, 75.8%        3.9%, 75.9%        log
-Sign-off, setup SS                  +7.5 ps (S10)      not read           to be added        sign-off
-Sign-off, hold FF                   +8.5 ps (S10)      not read           to be added        sign-off
+Sign-off, setup SS                  +7.5 ps (S10)      not read           +22.3 ps (S14)     sign-off
+Sign-off, hold FF                   +8.5 ps (S10)      not read           +8.9 ps (S14)      sign-off
 =================================== ================== ================== ================== ========
 
 The rows of the groups take the worst path into the unit's registers, of any
@@ -337,9 +337,10 @@ the same.
 5 Not run, and not checked
 ==========================
 
-No sign-off run was made of R13 for this record, and its sign-off figures
-go into the last two rows of the table above. Sign-off's routing check alone
-passed on R13, and the whole sign-off of R12 (S13) failed on routing, as
+The last two rows of the table above come from run S14, the sign-off of
+R13's final database in the run record "Runs S11 to S17: sign-off of run R13".
+On the recovered database (S15) sign-off read +11.0 ps of setup at SS and
++8.6 ps of hold at FF. The whole sign-off of R12 (S13) failed on routing, as
 recorded in the run record "Runs R9 to R13: router markers at the notch and
 scan ends". The timing figures of S13 were not read for this record.
 Sign-off extracts on its own, and on R11 it read the worst setup path, a
