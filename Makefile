@@ -64,10 +64,10 @@ $(STAMP_DIR)/4_place.inputs: $(STAMP_DIR)/3_power.inputs FORCE
 	$(call write_stamp,$< flow/place.tcl flow/stitch.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHARED),$(PLACE_DENSITY))
 
 $(STAMP_DIR)/5_cts.inputs: $(STAMP_DIR)/4_place.inputs FORCE
-	$(call write_stamp,$< flow/cts.tcl flow/corners.tcl flow/sram_clock.tcl flow/input_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED),)
+	$(call write_stamp,$< flow/cts.tcl flow/restitch.tcl flow/corners.tcl flow/sram_clock.tcl flow/input_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED),$(CTS_HOLD_MARGIN))
 
 $(STAMP_DIR)/6_route.inputs: $(STAMP_DIR)/5_cts.inputs FORCE
-	$(call write_stamp,$< flow/route.tcl flow/corners.tcl flow/sram_clock.tcl flow/input_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED),$(ROUTE_LAYERS))
+	$(call write_stamp,$< flow/route.tcl flow/corners.tcl flow/sram_clock.tcl flow/input_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED),$(ROUTE_LAYERS) $(ROUTE_HOLD_MARGIN))
 
 $(STAMP_DIR)/7_eco.inputs: $(STAMP_DIR)/6_route.inputs FORCE
 	$(call write_stamp,$< flow/eco.tcl flow/corners.tcl flow/sram_clock.tcl flow/input_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN))

@@ -34,11 +34,20 @@ export DIE_HEIGHT       = 166.590
 export PLACE_DENSITY    = 0.60
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Hold slack in ps that each repair keeps, derived in the block
+# specification, section 10.6
+export CTS_HOLD_MARGIN  = 8
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 
 # Signals stay on M2 to M7, because M8 and M9 carry the supply mesh
-export ROUTE_LAYERS     = M2-M7
+export ROUTE_LAYERS      = M2-M7
+export ROUTE_HOLD_MARGIN = 8
 
 # ------------------------------------------------------------------------------
 # ECO
@@ -59,7 +68,7 @@ export RECOVER_HOLD_MARGIN  = 5
 # Output slew in ps that a swapped cell may reach, under the SDC's 200
 export RECOVER_SLEW_LIMIT   = 180
 # Rounds of swaps: target flavour and the least cell slack in ps to try it
-export RECOVER_STEPS        = {R 300} {R 200} {R 140} {R 100} {R 70} {R 50} {L 70} {L 50} {L 35}
+export RECOVER_STEPS        = {R 300} {R 200} {R 140} {R 100} {R 70} {R 50} {R 40} {R 30} {L 70} {L 50} {L 35} {L 25} {L 20}
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -31,6 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 clock_tree_synthesis -max_skew 25
+source flow/restitch.tcl
 
 # ------------------------------------------------------------------------------
 # SRAM branch
@@ -63,11 +64,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_sram_clock
 
-# Routing takes 12 to 13 ps off the SS lead that placed wires give, and 7 ps
-# off the FF lead, so the branch is built early. Where it comes out earlier
-# still, a chain of buffers at the tap delays it until no SRAM pin leads the
-# lane input registers by over 50 ps at either corner, as long as no lead
-# falls below 15 ps. A buffer takes about 10 ps off the FF lead.
+# Extracted wires take 16 to 17 ps off the SS lead that placed wires give,
+# and 10 to 11 ps off the FF lead, so the branch is built early. Where it
+# comes out earlier still, a chain of buffers at the tap delays it until no
+# SRAM pin leads the lane input registers by over 60 ps at either corner, as
+# long as no lead falls below 25 ps. A buffer takes about 10 ps off the FF
+# lead. Each ps of lead at FF is a ps of hold at the SRAM inputs, which need
+# 50 ps.
 set step  10.0
 set trims 0
 set last  ""
@@ -79,7 +82,7 @@ while {$trims < 16} {
     set most  [expr {max($most, [lindex $values 2])}]
   }
   if {$last ne ""} { set step [expr {max(5.0, $last - $least)}] }
-  if {$most <= 50.0 || $least - $step < 15.0} break
+  if {$most <= 60.0 || $least - $step < 25.0} break
   set out_net [[$tap findITerm Y] getNet]
   insert_buffer -net [$out_net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
     -location [list $tap_x $tap_y] \
@@ -117,8 +120,8 @@ report_corner_slack
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin 15
-pad_csi_data 10 placement
-repair_hold 10
+pad_csi_data $::env(CTS_HOLD_MARGIN) placement
+repair_hold cts func $::env(CTS_HOLD_MARGIN)
 
 # Case analysis holds scan_en constant in both modes, which hides its tree
 # from the repair, so it is lifted while slews and loads are repaired
@@ -159,7 +162,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "shift mode"
 report_corner_slack
-repair_hold 10
+repair_hold cts shift $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement
 report_corner_slack

@@ -22,7 +22,6 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $rules
 puts "routed, shift mode"
 report_corner_slack
-set shift_hold [expr {min([corner_slack ss min], [corner_slack ff min])}]
 
 # ------------------------------------------------------------------------------
 # Cells before the edit
@@ -49,14 +48,13 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 
 # Only a side that misses the margin is repaired, because a repair of a
-# design that meets timing still resizes cells all over it
+# design that meets timing still resizes cells all over it. The hold repair
+# makes that test itself.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 
 global_route -start_incremental
-if {$shift_hold < $hold_margin} {
-  repair_hold $hold_margin
-}
+repair_hold eco shift $hold_margin
 
 read_sdc -mode func $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -64,7 +62,6 @@ puts "routed, before the ECO"
 report_corner_slack
 report_sram_clock
 set setup_worst [expr {min([corner_slack ss max], [corner_slack ff max])}]
-set hold_worst  [expr {min([corner_slack ss min], [corner_slack ff min])}]
 
 # Slew on the scan_en tree is judged at sign-off, but the case analysis that
 # holds scan_en makes the timer skip its nets, so it is lifted for this repair
@@ -75,9 +72,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 if {$setup_worst < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-if {$hold_worst < $hold_margin} {
-  repair_hold $hold_margin
-}
+repair_hold eco func $hold_margin
 detailed_placement
 
 # Every net on a new, resized, moved or removed cell loses its wires and is
@@ -131,3 +126,4 @@ report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 10 -format end > $::env(REPORTS_DIR)/7_eco_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $::env(REPORTS_DIR)/7_eco_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format end -scene ff > $::env(REPORTS_DIR)/7_eco_hold_ends.rpt
+write_hold_slacks $::env(REPORTS_DIR)/hold_routed_func.txt

@@ -58,9 +58,44 @@ proc pad_csi_data {margin parasitics} {
   puts "input hold: $inserted buffers on the csi_tdata inputs"
 }
 
-proc repair_hold {margin} {
-  set held [control_logic]
-  set_dont_touch $held
-  repair_timing -hold -hold_margin $margin
-  unset_dont_touch $held
+# Hold repair of the mode that is loaded. The repair pads ends that meet the
+# margin narrowly as well, so it runs only where an end misses the margin and
+# keeps nothing in hand beyond it. The line it prints is read into the hold
+# account of the run.
+proc repair_hold {stage mode margin} {
+  set worst [expr {min([corner_slack ss min], [corner_slack ff min])}]
+  set block [ord::get_db_block]
+  set before [llength [$block getInsts]]
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  set ends 0
+  if {$worst < $margin} {
+    set held [control_logic]
+    set_dont_touch $held
+    with_output_to_variable text {repair_timing -hold -hold_margin $margin -hold_missed_only}
+    unset_dont_touch $held
+    puts -nonewline $text
+    if {![regexp {Found ([0-9]+) endpoints with hold violations} $text -> ends]} {
+      error "repair_hold: no count of ends in the repair's report"
+    }
+  }
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} { incr resized }
+  }
+  puts [format "hold repair  %-5s %-5s margin %4.1f ps  worst %7.2f ps  ends under it %5d  buffers %5d  resized %5d" \
+    $stage $mode $margin $worst $ends [expr {[llength [$block getInsts]] - $before}] $resized]
+  write_hold_slacks $::env(REPORTS_DIR)/hold_${stage}_$mode.txt
+}
+
+# Hold slack of every register input after a stage, for the margin
+# derivation in the block specification
+proc write_hold_slacks {path} {
+  set file [open $path w]
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < 100.0} { puts $file "[get_full_name $pin] $slack" }
+  }
+  close $file
 }

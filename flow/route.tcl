@@ -39,8 +39,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 10
-pad_csi_data 8 global_routing
-repair_hold 8
+pad_csi_data $::env(ROUTE_HOLD_MARGIN) global_routing
+repair_hold route func $::env(ROUTE_HOLD_MARGIN)
 
 estimate_parasitics -global_routing
 puts "global route, after repair"
@@ -58,7 +58,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "global route, shift mode"
 report_corner_slack
-repair_hold 8
+repair_hold route shift $::env(ROUTE_HOLD_MARGIN)
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_congestion_repair.rpt
