@@ -15,7 +15,8 @@ VT_MIX_HOLD    ?=
 # Steps of make ci, in order
 CI_STEPS       := check bench-lanes place final check-flow equiv early check-floorplan
 
-.PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases report-scan-enable vt-mix
+.PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases report-scan-enable vt-mix \
+        report-hold
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan
@@ -120,6 +121,24 @@ report-scan-enable: $(SCAN_ENABLE_DB)
 	  grep -E '^(FAIL|INFO|scan_enable)|^Error' $(SCAN_ENABLE_DIR)/scan_enable.log; \
 	  if [ $$status -ne 0 ]; then echo "report-scan-enable: exit $$status, see $(SCAN_ENABLE_DIR)/scan_enable.log"; fi; \
 	  exit $$status
+
+# ------------------------------------------------------------------------------
+# Hold repair account
+# ------------------------------------------------------------------------------
+
+HOLD_DB  ?= $(FLOW_DIR)/9_recover.odb
+HOLD_DIR ?= $(CHECK_DIR)/hold
+
+# Hold buffers of each repair call, from the stage logs, and the buffers of
+# the database by the group of their endpoints
+report-hold: $(HOLD_DB)
+	@mkdir -p $(HOLD_DIR)
+	python3 tools/hold_calls.py cts=$(FLOW_DIR)/5_cts.log route=$(FLOW_DIR)/6_route.log \
+	  eco=$(FLOW_DIR)/7_eco.log > $(HOLD_DIR)/calls.txt
+	DB_FILE=$(HOLD_DB) SDC_FUNC=$(SDC_FUNC) HOLD_TABLE=$(HOLD_DIR)/groups.txt NUM_CORES=4 \
+	  $(LAYOUT_TOOL) -threads 4 -exit scripts/hold_account.tcl > $(HOLD_DIR)/groups.log 2>&1 || \
+	  { tail -n 5 $(HOLD_DIR)/groups.log; exit 1; }
+	@cat $(HOLD_DIR)/calls.txt $(HOLD_DIR)/groups.txt
 
 # ------------------------------------------------------------------------------
 # Netlist of the placed design
