@@ -16,6 +16,7 @@ INSERTED = re.compile(r'RSZ-0032\] Inserted (\d+) hold buffers')
 RESIZED = re.compile(r'RSZ-0132\] Resized (\d+) instances')
 SETUP = re.compile(r'RSZ-00(94|99)\]|^\s+Iter\s+\| Removed')
 DONE = re.compile(r'LPN-0001\] repair_timing:')
+PADS = re.compile(r'^input hold: (\d+) buffers on the csi_tdata inputs')
 OWN = re.compile(r'^hold repair\s+(\S+)\s+(\S+)\s+margin\s+([-0-9.]+) ps\s+worst\s+([-0-9.]+) ps')
 
 
@@ -51,6 +52,12 @@ def calls(path, stage):
                     rows.append(call)
                 call = None
                 continue
+            match = PADS.match(line)
+            if match:
+                rows.append({'stage': stage, 'mode': mode, 'kind': 'csi', 'ends': 0,
+                             'buffers': int(match.group(1)), 'resized': 0, 'margin': '',
+                             'worst': ''})
+                continue
             match = OWN.match(line)
             if match:
                 own_stage, own_mode, margin, worst = match.groups()
@@ -77,7 +84,7 @@ def main():
                 row['stage'], kind, row['mode'], row['margin'], row['worst'],
                 row['ends'], row['buffers'], row['resized']))
             total += row['buffers']
-    print('hold buffers inserted in all calls: %d' % total)
+    print('hold buffers inserted in all calls, CSI pads included: %d' % total)
 
 
 if __name__ == '__main__':
