@@ -723,9 +723,10 @@ slack and to the hold slack into the SRAM pins. The 50 ps bound limits what
 the setup into the SRAM pins loses. The branch's delay is matched to the
 register tree with its stage count and a chain of trim buffers at the tap,
 added after the first tree until no lead at the placement estimate is over
-50 ps, as long as no lead falls under 15 ps. Routing then takes 7 to 13 ps
-off the lead. The project's clock-arrival script checks the window on the routed
-database at SS and FF.
+60 ps, as long as no lead falls under 25 ps. Extracted wires then take 16 to
+17 ps off the SS lead and 10 to 11 ps off the FF lead (runs R13 and R14), so
+that the routed lead stays inside the window. The project's clock-arrival
+script checks the window on the routed database at SS and FF.
 
 9.4 Clock gates
 ---------------
@@ -762,6 +763,17 @@ scan ports are timed against core_clk in both modes, so an hclk flop next to
 a scan port would sit on a crossing path whose bound the core_clk latency
 alone uses up. The SRAMs are not on the chains. ``scan_en`` reaches
 every scan flop and gate through its own buffer tree.
+
+Neighbours on a chain hold in shift mode only by the launching flop's
+clock-to-output, about 37 ps at FF against 6 to 8 ps of hold time and 8 ps
+of uncertainty. The 5% derates apply to the part of the two clock paths that
+is not shared, so two neighbours whose paths part near the root lose up to
+20 ps more than two under one leaf. The chains are therefore stitched by
+location at placement, and once the trees are built each segment between
+lockup latches is walked again in the order of the tree (subtree by subtree,
+leaf by leaf). Each chain keeps its flops, its first and last flop and its
+lockup latches, and a latch moves beside the flop that now launches into it
+and takes that flop's leaf.
 
 10 Budgets
 ==========
@@ -812,12 +824,13 @@ SRAM pins. The third column is the time left for the wire.
 The SRAM model asks for 50 ps of hold on every input, at every corner. With
 8 ps of hold uncertainty an input needs 58 ps after the SRAM clock edge. An
 SRAM input register, clocked near the register tree's mean, launches about
-40 ps after its clock at FF (RVT). The SRAM branch arriving e ps early adds e,
-so the slack is about e - 18 ps. At
-e = 0 each pin needs one delay cell of about 18 ps at FF. The plan therefore
-allows at most one delay cell on each of the 1,184 SRAM input pins
-(16 x (64 + 8 + 2)), and fewer where the branch lands early. The count after
-the first tree replaces this figure.
+40 ps after its clock at FF (RVT). The SRAM branch parts from the register
+tree at the ``core_clk`` pin, so the 5% derates take about 20 ps of the
+branch's lead at FF. A branch arriving e ps early therefore leaves a slack
+of about e - 38 ps before any delay cell. With the routed lead of 25 to
+29 ps at FF, a third of the 1,184 SRAM input pins (16 x (64 + 8 + 2)) takes
+one delay cell (372 in run R16). With a lead of 12.6 to 16.9 ps, as a trim
+buffer left it in run R13, they took 2,178.
 
 10.4 Sweep fill
 ---------------
@@ -884,3 +897,39 @@ more than three times the largest difference measured, so no swap can bring
 a path near zero at sign-off. The margin was 30 ps while the stage read port paths before
 extraction. The hold margin stays at 5 ps, or at the worst hold slack
 before recovery where that is lower.
+
+10.6 Hold repair margins
+------------------------
+
+Hold is repaired three times, each time on the parasitics that the stage
+has: after the tree on placed wires, at global route on its estimate, and in
+the ECO on extracted wires. Each call runs only where an end misses its
+margin, and lifts such ends to the margin and no further. Sign-off times hold
+with the 8 ps uncertainty of the constraints, and each margin below comes on
+top of it.
+
+A margin is the largest drop of an end's hold slack at FF from the stage
+that repairs it to the next point where hold is repaired or signed off,
+measured over every register input with less than 20 ps of slack at the
+stage. Repairs only raise slack, so an end that a later stage repaired does
+not set the figure. The drops measured are given in the table below.
+
+=============================== ============ ============ ============ =======
+From, to                        R14          R15          R13, S14     Margin
+=============================== ============ ============ ============ =======
+Tree, global route              7.9 ps       7.0 ps                    8 ps
+Global route, extracted wires   13.0 ps      11.0 ps                   8 ps
+ECO, extracted after the ECO                 1.2 ps
+ECO, sign-off                   1.0 ps (S18)              0.6 ps       5 ps
+=============================== ============ ============ ============ =======
+
+The tree's margin of 8 ps covers its drop, so no end that it repaired misses
+hold at global route. From global route to extracted wires the register ends
+drop by at most 6.9 ps and the SI ends by 4.6 ps (R15), which the route
+stage's 8 ps covers. The SRAM inputs drop by 6.5 ps in the median and by up
+to 11 ps, because extraction takes about 10 ps off the SRAM branch's lead at
+FF, which the global-route estimate does not see. Those ends are left to the
+ECO, which repairs them on the wires that sign-off reads (205 ends, 220
+buffers in R16), rather than padding all 1,184 SRAM inputs on the estimate.
+The ECO's 5 ps covers the drop to sign-off of at most 1.0 ps and keeps about
+4 ps in hand for flat timing at the top level, which has not been run.
