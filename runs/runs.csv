@@ -44,3 +44,7 @@ H3,handoff,,,,,,,c60a40e
 C5,ci,,,,,0,,c489150
 S17,signoff_release,11.0,0,8.6,0,0,23650,548411f
 C6,ci,,,,,0,,6735434
+R14,recover,14.0,0,5.2,0,0,23072,bf6b171+
+S18,signoff_partial,20.0,0,4.2,,,23072,bf6b171+
+R15,recover,12.7,0,5.2,0,0,23048,bf6b171+
+R16,recover,18.9,0,4.8,0,0,23059,9365d30
