@@ -914,14 +914,14 @@ measured over every register input with less than 20 ps of slack at the
 stage. Repairs only raise slack, so an end that a later stage repaired does
 not set the figure. The drops measured are given in the table below.
 
-=============================== ============ ============ ============ =======
-From, to                        R14          R15          R13, S14     Margin
-=============================== ============ ============ ============ =======
-Tree, global route              7.9 ps       7.0 ps                    8 ps
-Global route, extracted wires   13.0 ps      11.0 ps                   8 ps
+=============================== ============ ============ ============ ============ =======
+From, to                        R14          R15          R16          R13, S14     Margin
+=============================== ============ ============ ============ ============ =======
+Tree, global route              7.9 ps       7.0 ps                                 8 ps
+Global route, extracted wires   13.0 ps      11.0 ps                                8 ps
 ECO, extracted after the ECO                 1.2 ps
-ECO, sign-off                   1.0 ps (S18)              0.6 ps       5 ps
-=============================== ============ ============ ============ =======
+ECO, sign-off                   1.0 ps (S18)              2.5 ps (S19) 0.6 ps       5 ps
+=============================== ============ ============ ============ ============ =======
 
 The tree's margin of 8 ps covers its drop, so no end that it repaired misses
 hold at global route. From global route to extracted wires the register ends
@@ -931,5 +931,7 @@ to 11 ps, because extraction takes about 10 ps off the SRAM branch's lead at
 FF, which the global-route estimate does not see. Those ends are left to the
 ECO, which repairs them on the wires that sign-off reads (205 ends, 220
 buffers in R16), rather than padding all 1,184 SRAM inputs on the estimate.
-The ECO's 5 ps covers the drop to sign-off of at most 1.0 ps and keeps about
-4 ps in hand for flat timing at the top level, which has not been run.
+The ECO's 5 ps covers the drop to sign-off of at most 2.5 ps, measured on
+R16's recovered database at an SRAM input, where sign-off reads the SRAM
+branch a little later than the flow. It keeps 2.5 ps or more in hand for
+flat timing at the top level, which has not been run.

@@ -158,7 +158,10 @@ R14 and R15 ran the recovery rounds of commit c60a40e, and R16 the two
 added rounds of each flavour. On R15's final database those rounds took
 leakage from 2.470 to 2.460 mW and SLVT from 4.7% to 4.5%. The sign-off
 slack check of R14's final database (S18) read +20.0 ps of setup at SS and
-+4.2 ps of hold at FF, 1.0 ps under the flow's hold after the ECO.
++4.2 ps of hold at FF, 1.0 ps under the flow's hold after the ECO. On R16's
+recovered database (S19) it read +15.1 ps and +2.3 ps, the hold at an SRAM
+write pin (``u_history.sram_data[465]`` to bank 7's ``wd_in[17]``) that the
+flow read at +4.8 ps.
 
 The hold groups of R16 are given in the table below, on the recovered
 database, in the order of section 2.

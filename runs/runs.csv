@@ -48,3 +48,4 @@ R14,recover,14.0,0,5.2,0,0,23072,bf6b171+
 S18,signoff_partial,20.0,0,4.2,,,23072,bf6b171+
 R15,recover,12.7,0,5.2,0,0,23048,bf6b171+
 R16,recover,18.9,0,4.8,0,0,23059,9365d30
+S19,signoff_partial,15.1,0,2.3,,,23059,9365d30
