@@ -772,8 +772,9 @@ is not shared, so two neighbours whose paths part near the root lose up to
 location at placement, and once the trees are built each segment between
 lockup latches is walked again in the order of the tree (subtree by subtree,
 leaf by leaf). Each chain keeps its flops, its first and last flop and its
-lockup latches, and a latch moves beside the flop that now launches into it
-and takes that flop's leaf.
+lockup latches. A latch whose launching flop changes moves beside the new
+one and takes its leaf. A latch whose launching flop stays keeps its place
+and clock (5 of the 32 in release 1.1).
 
 10 Budgets
 ==========

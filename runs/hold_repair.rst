@@ -103,7 +103,9 @@ their 32 lockup latches. On the same tree, SI paths under 10 ps fell from
 2,088 to 61, 16 of them from the scan ports. A relinked lockup latch first
 kept its place at the next segment, on the clock leaf of its new launching
 flop, and its D input then missed hold by 145 ps (R14, 87 buffers). It now
-moves beside the launching flop (R15 on).
+moves beside its new launching flop (R15 on). The 5 latches whose launching
+flop stays keep their place, 83 to 136 um from it, their D reached through
+buffers.
 
 The restitch lengthened the scan wires by 18% (38.7 to 45.7 mm over all
 hops, 223 hops over 20 um against 85). The extra load on some flops' QN
