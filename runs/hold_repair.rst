@@ -221,7 +221,56 @@ Total                                     925
   neighbours left on branches that part near the root at segment ends, and
   functional paths with skew.
 
-6 Not run, and not checked
+6 Leakage
+=========
+
+Recovery ran again on the final database of R17, the flow run of the
+release 1.1 sign-off call, whose databases are equal byte for byte to
+R16's. The leakage before and after recovery is given in the table below
+for the standard cells and the SRAMs apart, from the Vt-mix note of each
+release's hand-off (R13 for 1.0, R17 for 1.1). The SRAM figure is the
+typical view's at every corner and is an estimate.
+
+====== ================ ================ ================ ================ ======
+Corner Cells 1.0 before Cells 1.0 after  Cells 1.1 before Cells 1.1 after  SRAMs
+====== ================ ================ ================ ================ ======
+SS     0.630 mW         0.420 mW         0.594 mW         0.403 mW         2.062
+TT     0.086 mW         0.051 mW         0.080 mW         0.049 mW         2.062
+FF     0.054 mW         0.032 mW         0.051 mW         0.031 mW         2.062
+====== ================ ================ ================ ================ ======
+
+The Vt mix of the standard cells is given in the table below, by instance.
+
+======= ============ ============ ============ ============
+Flavour 1.0 before   1.0 after    1.1 before   1.1 after
+======= ============ ============ ============ ============
+SLVT    9.3%         3.9%         9.7%         4.4%
+LVT     22.5%        20.2%        24.5%        21.4%
+RVT     68.2%        75.9%        65.8%        74.2%
+Count   82,609       82,609       75,801       75,801
+======= ============ ============ ============ ============
+
+The standard cells leak 4% less at SS after recovery (0.420 to 0.403 mW),
+from 6,808 fewer cells and the two added rounds, although a larger share
+stays SLVT. Of the 0.403 mW at SS, the 3,335 SLVT cells take 0.174 mW, the
+16,197 LVT cells 0.131 mW and the 56,269 RVT cells 0.099 mW (R17, leakage
+of each cell summed by flavour).
+
+The recovery stops at its 15 ps setup floor. The worst setup paths after
+recovery end at +15.0 to +15.5 ps in the ratio unit (``u_ratio.pi_iq_low_q``,
+the low half of the I times Q product), the FFT twiddle multipliers of
+stages 0 to 2 (``u_twiddle.real_sum_q``, ``imag_sine_high_q``,
+``imag_sine_low_q``, ``real_high_q``), the window multiplier
+(``u_window.imag_high_q``), an FFT delay line of stage 0 and the ingest's
+holding register. The SLVT cells sit where those paths run: 1,149 in the
+FFT stages 0 and 1, 629 in the ratio unit and its reciprocal, 405 in the
+window and 153 in the power unit, of 3,335. Moving them needs slack on the
+multiplier stages, which only the RTL can give: a third pipeline stage in
+each 16-bit multiply, or the product split more evenly over its two stages.
+A useful skew on those registers would take the slack from the stage before
+them. This release makes no RTL change.
+
+7 Not run, and not checked
 ==========================
 
 The trials ran from R13's placement and were not signed off in full. Only
