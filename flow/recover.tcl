@@ -69,13 +69,34 @@ set hold_floor  [expr {min($::env(RECOVER_HOLD_MARGIN), [corner_slack ss min], [
 set slew_limit  $::env(RECOVER_SLEW_LIMIT)
 puts "recover: setup floor $setup_floor ps, hold floor $hold_floor ps, slew limit $slew_limit ps"
 
+# Buffer trees of the test pins. Case analysis holds them constant, so the
+# timer gives their nets no slew, and a swap there is not seen to slow them.
+set test_tree {}
+set pending {}
+foreach port {scan_en scan_mode} {
+  set net [[$block findBTerm $port] getNet]
+  if {$net ne "NULL"} { lappend pending $net }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$inst getMaster] getName]]} continue
+    if {[dict exists $test_tree [$inst getName]]} continue
+    dict set test_tree [$inst getName] 1
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} { lappend pending $output }
+  }
+}
+
 # The clock tree keeps its cells, because a slower buffer there moves the
 # skew that hold and the SRAM branch were balanced on
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ne "CORE" || [flavour [$master getName]] eq ""} continue
-  if {[$inst isDoNotTouch]} continue
+  if {[$inst isDoNotTouch] || [dict exists $test_tree [$inst getName]]} continue
   set on_clock 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -83,6 +104,7 @@ foreach inst [$block getInsts] {
   }
   if {!$on_clock} { lappend candidates [$inst getName] }
 }
+puts "recover: [dict size $test_tree] cells on the scan_en and scan_mode trees kept"
 puts "recover: [llength $candidates] candidates"
 
 # Worst slack over a cell's pins, in ps, with its output slew
