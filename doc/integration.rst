@@ -14,15 +14,19 @@ has one instance. The channel estimator sits in the notch at the macro's
 upper-right corner and drives the CSI stream across the notch's vertical
 inner edge. Records leave on the left edge, and the AHB-Lite slave, clocks,
 resets and scan pins are on the bottom edge. The block runs one sweep after
-each hop of sounding packets and then idles, so its energy is dominated by
-leakage.
+each hop of sounding packets and then idles. Its power in idle has not been
+measured (section 7.1).
 
-The figures below are those of database R13 (commit c60a40e). Run S14 of
-the sign-off command checks its final database, and run S15 its
-leakage-recovered database. Recovery swaps threshold flavours only, so
-cells, places and wires are the same in both. The hand-off views are written
-from the recovered database. Figures marked R13 were read or measured on
-that recovered database.
+The figures below are those of release 1.1, database R18 (commit
+6f3b12b). Run S24 of the sign-off command checks its final database, and run
+S25 its leakage-recovered database. Recovery swaps threshold flavours only,
+so cells, places and wires are the same in both. The hand-off views are
+written from the recovered database. Figures marked R18 were read or
+measured on that recovered database. The outline, pins, clock trees and
+chains were read on the databases of run R17, which equal R18's except for
+the threshold flavour of the 1,085 cells on the buffer trees of
+``scan_en`` and ``scan_mode``. Release 1.0 was database R13 of commit
+c60a40e, and its figures stand in these notes as of commit 20cdcd8.
 
 What the block does at its pins is specified in the Genzano-DVE interface.
 Its floorplan, grid and clocks are specified in the Genzano-DVE block
@@ -36,7 +40,7 @@ specification, sections 7 to 10.
 
 The outline is a rectangle with its upper-right corner notched. Its corners
 in the block's own frame are given in the table below, counter-clockwise
-from the origin, in um (R13, die area of the DEF).
+from the origin, in um (R17, die area of the DEF).
 
 ====== ========= ========= ===========================
 Corner x         y         Note
@@ -53,7 +57,7 @@ The bounding box is 266.706 um by 166.590 um (44,430.6 um2). The
 notch spans x = 146.664 to 266.706 and y = 99.900 to 166.590, 120.042 um by
 66.690 um, so the block itself covers 36,425.0 um2. The core keeps a margin
 of 1.08 um (four rows) inside every edge, the notch edges included, and its
-notched area is 35,493.7 um2 (R13, floorplan check on the recovered DEF).
+notched area is 35,493.7 um2 (R17, floorplan check on the recovered DEF).
 Every pin lies on the outline.
 
 2.2 Orientation
@@ -83,7 +87,7 @@ mirror image and are checked only by the SoC's own runs.
 3 Pins
 ======
 
-The pins are placed as given in the table below (R13, pins of the DEF).
+The pins are placed as given in the table below (R17, pins of the DEF).
 Coordinates are pin centres in the block's frame. Every M4 pin is 0.096 um
 by 0.024 um and every M5 pin 0.024 um by 0.096 um, each reaching the
 outline. The bottom and left pins are spread evenly and snapped to the
@@ -109,7 +113,7 @@ The bottom pins run from the left in the order ``scan_in[0]`` to
 
 The CSI pins cross the notch's vertical inner edge (x = 146.664 um) in the
 order given in the table below, upward from the reentrant corner at a
-constant pitch of 0.48 um (R13, every position read from the DEF). The
+constant pitch of 0.48 um (R17, every position read from the DEF). The
 estimator's pins must follow the same order, so that the 132 wires run
 straight across the notch.
 
@@ -157,17 +161,17 @@ asserted at power-on. The release needs no timing relation to either clock.
 
 The insertion delays of the register trees are given in the table below,
 from the clock pin to every register clock pin, the lockup latches included
-(R13, clock check on the recovered database, with equal figures on the final
+(R17, clock check on the recovered database, with equal figures on the final
 database). Each arrival is taken midway between early and late, so the
 figures can differ by a few picoseconds from the Liberty models.
 
 ========== ====== ========= ========== ========== ========== =========
 Clock      Corner Registers Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========= ========== ========== ========== =========
-core_clk   SS     13,534    294.2      308.9      319.6      25.4
-core_clk   FF     13,534    156.5      170.1      175.5      19.0
-hclk       SS     1,033     317.1      340.7      348.9      31.7
-hclk       FF     1,033     171.3      185.8      191.3      20.1
+core_clk   SS     13,534    291.6      309.2      316.7      25.1
+core_clk   FF     13,534    155.6      170.3      175.4      19.9
+hclk       SS     1,033     333.4      342.0      351.4      17.9
+hclk       FF     1,033     179.9      186.5      191.8      11.9
 ========== ====== ========= ========== ========== ========== =========
 
 The SoC balances ``core_clk`` at the block's pin against the channel
@@ -180,13 +184,13 @@ models. The CSI and result interfaces are synchronous across the boundary.
 The 16 SRAMs are clocked from a branch of their own, tapped from
 ``core_clk`` next to its pin, which must arrive 0 to 50 ps before the mean
 arrival at the 64 lane input registers. Its figures are given in the table
-below (R13, same clock check on the recovered and the final database).
+below (R17, same clock check on the recovered and the final database).
 
 ====== ====================== ====================== ==================
 Corner SRAM clock pins (ps)   Lane input mean (ps)   Lead (ps)
 ====== ====================== ====================== ==================
-SS     288.7 to 292.9         304.6                  11.6 to 15.9
-FF     149.8 to 154.0         166.7                  12.6 to 16.9
+SS     266.1 to 272.0         305.0                  33.1 to 39.0
+FF     139.4 to 142.5         166.9                  24.4 to 27.4
 ====== ====================== ====================== ==================
 
 The branch and the lead lie inside the block and need nothing from the SoC.
@@ -234,28 +238,28 @@ returns, by ``hclk``. Each takes the clock of the flop before it and is open
 while that clock is low. Every scan flop stores on QN, so a chain of odd
 length inverts. The chains are given in the table below, with the
 ``core_clk`` flops before and after the ``hclk`` flops and the placement
-origin of each latch (R13, chains traced in the recovered database and
+origin of each latch (R17, chains traced in the recovered database and
 flushed in simulation of its netlist).
 
 ===== ===== ========= ==== ================== ================== ========
 Chain Flops core_clk  hclk First latch (um)   Second latch (um)  scan_out
 ===== ===== ========= ==== ================== ================== ========
-0     909   394 + 367 148  (97.902, 7.560)    (242.136, 39.960)  inverted
-1     909   373 + 410 126  (97.686, 34.020)   (242.838, 76.680)  inverted
-2     909   421 + 414 74   (97.902, 51.840)   (223.236, 89.370)  inverted
-3     908   423 + 417 68   (62.046, 43.740)   (191.106, 97.740)  true
-4     908   414 + 411 83   (54.000, 38.340)   (136.350, 107.460) true
-5     908   420 + 421 67   (74.790, 55.080)   (138.132, 138.510) true
-6     908   419 + 435 54   (59.616, 42.930)   (139.212, 155.790) true
-7     908   434 + 430 44   (44.766, 59.400)   (132.084, 159.570) true
-8     908   434 + 436 38   (74.466, 85.590)   (101.520, 157.140) true
-9     908   436 + 442 30   (55.674, 55.890)   (93.312, 157.680)  true
-10    908   431 + 443 34   (28.836, 44.550)   (74.952, 162.000)  true
-11    908   437 + 439 32   (51.408, 49.950)   (59.616, 162.810)  true
-12    908   442 + 435 31   (40.824, 71.010)   (42.768, 164.970)  true
-13    908   434 + 439 35   (16.848, 34.020)   (25.218, 163.890)  true
-14    908   438 + 438 32   (16.038, 34.290)   (12.744, 143.100)  true
-15    908   435 + 354 119  (3.564, 36.450)    (4.644, 92.880)    true
+0     909   394 + 367 148  (246.402, 22.140)  (30.186, 1.620)    inverted
+1     909   373 + 410 126  (246.294, 55.080)  (31.212, 4.320)    inverted
+2     909   421 + 414 74   (246.240, 84.240)  (26.568, 5.670)    inverted
+3     908   423 + 417 68   (207.846, 96.390)  (26.298, 6.480)    true
+4     908   414 + 411 83   (54.000, 38.340)   (26.352, 8.640)    true
+5     908   420 + 421 67   (143.802, 124.200) (26.676, 11.610)   true
+6     908   419 + 435 54   (59.616, 42.930)   (26.244, 13.230)   true
+7     908   434 + 430 44   (138.024, 159.840) (28.080, 19.710)   true
+8     908   434 + 436 38   (74.466, 85.590)   (26.622, 21.060)   true
+9     908   436 + 442 30   (55.566, 55.890)   (24.840, 22.680)   true
+10    908   431 + 443 34   (84.186, 162.810)  (24.894, 26.460)   true
+11    908   437 + 439 32   (66.852, 164.430)  (20.682, 22.140)   true
+12    908   442 + 435 31   (49.086, 164.970)  (18.954, 23.490)   true
+13    908   434 + 439 35   (16.848, 34.020)   (15.714, 28.890)   true
+14    908   438 + 438 32   (18.576, 160.650)  (12.528, 28.350)   true
+15    908   435 + 354 119  (4.806, 135.270)   (12.636, 30.780)   true
 ===== ===== ========= ==== ================== ================== ========
 
 The 16 SRAMs are not on the chains and have no test logic in the block, so
@@ -289,7 +293,7 @@ controls the reset of the control flops.
 
 Both signed-off modes hold ``scan_en`` constant, so neither the sign-off nor
 the Liberty models time it. Its delays from the pin are given in the table
-below (R13, scan enable report on the recovered database, with extracted
+below (R18, scan enable report on the recovered database, with extracted
 parasitics, the BUFx2 driver of the port budgets and 5% OCV). The figures
 are the same in mode func and mode shift, since ``scan_en`` reaches the
 14,531 scan flops and 7 clock gates through a buffer tree only.
@@ -298,19 +302,19 @@ are the same in mode func and mode shift, since ``scan_en`` reaches the
 Corner Latest at a scan  Earliest at a     Latest at a clock Settle before an  Hold after an
        flop (ps)         scan flop (ps)    gate (ps)         edge (ps)         edge (ps)
 ====== ================= ================= ================= ================= =================
-SS     907.0             36.4              681.3             768.0             343.9
-FF     440.0             18.1              342.8             391.0             195.4
+SS     898.5             37.1              662.9             767.1             344.4
+FF     440.2             18.3              336.4             397.0             196.2
 ====== ================= ================= ================= ================= =================
 
 The last two columns are taken against the active edge of both shift clocks
 at their pins, and count the clock insertion delay, the setup or hold time
-and the shift mode's uncertainty. The latest arrival is at a register of
-the ingest and ratio logic at the reentrant corner. After ``scan_en``
-changes at its pin, the test program must wait at least 0.91 ns before the
-next capture or shift edge, which is the latest arrival at SS and 0.14 ns
-more than the setup check asks. ``scan_en`` must not change within 0.35 ns
-after an active edge. A change at the falling edge of the 10 ns shift clocks
-meets both, with 4.09 ns to spare before the next edge and 4.65 ns after the
+and the shift mode's uncertainty. The latest arrival is at an SRAM input
+register of the history buffer, in the SRAM band. After ``scan_en`` changes
+at its pin, the test program must wait at least 0.90 ns before the next
+capture or shift edge, which is the latest arrival at SS and 0.13 ns more
+than the setup check asks. ``scan_en`` must not change within 0.35 ns after
+an active edge. A change at the falling edge of the 10 ns shift clocks meets
+both, with 4.10 ns to spare before the next edge and 4.65 ns after the
 last.
 
 7 Power
@@ -321,9 +325,9 @@ last.
 
 The block has one always-on supply on the nets VDD and VSS, with no power
 switch, isolation or retention. The power on the testbench's workload run,
-which streams packets at full rate, is 163.1 mW at TT (run S15). The final
-database before recovery gave 163.4 mW (run S14), of which 7.99 mW is
-clock power and 2.16 mW leakage. The leakage at each corner is given in the
+which streams packets at full rate, is 162.7 mW at TT (run S25). The final
+database before recovery gave 162.9 mW (run S24), of which 7.97 mW is
+clock power and 2.15 mW leakage. The leakage at each corner is given in the
 table below.
 
 The block's power in idle, between hops, has not been measured, since no run
@@ -338,21 +342,21 @@ power.
 ====== ================== ============ ============ ===========================
 Corner Conditions         Total (mW)   SRAMs (mW)   Run
 ====== ================== ============ ============ ===========================
-SS     0.63 V, 100 C      2.48         2.06         R13
-TT     0.70 V, 25 C       2.12                      S15 (2.16 in S14)
-FF     0.77 V, 0 C        2.09         2.06         R13
+SS     0.63 V, 100 C      2.47         2.06         R18
+TT     0.70 V, 25 C       2.12                      S25 (2.15 in S24)
+FF     0.77 V, 0 C        2.09         2.06         R18
 ====== ================== ============ ============ ===========================
 
 The SRAMs have only a typical view, so their 2.06 mW is the same at every
 corner and every power figure here is an estimate. The recovered database
-holds 3.9% SLVT, 20.2% LVT and 75.9% RVT of its 82,609 standard cells
-(R13, Vt-mix check), a count without the 16 SRAMs, within the SoC power plan's SLVT at most 25% and RVT at least
-35%.
+holds 4.4% SLVT, 21.4% LVT and 74.2% RVT of its 75,801 standard cells
+(R18, Vt-mix note), a count without the 16 SRAMs, within the SoC power
+plan's SLVT at most 25% and RVT at least 35%.
 
 7.2 IR drop
 -----------
 
-The static IR drop is 2.05% of 0.7 V on the worst rail (run S15),
+The static IR drop is 2.05% of 0.7 V on the worst rail (run S25),
 against the block's limit of 3% on VDD and on VSS each. It is computed with
 4 mW for each SRAM, an estimate, and with only the feed points of section
 7.3 as ideal sources. That 3% is the block's share of the chip's allowance.
@@ -364,8 +368,8 @@ power plan must hold the sum.
 
 The block's grid ends in vertical M9 straps 1.6 um wide. The drop of
 section 7.2 holds only if the SoC grid lands on every strap at the points
-given in the table below (R13 and the sign-off configuration of runs S14
-and S15, 134 points on VDD and 123 on VSS). The points lie at most 20 um
+given in the table below (R18 and the sign-off configuration of runs S24
+and S25, 134 points on VDD and 123 on VSS). The points lie at most 20 um
 apart along each strap, with half a spacing left at each end of a strap
 piece.
 
@@ -401,7 +405,7 @@ SRAM, VSS                             100.866, 109.226,     2.304 to 36.304 10.8
 The first four rows are the core mesh. The SRAM straps stand in one piece
 over each macro and carry 64 of the VDD points and 52 of the VSS points. The
 LEF gives every M9 strap as a pin of its net, 44 shapes on VDD and 39 on
-VSS, and every feed point lies on a pin of its own net (R13, read-back of
+VSS, and every feed point lies on a pin of its own net (R18, read-back of
 the abstract). The same points stand as the power sources of the sign-off
 configuration (``signoff/genzano_dve_design.toml``), and a denser landing
 only lowers the drop.
@@ -410,8 +414,8 @@ only lowers the drop.
 ================
 
 The views handed off are listed in the table below. ``make handoff`` writes
-them into ``build/handoff`` from the recovered database of run R13, which
-run S15 signs off.
+them into ``build/handoff`` from the recovered database of run R18, which
+run S25 signs off.
 
 ============ ============================= ========================================== ======================================
 View         File                          Content                                    Use in the SoC
@@ -447,7 +451,7 @@ The notch is the rectangle x = 146.664 to 266.706 um, y = 99.900 to
 gives the bounding box, 266.706 um by 166.590 um. On every routing layer
 from M1 to M9 the LEF obstructs the whole notched body except the pin
 shapes, and it obstructs nothing inside the notch and nothing above M9. Its
-coverage of the body is given in the table below (R13, read-back of the
+coverage of the body is given in the table below (R18, read-back of the
 abstract).
 
 =========== ======================== ===========================================
@@ -493,10 +497,12 @@ The views and the figures above leave out or estimate the items below.
 * The GDS holds no SRAM layout. The sign-off's DRC and LVS took the SRAMs as
   black boxes at their LEF pins, and the SoC merges their layout.
 * The sign-off's DRC ran on a sample of 92 of the die's 459 windows (run
-  S15). The other windows were not checked, and markers in 14
-  rules that stock blocks also break were not judged. ASAP7 has no LVS deck,
-  so LVS traced metal and vias to the cell pins and extracted no devices.
-  The router's own report of R13 is clean.
+  S25), and with two more draws on the same database (runs S27 and S28) on
+  at least 182 distinct windows in all. The other windows were not checked,
+  and markers in the rules that stock blocks also break were not judged.
+  ASAP7 has no LVS deck, so LVS traced metal and vias to the cell pins and
+  extracted no devices.
+  The router's own report of R18 is clean.
 * The Liberty models cover the functional mode only. ``scan_en`` and
   ``scan_mode`` have no arcs, and the shift mode has no model (section 6.3).
   The models carry no power or leakage data, and the figures of section 7.1

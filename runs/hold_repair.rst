@@ -224,11 +224,13 @@ Total                                     925
 6 Leakage
 =========
 
-Recovery ran again on the final database of R17, the flow run of the
-release 1.1 sign-off call, whose databases are equal byte for byte to
-R16's. The leakage before and after recovery is given in the table below
-for the standard cells and the SRAMs apart, from the Vt-mix note of each
-release's hand-off (R13 for 1.0, R17 for 1.1). The SRAM figure is the
+Recovery ran again on the final database of R18, the flow run of the
+release 1.1 sign-off call. Its final database is byte for byte that of R16
+and R17, and its recovery keeps the buffer trees of the test pins out of
+the swaps (run record "Runs S20 to S28: sign-off of release 1.1"). The
+leakage before and after recovery is given in the table below for the
+standard cells and the SRAMs apart, from the Vt-mix note of each release's
+hand-off (R13 for 1.0, R18 for 1.1). The SRAM figure is the
 typical view's at every corner and is an estimate.
 
 ====== ================ ================ ================ ================ ======
@@ -252,9 +254,10 @@ Count   82,609       82,609       75,801       75,801
 
 The standard cells leak 4% less at SS after recovery (0.420 to 0.403 mW),
 from 6,808 fewer cells and the two added rounds, although a larger share
-stays SLVT. Of the 0.403 mW at SS, the 3,335 SLVT cells take 0.174 mW, the
-16,197 LVT cells 0.131 mW and the 56,269 RVT cells 0.099 mW (R17, leakage
-of each cell summed by flavour).
+stays SLVT. Of the 0.403 mW at SS, the 3,335 SLVT cells took 0.174 mW, the
+16,197 LVT cells 0.131 mW and the 56,269 RVT cells 0.099 mW on R17's
+recovered database (leakage of each cell summed by flavour). R18 holds
+3,338 SLVT, 16,203 LVT and 56,260 RVT cells.
 
 The recovery stops at its 15 ps setup floor. The worst setup paths after
 recovery end at +15.0 to +15.5 ps in the ratio unit (``u_ratio.pi_iq_low_q``,

@@ -49,3 +49,14 @@ S18,signoff_partial,20.0,0,4.2,,,23072,bf6b171+
 R15,recover,12.7,0,5.2,0,0,23048,bf6b171+
 R16,recover,18.9,0,4.8,0,0,23059,9365d30
 S19,signoff_partial,15.1,0,2.3,,,23059,9365d30
+R17,recover,18.9,0,4.8,0,0,23059,0ccc740
+S20,signoff,24.3,0,2.3,0,0,23059,0ccc740
+S21,signoff_fail,15.1,0,2.3,0,0,23059,0ccc740
+C7,ci,,,,,0,,0ccc740
+S22,signoff_drc,,,,,0,,0ccc740
+S23,signoff_drc,,,,,0,,0ccc740
+R18,recover,18.9,0,4.8,0,0,23059,6f3b12b
+S24,signoff,24.3,0,2.3,0,0,23059,6f3b12b
+S25,signoff,15.1,0,2.3,0,0,23059,6f3b12b
+S27,signoff_drc,,,,,0,,6f3b12b
+S28,signoff_drc,,,,,0,,6f3b12b
