@@ -60,3 +60,5 @@ S24,signoff,24.3,0,2.3,0,0,23059,6f3b12b
 S25,signoff,15.1,0,2.3,0,0,23059,6f3b12b
 S27,signoff_drc,,,,,0,,6f3b12b
 S28,signoff_drc,,,,,0,,6f3b12b
+C8,ci,,,,,0,,de3247e
+S26,signoff_release,15.1,0,2.3,0,0,23059,de3247e

@@ -10,77 +10,138 @@ an alpha-beta velocity tracker. One record per sweep leaves on a 64-bit
 AXI4-Stream, and a 32-bit AHB-Lite slave carries configuration and profile
 read-back. The block is built with `LANES` = 2 Doppler lanes.
 
-![Routed layout of run R13](doc/images/genzano_dve_route.png)
+![Routed layout of run R18](doc/images/genzano_dve_route.png)
 
-The final database of run R13 and its leakage-recovered database are
-**signed off**: one `make signoff` call in a fresh clone of commit c60a40e,
-with the lock reference present, ended in SIGNOFF PASS on both (runs S14 and
-S15), and every own check of that call passed. The hand-off views are
-written from the recovered database.
+Release 1.1 is **signed off**: one `make signoff` call in a fresh clone of
+commit 6f3b12b, with the lock reference present, ended in SIGNOFF PASS on
+the final database of run R18 and on its leakage-recovered database (runs
+S24 and S25), and every own check of that call passed. The hand-off views
+are written from the recovered database. Release 1.0 (commit c60a40e) stays
+buildable from its own commit, as the section on release 1.0 says.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the signed-off runs. Runs S14 and S15 are one `make signoff` call in a
-fresh clone of commit c60a40e with the lock reference present: S14 judged
-the final database of run R13, S15 its leakage-recovered database, and the
-own checks in the table ran in the same call (record runs/signoff_r13.rst).
+of the signed-off runs. Runs S24 and S25 are one `make signoff` call in a
+fresh clone of commit 6f3b12b with the lock reference present: S24 judged
+the final database of run R18, S25 its leakage-recovered database, and the
+own checks in the table ran in the same call (record runs/signoff_r17.rst).
 runs/runs.csv gives the commit that each run was made from.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +22.3 ps final, +11.0 ps recovered (func, SS) | S14, S15 (c60a40e) | met |
-| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +27.6 ps at SS, +8.9 ps at FF final; +8.6 ps at FF recovered | S14, S15 (c60a40e) | met |
-| Fabric clock | 400 MHz, 75 ps | included in the slack above | S14 (c60a40e) | met |
-| Scan shift | 100 MHz | setup +4.48 ns at SS, hold +8.9 ps at FF | S14 (c60a40e) | met |
-| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass, port-register skew 6.7 ps | S14 (c60a40e) | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S14 (c60a40e) | met |
-| Router report | clean | 0 markers, and 0 in sign-off's routing check | R13, S14 (c60a40e) | met |
-| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S14 (c60a40e), goals | met |
-| Static IR drop | 3% per rail | 2.05% on VSS, 1.53% on VDD | S14 (c60a40e) | met, estimate |
-| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S14 (c60a40e) | met |
-| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S14 (c60a40e) | met |
-| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 3.9%, RVT 75.9% of 82,625 instances | S15 (c60a40e), Vt mix | met |
-| Size | about 82,000 placed instances and 16 SRAMs | 82,609 placed cells, 16 SRAMs, LANES = 2 | S14 (c60a40e) | met |
-| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | R13 (c60a40e), floorplan check | met |
-| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S14 (c60a40e) | met |
-| Scan | 16 balanced chains | 16 chains of 908 and 909 flops with 32 lockup latches, flushed on the recovered netlist | S15 (c60a40e), scan flush | met |
-| SRAM clock branch | 0 to 50 ps before the lane registers | 11.6 to 15.9 ps (SS), 12.6 to 16.9 ps (FF) | S15 (c60a40e), clock check | met, estimate |
-| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled, LVS clean | S14 (c60a40e) | met |
-| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 100% and 90% | S14 (c60a40e) | met |
-| Equivalence | final netlist equal to the RTL | 6 of 6 items pass, 1,665 of 44,909 points by 20,000 random cycles | S14 (c60a40e) | met |
-| Power | reported | 163.4 mW on the workload at TT, 124.2 mW in the SRAMs, leakage 2.16 mW; 163.1 mW and leakage 2.12 mW after recovery | S14, S15 (c60a40e) | estimate |
+| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +24.3 ps final, +15.1 ps recovered (func, SS) | S24, S25 (6f3b12b) | met |
+| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +18.7 ps at SS, +2.3 ps at FF final; +2.3 ps at FF recovered | S24, S25 (6f3b12b) | met |
+| Fabric clock | 400 MHz, 75 ps | included in the slack above | S24 (6f3b12b) | met |
+| Scan shift | 100 MHz | setup +4.48 ns at SS, hold +2.3 ps at FF | S24 (6f3b12b) | met |
+| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S24 (6f3b12b) | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S24 (6f3b12b) | met |
+| Router report | clean | 0 markers, and 0 in sign-off's routing check | R18, S24 (6f3b12b) | met |
+| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S24 (6f3b12b), goals | met |
+| Static IR drop | 3% per rail | 2.05% on VSS, 1.53% on VDD | S24 (6f3b12b) | met, estimate |
+| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S24, S25 (6f3b12b) | met |
+| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S24 (6f3b12b) | met |
+| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 4.4%, RVT 74.2% of 75,801 standard cells | S25 (6f3b12b), Vt mix | met |
+| Size | about 82,000 placed instances and 16 SRAMs | 75,801 placed cells, 16 SRAMs, LANES = 2 | S24 (6f3b12b) | met |
+| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | R18 (6f3b12b), floorplan check | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S24 (6f3b12b) | met |
+| Scan | 16 balanced chains | 16 chains of 908 and 909 flops with 32 lockup latches, flushed on the recovered netlist | S25 (6f3b12b), scan flush | met |
+| SRAM clock branch | 0 to 50 ps before the lane registers | 33.1 to 39.0 ps (SS), 24.4 to 27.4 ps (FF) | S25 (6f3b12b), clock check | met, estimate |
+| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled, and on at least 182 distinct windows with two more draws; LVS clean | S24, S27, S28 (6f3b12b) | met |
+| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 100% and 90% | S24 (6f3b12b) | met |
+| Equivalence | final netlist equal to the RTL | 6 of 6 items pass, 1,666 of 44,906 points by 20,000 random cycles | S24 (6f3b12b) | met |
+| Power | reported | 162.9 mW on the workload at TT, 124.2 mW in the SRAMs, leakage 2.15 mW; 162.7 mW and leakage 2.12 mW after recovery | S24, S25 (6f3b12b) | estimate |
 
-Figures marked as estimates rest on the typical-only SRAM views.
+Figures marked as estimates rest on the typical-only SRAM views. The size
+target of about 82,000 instances was met at release 1.0 (82,609 cells);
+release 1.1 reaches the same function with 6,808 fewer cells, all of them
+hold and repair buffers.
+
+## Release 1.1
+
+Release 1.1 is commit 6f3b12b, the commit of the signed-off `make signoff`
+call (runs S24 and S25, flow run R18). It changes the flow only: the RTL,
+outline, pins, macros, budgets, uncertainties, derates and the testbench are
+those of release 1.0. The commits after it change documents and run records
+only.
+
+What changed from 1.0 (record runs/hold_repair.rst):
+
+* Each hold repair runs only where an end misses its margin, and keeps
+  nothing in hand beyond it. On R13 the route stage's two calls had
+  inserted 3,101 buffers for 19 ends.
+* Once the clock trees are built, each scan chain segment is walked again
+  in the order of the tree, so that chain neighbours share their clock
+  path. The chains keep their flops, first and last flops and 32 lockup
+  latches, and a latch whose launching flop changes moves beside it.
+* The SRAM clock branch gets no trim buffer, so the SRAMs' clock leads the
+  lane registers by 24.4 to 27.4 ps at FF (12.6 to 16.9 ps in 1.0).
+* The hold margins by stage (8, 8 and 5 ps) are derived in doc/plan.rst
+  section 10.6. The recovery runs two more rounds of each flavour and keeps
+  the buffer trees of `scan_en` and `scan_mode`, whose slew it can't see
+  under case analysis (run S21 failed on that, runs/signoff_r17.rst).
+
+The table below compares the releases. 1.0's figures are R13's (S14 final,
+S15 recovered), 1.1's are R18's (S24 final, S25 recovered). Hold buffers
+are counted by `make report-hold` on the recovered database, leakage by
+corner comes from the Vt-mix note of `make handoff`, and slack and power
+from the sign-off runs.
+
+| Figure | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Hold buffers, CSI pads included | 7,979 | 925 |
+| of them SI within a chain segment | 4,080 | 23 |
+| SI after a lockup latch | 0 | 0 |
+| `scan_in` ports | 47 | 44 |
+| CSI inputs | 232 | 126 |
+| SRAM write pins | 2,178 | 372 |
+| Register to register, core_clk | 927 | 30 |
+| Register to register, hclk | 444 | 294 |
+| AHB inputs | 71 | 36 |
+| Placed standard cells (sign-off) | 82,609 | 75,801 |
+| Standard-cell area (sign-off) | 12,265.8 um2 | 11,674.6 um2 |
+| Utilization of the core (sign-off) | 54.4% | 53.0% |
+| Leakage at SS after recovery, cells + SRAMs | 0.420 + 2.062 mW | 0.403 + 2.062 mW |
+| Leakage at TT after recovery, cells + SRAMs | 0.051 + 2.062 mW | 0.049 + 2.062 mW |
+| Leakage at FF after recovery, cells + SRAMs | 0.032 + 2.062 mW | 0.031 + 2.062 mW |
+| Vt mix after recovery, SLVT / LVT / RVT | 3.9% / 20.2% / 75.9% | 4.4% / 21.4% / 74.2% |
+| Worst setup at SS, func, final / recovered | +22.3 / +11.0 ps | +24.3 / +15.1 ps |
+| Worst setup at SS, shift, final / recovered | +4.48 / +4.48 ns | +4.48 / +4.48 ns |
+| Worst hold at FF, func, final / recovered | +8.9 / +8.6 ps | +2.3 / +2.3 ps |
+| Worst hold at FF, shift, final / recovered | +8.9 / +8.6 ps | +2.3 / +2.3 ps |
+| Power on the workload at TT, final / recovered | 163.4 / 163.1 mW | 162.9 / 162.7 mW |
+| Clock power at TT, final | 7.99 mW | 7.97 mW |
+
+Hold at FF is thinner in 1.1 because no repair pads an end beyond its
+margin. The worst hold path of both configurations is an SRAM write pin at
++2.3 ps, an estimate on the SRAM's typical view. The standard cells leak 4%
+less at SS. Recovery still stops at its 15 ps setup floor on the ratio unit
+and the FFT and window multipliers, which only an RTL change would move
+(runs/hold_repair.rst, section 6).
+
+The sign-off command was then run with `--release`, which allows nothing
+open, on the recovered configuration in a clone of commit de3247e (6f3b12b
+with S24's and S25's record): SIGNOFF PASS, 30 passed, record 19 of 19
+(run S26). Two more draws of DRC windows on the recovered database (runs S27
+and S28, seeds 2 and 3) found no violation, and the three draws together
+checked at least 182 distinct windows of the die's 459. CI passed from a
+fresh clone of de3247e with an empty `HOME` (run C8, 8 passed in 1,059 s).
+The record is runs/signoff_r17.rst.
 
 ## Release 1.0
 
-Release 1.0 is commit c60a40e, the commit of the signed-off `make signoff`
-call (runs S14 and S15). The commits after it change documents and run
-records only: runs/signoff.csv as recorded by S14 and S15, the run records
-and run table, doc/integration.rst, doc/plan.rst section 10.5, the routed
-picture and this README. Nothing that the build reads has changed.
+Release 1.0 is commit c60a40e, signed off by runs S14 and S15 and released
+with `--release` in runs S16 and S17 (record runs/signoff_r13.rst). It is
+rebuilt from its own commit: `git checkout c60a40e`, an empty `build/`,
+and `make signoff`, which rebuilds synthesis, the flow, the recovery and the
+hand-off views of that release and signs them off.
 
-What is signed off: the final database of run R13 (S14) and its
-leakage-recovered database (S15), which `make signoff` rebuilds from a clean
-checkout and judges in one call, followed by the project's own checks, all
-of which passed. The sign-off command was then run with `--release`, which
-allows nothing open, on both configurations: SIGNOFF PASS on the final
-(run S16) and on the recovered configuration (run S17), each with the
-record check at 19 of 19 figures.
-
-The hand-off views are written from the recovered database by `make
-handoff` into `build/handoff`: GDS, LEF, Liberty at SS and FF, the
-scan-inserted netlist, SPEF at SS and FF, SDC of both modes and the Vt-mix
-note. doc/integration.rst gives their figures and how the SoC uses them.
-`make readback-views` reads the LEF and both Liberty views back against
-the block (runs/readback_views.rst).
-
-Open, or not judged:
+Open, or not judged, in release 1.1:
 
 * The sign-off command's DRC ran on a sample of 92 of the die's 459
-  windows, and the SRAMs have no layout in the GDS, so the SoC's DRC and
-  LVS must cover them.
+  windows in each run, at least 182 distinct windows in the three draws of runs
+  S25, S27 and S28. The other windows were not checked. The SRAMs have no
+  layout in the GDS, so the SoC's DRC and LVS must cover them.
 * The SRAMs have typical views only, so every figure through them (SRAM
   path slack, the SRAM clock lead, power and IR drop) is an estimate.
 * Two control mutants survive in the sign-off command's draw. Neither
@@ -89,9 +150,11 @@ Open, or not judged:
   the scan flush leaves out logic that only feeds D pins.
 * The views were checked in orientation R0 only, and the read-back compares
   no minimum period, insertion delay, pin capacitance or transition limit.
-* The route stage pads hold in shift mode where no endpoint misses its
-  margin (1,711 buffers on R13; run W2 on R12 in runs/worst_paths.rst). The flow
-  was left as it is, since timing and area are met with them.
+* The idle power has not been measured (doc/integration.rst section 7.1).
+* Of the remaining hold buffers, 294 serve one bank of `hclk` registers
+  whose gated clock branch arrives 36 ps after its source bank's at FF;
+  the branches were not balanced by hand. Five lockup latches whose
+  launching flop stayed keep their place 83 to 136 um from it.
 
 ## Status
 
@@ -106,10 +169,13 @@ Closed: the specification, review table, interlock models, reference model,
 RTL at full size, testbench at two to five lanes, constraints of both modes,
 every flow stage from synthesis to GDS with a clean router report, the
 leakage recovery, the hand-off views with the Vt-mix note and their
-read-back, the project's own checks, and one `make signoff` call that signs
-off the final and the recovered database (S14, S15), with `--release`
-passing on both (S16, S17). What stays open or was not judged is listed
-under Release 1.0 above.
+read-back, the project's own checks, release 1.0 (S14 to S17), and for
+release 1.1 the hold repair accounted by call and by group on both
+releases, the repair margins derived, and one `make signoff` call that
+signs off the final and the recovered database (S24, S25), with
+`--release` passing on the recovered configuration (S26). The testbench and
+reference model are locked, and no test changed. What stays open or was not
+judged is listed under Release 1.0 above.
 
 ## Own checks
 
@@ -128,6 +194,7 @@ Each of them has been seen to fail on a damaged input.
 | `make vt-mix` | instance share of each Vt flavour |
 | `make equiv` | equivalence of the last netlist of the flow with the RTL |
 | `make bench-lanes` | the twelve bench runs at three, four and five lanes |
+| `make report-hold` | hold buffers by repair call (from the stage logs) and by endpoint group, with area and leakage at SS (a report, not a check) |
 | `make readback-views` | the hand-off LEF and Liberty views read back: pins, notch, obstructions, feed points on pins, port timing against the block (not in `make signoff` or CI) |
 
 ## Documents
