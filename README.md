@@ -76,7 +76,7 @@ What changed from 1.0 (record runs/hold_repair.rst):
   latches, and a latch whose launching flop changes moves beside it.
 * The SRAM clock branch gets no trim buffer, so the SRAMs' clock leads the
   lane registers by 24.4 to 27.4 ps at FF (12.6 to 16.9 ps in 1.0).
-* The hold margins by stage (8, 8 and 5 ps) are derived in doc/plan.rst
+* The hold margins by stage (8, 8 and 5 ps) are derived in the block specification,
   section 10.6. The recovery runs two more rounds of each flavour and keeps
   the buffer trees of `scan_en` and `scan_mode`, whose slew it can't see
   under case analysis (run S21 failed on that, runs/signoff_r17.rst).
@@ -150,7 +150,7 @@ Open, or not judged, in release 1.1:
   the scan flush leaves out logic that only feeds D pins.
 * The views were checked in orientation R0 only, and the read-back compares
   no minimum period, insertion delay, pin capacitance or transition limit.
-* The idle power has not been measured (doc/integration.rst section 7.1).
+* The idle power has not been measured (integration notes, section 7.1).
 * Of the remaining hold buffers, 294 serve one bank of `hclk` registers
   whose gated clock branch arrives 36 ps after its source bank's at FF;
   the branches were not balanced by hand. Five lockup latches whose
