@@ -161,6 +161,7 @@ module genzano_dve #(
   ) u_history (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
     .quot_valid       (quot_valid),
     .quot_pair        (quot_pair),
     .quot_group       (quot_group),

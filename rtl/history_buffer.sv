@@ -8,6 +8,7 @@ module history_buffer #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // quotients from the ratio unit
   input  logic                 quot_valid,
@@ -226,9 +227,13 @@ module history_buffer #(
 
   logic [BANKS-1:0][63:0] bank_data;
 
+  // A bank is clocked only at the edges that read or write it, and on
+  // every edge while the domain is in reset
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank
     history_sram u_bank (
       .clk          (clk),
+      .clock_enable (sram_enable[b] | ~rst_n),
+      .test_enable  (scan_en),
       .chip_enable  (sram_enable[b]),
       .write_enable (sram_write[b]),
       .address      (sram_address[b]),
