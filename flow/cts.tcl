@@ -20,14 +20,21 @@ set dbu   [$block getDbUnitsPerMicron]
 # Register trees
 # ------------------------------------------------------------------------------
 
-# The SRAM clock pins leave core_clk before the tree is built. Left on it, the
-# tree builder puts them on its macro tree and clocks the far pairs late.
-set srams {}
+# Each SRAM is clocked through its own bank gate, and the gates' clock pins
+# leave core_clk before the tree is built. Left on it, the tree builder puts
+# them with the macros on a tree of their own and clocks the far pairs late.
+set sram_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    [$inst findITerm clk] disconnect
-    lappend srams $inst
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] is clocked by [$gate getName], not by a clock gate"
   }
+  [$gate findITerm CLK] disconnect
+  lappend sram_gates $gate
+}
+if {[llength $sram_gates] != 16} {
+  error "cts: found [llength $sram_gates] SRAM bank gates, the band holds 16"
 }
 
 clock_tree_synthesis -max_skew 25
@@ -38,7 +45,7 @@ source flow/restitch.tcl
 # ------------------------------------------------------------------------------
 
 # Tapped from the core_clk pin ahead of the register tree and built as a tree
-# of its own, with a buffer for each macro in the channels. Buffers at most
+# of its own, with a buffer for each bank gate in the channels. Buffers at most
 # 20 um apart keep wire a small share of its delay, so that it scales from SS
 # to FF like the register tree.
 set core_clk_net [$block findNet core_clk]
@@ -53,8 +60,8 @@ set tap [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] sram_cloc
 [$tap findITerm Y] connect $sram_net
 $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
 $tap setPlacementStatus PLACED
-foreach inst $srams {
-  [$inst findITerm clk] connect $sram_net
+foreach gate $sram_gates {
+  [$gate findITerm CLK] connect $sram_net
 }
 
 clock_tree_synthesis -clk_nets sram_clock -max_skew 10 -distance_between_buffers 20 \
