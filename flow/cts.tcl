@@ -45,9 +45,10 @@ source flow/restitch.tcl
 # ------------------------------------------------------------------------------
 
 # Tapped from the core_clk pin ahead of the register tree and built as a tree
-# of its own, with a buffer for each bank gate in the channels. Buffers at most
-# 20 um apart keep wire a small share of its delay, so that it scales from SS
-# to FF like the register tree.
+# of its own down to the bank gates in the channels. A bank gate adds about
+# 100 ps at SS in the ICGx2 of the RTL wrapper, driving the macro's 25 fF, and
+# about 45 ps as ICGx8DC. Buffers 60 um apart take another 40 ps off the
+# branch, so that the pins still lead the lane input registers.
 set core_clk_net [$block findNet core_clk]
 lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
 set tap_x [expr {$pin_x / double($dbu)}]
@@ -55,17 +56,19 @@ set tap_y [expr {$pin_y / double($dbu) + 2.7}]
 
 set sram_net [odb::dbNet_create $block sram_clock]
 $sram_net setSigType CLOCK
-set tap [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] sram_clock_tap]
+set tap [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] sram_clock_tap]
 [$tap findITerm A] connect $core_clk_net
 [$tap findITerm Y] connect $sram_net
 $tap setLocation [expr {round($tap_x * $dbu)}] [expr {round($tap_y * $dbu)}]
 $tap setPlacementStatus PLACED
+set gate_master [$db findMaster ICGx8DC_ASAP7_75t_R]
 foreach gate $sram_gates {
+  $gate swapMaster $gate_master
   [$gate findITerm CLK] connect $sram_net
 }
 
-clock_tree_synthesis -clk_nets sram_clock -max_skew 10 -distance_between_buffers 20 \
-  -buf_list {BUFx6f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -clk_nets sram_clock -max_skew 10 -distance_between_buffers 60 \
+  -buf_list {BUFx12f_ASAP7_75t_R}
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -101,11 +104,14 @@ while {$trims < 16} {
 puts "sram clock trim: $trims buffers"
 report_sram_clock
 
-# Branch kept out of timing repair
+# Branch and bank gates kept out of timing repair
 foreach inst [$block getInsts] {
   if {[string match sram_clock_* [$inst getName]] || [string match *_sram_clock [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
+}
+foreach gate $sram_gates {
+  set_dont_touch [get_cells [$gate getName]]
 }
 
 detailed_placement
