@@ -7,6 +7,7 @@ source flow/corners.tcl
 read_sdc $::env(SDC_FILE)
 source flow/sram_clock.tcl
 source flow/input_hold.tcl
+source flow/balance_gates.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -104,9 +105,20 @@ while {$trims < 16} {
 puts "sram clock trim: $trims buffers"
 report_sram_clock
 
-# Branch and bank gates kept out of timing repair
+# ------------------------------------------------------------------------------
+# Gated branches
+# ------------------------------------------------------------------------------
+
+# The tree builder balances a gated branch against the free registers only
+# coarsely, and a branch that comes out early needs hold buffers on every
+# path that it launches into the free registers or into another domain in
+# shift mode.
+balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R
+
+# Branch, bank gates and balance buffers kept out of timing repair
 foreach inst [$block getInsts] {
-  if {[string match sram_clock_* [$inst getName]] || [string match *_sram_clock [$inst getName]]} {
+  if {[string match sram_clock_* [$inst getName]] || [string match *_sram_clock [$inst getName]]
+      || [string match gate_balance* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
