@@ -87,14 +87,29 @@ proc free_means {branches} {
   return $means
 }
 
-# A gated branch that arrives early at FF is delayed by buffers ahead of its
-# gate until it lies within the limit of its clock's free registers. A late
-# branch is only reported.
+# Shift mode times the paths between core_clk and hclk registers on one edge,
+# so a clock whose free registers arrive early at FF is delayed at its port
+# to the latest clock. A gated branch that arrives early is then delayed by
+# buffers ahead of its gate until it lies within the limit of its clock's
+# free registers. A late branch is only reported.
 proc balance_gates {skip limit buffer} {
   set branches [gate_branches $skip]
   set means [free_means $branches]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
   dict for {clock mean} $means {
-    puts [format "free registers %-8s ff mean %6.1f ps" $clock $mean]
+    set added 0
+    set before $mean
+    while {$latest - $mean > $limit && $added < 8} {
+      insert_buffer -buffer_cell $buffer -net $clock -buffer_name ${clock}_balance -net_name ${clock}_balance
+      estimate_parasitics -placement
+      set previous $mean
+      set mean [dict get [free_means $branches] $clock]
+      incr added
+      if {$mean - $previous < 1.0} break
+    }
+    dict set means $clock $mean
+    puts [format "free registers %-8s ff mean %6.1f -> %6.1f ps against %6.1f  buffers %d" \
+      $clock $before $mean $latest $added]
   }
   dict for {gate pins} $branches {
     lassign [mean_arrival $pins ff] clock before count

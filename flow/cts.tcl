@@ -110,15 +110,15 @@ report_sram_clock
 # ------------------------------------------------------------------------------
 
 # The tree builder balances a gated branch against the free registers only
-# coarsely, and a branch that comes out early needs hold buffers on every
-# path that it launches into the free registers or into another domain in
-# shift mode.
+# coarsely, and builds the hclk tree apart from core_clk. A branch that comes
+# out early needs hold buffers on every path that it launches into later
+# registers, across the domains too in shift mode.
 balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R
 
 # Branch, bank gates and balance buffers kept out of timing repair
 foreach inst [$block getInsts] {
   if {[string match sram_clock_* [$inst getName]] || [string match *_sram_clock [$inst getName]]
-      || [string match gate_balance* [$inst getName]]} {
+      || [string match *_balance* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
