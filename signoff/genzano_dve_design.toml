@@ -85,6 +85,18 @@ from   = ["u_profile_sync.bin_q*", "u_profile_sync.response_q*"]
 reason = "the bin index and the read data are held while the request or the acknowledge is up, and taken behind the synchronized level"
 
 # ------------------------------------------------------------------------------
+# Idle bench
+# ------------------------------------------------------------------------------
+
+# One hop, at least 20 us with every port idle, then a second hop, with a
+# reset of one domain inside the window in the last two runs
+[[extra_bench]]
+top      = "genzano_dve_idle_tb"
+files    = ["tb/models/fakeram_256x64.sv", "tb/models/ICGx2_ASAP7_75t_R.sv", "model/dve_ref_pkg.sv",
+            "tests/idle/genzano_dve_idle_tb.sv"]
+plusargs = ["+test=idle", "+test=idle_core_reset", "+test=idle_hclk_reset"]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
