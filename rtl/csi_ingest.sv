@@ -5,6 +5,7 @@
 module csi_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [127:0] csi_tdata,
   input  logic         csi_tvalid,
@@ -73,11 +74,25 @@ module csi_ingest (
   logic [5:0]   beat_group_q;
   logic [4:0]   beat_slot_q;
 
+  // The enable comes straight from csi_tvalid, so a beat is never presented
+  // to a closed gate. holding_q keeps the gate open while the register turns.
+  logic input_clk;
+  logic input_clock_enable;
+
+  assign input_clock_enable = csi_tvalid | holding_q | ~rst_n;
+
+  clock_gate u_input_clock_gate (
+    .clk         (clk),
+    .enable      (input_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
   // The register turns by one chain on each of the four edges that feed the
   // ratio unit, so chains p and p + 1 of pair p always sit in the low 64 bits.
   // This keeps a pair multiplexer out of the first multiply stage. After the
   // fourth turn the beat is back in its received order.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (accept) begin
       data_q <= csi_tdata;
     end else if (holding_q) begin
@@ -85,7 +100,7 @@ module csi_ingest (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (accept) begin
       beat_group_q <= group_q;
       beat_slot_q  <= slot_q;
@@ -135,5 +150,14 @@ module csi_ingest (
   assign hop_end       = hop_end_q;
   assign window_oldest = slot_q;
   assign window_valid  = slot_valid_q;
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  input_gate_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !input_clock_enable |-> !accept && !holding_q
+  ) else $error("csi_ingest: input register loads behind a closed clock gate");
 
 endmodule

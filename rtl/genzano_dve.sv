@@ -98,6 +98,7 @@ module genzano_dve #(
   csi_ingest u_ingest (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .csi_tdata     (csi_tdata),
     .csi_tvalid    (csi_tvalid),
     .csi_tlast     (csi_tlast),
@@ -125,6 +126,7 @@ module genzano_dve #(
   ratio_unit u_ratio (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .scan_en    (scan_en),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
     .beat_group (beat_group),
@@ -141,6 +143,23 @@ module genzano_dve #(
   // --------------------------------------------------------------------------
   // History buffer and sweep control
   // --------------------------------------------------------------------------
+
+  // The read scheduler, the read side of the history buffer and the lane
+  // input registers share one gate, open from a hop end until its sweep has
+  // finished and while any read is still in flight
+  logic read_clk;
+  logic read_clock_enable;
+  logic read_active;
+  logic read_busy;
+
+  assign read_clock_enable = read_active | read_busy | ~core_rst_sync_n;
+
+  clock_gate u_read_clock_gate (
+    .clk         (core_clk),
+    .enable      (read_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
 
   logic                  write_busy;
   logic                  first_word_write;
@@ -160,6 +179,7 @@ module genzano_dve #(
     .TAG_W (TAG_W)
   ) u_history (
     .clk              (core_clk),
+    .read_clk         (read_clk),
     .rst_n            (core_rst_sync_n),
     .scan_en          (scan_en),
     .quot_valid       (quot_valid),
@@ -179,7 +199,8 @@ module genzano_dve #(
     .rd_data_valid    (rd_data_valid),
     .rd_data_i        (rd_data_i),
     .rd_data_q        (rd_data_q),
-    .rd_tag_out       (rd_tag_out)
+    .rd_tag_out       (rd_tag_out),
+    .read_busy        (read_busy)
   );
 
   logic                  write_path_busy;
@@ -205,6 +226,7 @@ module genzano_dve #(
     .TAG_W (TAG_W)
   ) u_sweep (
     .clk               (core_clk),
+    .read_clk          (read_clk),
     .rst_n             (core_rst_sync_n),
     .hop_end           (hop_end),
     .window_oldest     (window_oldest),
@@ -232,7 +254,8 @@ module genzano_dve #(
     .lane_i            (lane_i),
     .lane_q            (lane_q),
     .lane_last_round   (lane_last_round),
-    .reading           (reading)
+    .reading           (reading),
+    .read_active       (read_active)
   );
 
   // --------------------------------------------------------------------------
@@ -333,17 +356,19 @@ module genzano_dve #(
   );
 
   result_stream u_result (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .rec_valid   (rec_valid),
-    .rec_data    (rec_data),
-    .rec_last    (rec_last),
-    .rec_ready   (rec_ready),
-    .res_tdata   (res_tdata),
-    .res_tvalid  (res_tvalid),
-    .res_tlast   (res_tlast),
-    .res_tready  (res_tready),
-    .record_done (record_done)
+    .clk                 (core_clk),
+    .rst_n               (core_rst_sync_n),
+    .scan_en             (scan_en),
+    .record_clock_enable (sweep_clk_enable),
+    .rec_valid           (rec_valid),
+    .rec_data            (rec_data),
+    .rec_last            (rec_last),
+    .rec_ready           (rec_ready),
+    .res_tdata           (res_tdata),
+    .res_tvalid          (res_tvalid),
+    .res_tlast           (res_tlast),
+    .res_tready          (res_tready),
+    .record_done         (record_done)
   );
 
   // --------------------------------------------------------------------------
@@ -461,5 +486,17 @@ module genzano_dve #(
                           accepted_ago(16) || accepted_ago(17))
   ) else $error("first history word of group %0d slot %0d written more than 18 cycles after its beat",
                 first_word_group, first_word_slot);
+
+  // --------------------------------------------------------------------------
+  // Read clock gate
+  // --------------------------------------------------------------------------
+
+  // While the gate is closed no hop end or read arrives and the read path
+  // rests at zero, which is the value it would load on a free clock
+  read_gate_check : assert property (
+    @(posedge core_clk) disable iff (!core_rst_sync_n)
+    !read_clock_enable |-> !hop_end && !sweep_start && !rd_valid && !rd_data_valid
+                           && rd_data_i == '0 && rd_data_q == '0 && lane_i == '0 && lane_q == '0
+  ) else $error("sweep read path loads behind a closed clock gate");
 
 endmodule

@@ -7,6 +7,7 @@ module history_buffer #(
   parameter int TAG_W = 16
 ) (
   input  logic                 clk,
+  input  logic                 read_clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
 
@@ -32,7 +33,8 @@ module history_buffer #(
   output logic                 rd_data_valid,
   output logic [LANES*16-1:0]  rd_data_i,
   output logic [LANES*16-1:0]  rd_data_q,
-  output logic [TAG_W-1:0]     rd_tag_out
+  output logic [TAG_W-1:0]     rd_tag_out,
+  output logic                 read_busy
 );
 
   // rd_valid in cycle t gives rd_data_valid in cycle t + READ_LATENCY
@@ -92,7 +94,7 @@ module history_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     decode_address   <= read_address_next;
     decode_lane_bank <= lane_bank;
     decode_lane_half <= lane_half;
@@ -100,10 +102,28 @@ module history_buffer #(
   end
 
   // --------------------------------------------------------------------------
+  // Write path clock
+  // --------------------------------------------------------------------------
+
+  // Reads load sram_address too, so decode_valid keeps the gate open for them
+  logic [1:0] entry_valid;
+  logic       hold_valid;
+  logic       write_clk;
+  logic       write_clock_enable;
+
+  assign write_clock_enable = quot_valid | hold_valid | (|entry_valid) | decode_valid | ~rst_n;
+
+  clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Write queue
   // --------------------------------------------------------------------------
 
-  logic [1:0]       entry_valid;
   logic [1:0]       entry_issue;
   logic [1:0][15:0] entry_bank;
   logic [1:0][7:0]  entry_address;
@@ -111,10 +131,10 @@ module history_buffer #(
   logic [1:0]       entry_first;
   logic [1:0][5:0]  entry_group;
   logic [1:0][4:0]  entry_slot;
-  logic             hold_valid;
 
   history_write_queue u_write_queue (
     .clk           (clk),
+    .data_clk      (write_clk),
     .rst_n         (rst_n),
     .quot_valid    (quot_valid),
     .quot_pair     (quot_pair),
@@ -159,7 +179,7 @@ module history_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (decode_banks[b]) begin
         sram_address[b] <= decode_address[b];
@@ -187,7 +207,7 @@ module history_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     lookup_bank <= decode_lane_bank;
     lookup_half <= decode_lane_half;
     lookup_tag  <= decode_tag;
@@ -209,7 +229,7 @@ module history_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge write_clk) begin
     if (first_issue[1]) begin
       first_word_group <= entry_group[1];
       first_word_slot  <= entry_slot[1];
@@ -247,13 +267,14 @@ module history_buffer #(
   // --------------------------------------------------------------------------
 
   logic [CHANNELS-1:0][LANES*32-1:0] channel_data;
+  logic                              read_mux_busy;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
     history_channel_mux #(
       .LANES   (LANES),
       .CHANNEL (c)
     ) u_channel (
-      .clk          (clk),
+      .clk          (read_clk),
       .lookup_valid (lookup_valid),
       .lookup_bank  (lookup_bank),
       .lookup_half  (lookup_half),
@@ -269,6 +290,7 @@ module history_buffer #(
     .TAG_W    (TAG_W)
   ) u_read_mux (
     .clk           (clk),
+    .data_clk      (read_clk),
     .rst_n         (rst_n),
     .lookup_valid  (lookup_valid),
     .lookup_tag    (lookup_tag),
@@ -276,8 +298,11 @@ module history_buffer #(
     .rd_data_valid (rd_data_valid),
     .rd_data_i     (rd_data_i),
     .rd_data_q     (rd_data_q),
-    .rd_tag_out    (rd_tag_out)
+    .rd_tag_out    (rd_tag_out),
+    .busy          (read_mux_busy)
   );
+
+  assign read_busy = decode_valid | lookup_valid | read_mux_busy;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -297,6 +322,11 @@ module history_buffer #(
     @(posedge clk) disable iff (!rst_n)
     (decode_banks & (write_from_0 | write_from_1)) == '0
   ) else $error("history write issued to a bank that a read takes");
+
+  write_gate_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !write_clock_enable |-> !quot_valid && decode_banks == '0 && entry_issue == '0
+  ) else $error("history write path loads behind a closed clock gate");
 
   latency_check : assert property (
     @(posedge clk) disable iff (!rst_n)

@@ -8,6 +8,7 @@ module history_read_mux #(
   parameter int TAG_W    = 16
 ) (
   input  logic                              clk,
+  input  logic                              data_clk,
   input  logic                              rst_n,
 
   input  logic                              lookup_valid,
@@ -18,7 +19,8 @@ module history_read_mux #(
   output logic                              rd_data_valid,
   output logic [LANES*16-1:0]               rd_data_i,
   output logic [LANES*16-1:0]               rd_data_q,
-  output logic [TAG_W-1:0]                  rd_tag_out
+  output logic [TAG_W-1:0]                  rd_tag_out,
+  output logic                              busy
 );
 
   // --------------------------------------------------------------------------
@@ -42,7 +44,9 @@ module history_read_mux #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign busy = read_valid | channel_valid | rd_data_valid;
+
+  always_ff @(posedge data_clk) begin
     read_tag    <= lookup_tag;
     channel_tag <= read_tag;
     rd_tag_out  <= channel_tag;
@@ -61,7 +65,7 @@ module history_read_mux #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int j = 0; j < LANES; j++) begin
       rd_data_i[16*j +: 16] <= merged[32*j +: 16];
       rd_data_q[16*j +: 16] <= merged[32*j+16 +: 16];

@@ -4,6 +4,7 @@
 
 module history_write_queue (
   input  logic             clk,
+  input  logic             data_clk,
   input  logic             rst_n,
 
   input  logic             quot_valid,
@@ -33,7 +34,7 @@ module history_write_queue (
   logic [15:0] hold_i;
   logic [15:0] hold_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (quot_valid && !quot_pair[0]) begin
       hold_i <= quot_i;
       hold_q <= quot_q;
@@ -112,7 +113,7 @@ module history_write_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int e = 0; e < 2; e++) begin
       if (capture[e]) begin
         entry_bank[e]    <= new_bank;

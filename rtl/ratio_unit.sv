@@ -5,6 +5,7 @@
 module ratio_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         beat_valid,
   // Bits 127:64 only pass through the turning input register
@@ -59,10 +60,29 @@ module ratio_unit (
   assign b_q = beat_data[63:48];
 
   // --------------------------------------------------------------------------
+  // Pipeline clock
+  // --------------------------------------------------------------------------
+
+  // Only valid_q and select_q run on the free clock. The gate opens for a
+  // pair on the edge that takes it into stage 1 and stays open until the
+  // last valid stage has moved on, so no quotient waits behind it.
+  logic [STAGES:1] valid_q;
+  logic            pipeline_clk;
+  logic            pipeline_clock_enable;
+
+  assign pipeline_clock_enable = enter_valid | (|valid_q) | ~rst_n;
+
+  clock_gate u_pipeline_clock_gate (
+    .clk         (clk),
+    .enable      (pipeline_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Control pipeline
   // --------------------------------------------------------------------------
 
-  logic [STAGES:1] valid_q;
   logic [1:0] pair_q  [STAGES:1];
   logic [5:0] group_q [STAGES:1];
   logic [4:0] slot_q  [STAGES:1];
@@ -76,7 +96,7 @@ module ratio_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     pair_q[1]  <= enter_pair;
     group_q[1] <= beat_group;
     slot_q[1]  <= beat_slot;
@@ -122,7 +142,7 @@ module ratio_unit (
   assign b_q_low  = $signed({1'b0, b_q[7:0]});
   assign b_q_high = b_q[15:8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     pr_ii_low_q  <= a_i * b_i_low;
     pr_ii_high_q <= a_i * b_i_high;
     pr_qq_low_q  <= a_q * b_q_low;
@@ -145,7 +165,7 @@ module ratio_unit (
   logic signed [32:0] imag_product_q;
   logic [31:0] divisor_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     real_product_q <= 33'(pr_ii_low_q) + (33'(pr_ii_high_q) <<< 8)
                     + 33'(pr_qq_low_q) + (33'(pr_qq_high_q) <<< 8);
     imag_product_q <= 33'(pi_qi_low_q) + (33'(pi_qi_high_q) <<< 8)
@@ -177,7 +197,7 @@ module ratio_unit (
   logic signed [32:0] real_normal_q;
   logic signed [32:0] imag_normal_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     coarse_q       <= normal_4;
     coarse_zeros_q <= coarse_zeros;
     real_normal_q  <= real_product_q;
@@ -205,7 +225,7 @@ module ratio_unit (
   logic [14:0] reciprocal;
 
   ratio_reciprocal u_reciprocal (
-    .clk        (clk),
+    .clk        (pipeline_clk),
     .mantissa   (mantissa),
     .reciprocal (reciprocal)
   );
@@ -241,7 +261,7 @@ module ratio_unit (
   logic real_negative_q [STAGES-1:4];
   logic imag_negative_q [STAGES-1:4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     real_part_q[4]     <= real_scaled[16:0];
     imag_part_q[4]     <= imag_scaled[16:0];
     real_clamp_q[4]    <= ~real_fits;
@@ -275,7 +295,7 @@ module ratio_unit (
   assign reciprocal_low  = $signed({1'b0, reciprocal[7:0]});
   assign reciprocal_high = $signed({1'b0, reciprocal[14:8]});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     real_low_q  <= real_part_q[8] * reciprocal_low;
     real_high_q <= real_part_q[8] * reciprocal_high;
     imag_low_q  <= imag_part_q[8] * reciprocal_low;
@@ -289,7 +309,7 @@ module ratio_unit (
   logic signed [32:0] real_full_q;
   logic signed [32:0] imag_full_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     real_full_q <= 33'(real_low_q) + (33'(real_high_q) <<< 8);
     imag_full_q <= 33'(imag_low_q) + (33'(imag_high_q) <<< 8);
   end
@@ -336,7 +356,7 @@ module ratio_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     quot_i <= real_result;
     quot_q <= imag_result;
   end
@@ -354,5 +374,10 @@ module ratio_unit (
     @(posedge clk) disable iff (!rst_n)
     !(beat_valid && !select_q[0])
   ) else $error("ratio_unit: beat arrived before the previous beat's four pairs entered");
+
+  pipeline_gate_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !pipeline_clock_enable |-> !beat_valid && select_q[0] && valid_q == '0
+  ) else $error("ratio_unit: quotient presented to a closed pipeline clock gate");
 
 endmodule

@@ -5,6 +5,8 @@
 module result_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        record_clock_enable,
 
   input  logic        rec_valid,
   input  logic [63:0] rec_data,
@@ -48,7 +50,35 @@ module result_stream (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Data clock
+  // --------------------------------------------------------------------------
+
+  // res_tdata follows rec_data whenever the output is free, valid or not, and
+  // rec_data changes only on an edge of the record clock. The gate therefore
+  // stays open for one cycle after each such edge.
+  logic record_changed_q;
+  logic data_clk;
+  logic data_clock_enable;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_changed_q <= 1'b1;
+    end else begin
+      record_changed_q <= record_clock_enable | scan_en;
+    end
+  end
+
+  assign data_clock_enable = rec_valid | skid_valid_q | res_tvalid | record_changed_q | ~rst_n;
+
+  clock_gate u_data_clock_gate (
+    .clk         (clk),
+    .enable      (data_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     if (output_free) begin
       res_tdata <= skid_valid_q ? skid_data_q : rec_data;
     end
@@ -57,5 +87,14 @@ module result_stream (
       skid_last_q <= rec_last;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  data_gate_check : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !data_clock_enable |-> !take && !skid_valid_q && res_tdata === rec_data
+  ) else $error("result_stream: output data changes behind a closed clock gate");
 
 endmodule

@@ -7,6 +7,7 @@ module sweep_ctrl #(
   parameter int TAG_W = 16
 ) (
   input  logic                   clk,
+  input  logic                   read_clk,
   input  logic                   rst_n,
 
   input  logic                   hop_end,
@@ -41,7 +42,8 @@ module sweep_ctrl #(
   output logic [LANES*16-1:0]    lane_q,
   output logic                   lane_last_round,
 
-  output logic                   reading
+  output logic                   reading,
+  output logic                   read_active
 );
 
   // Tag fields: last round, slot valid, first stream, sample index
@@ -79,7 +81,7 @@ module sweep_ctrl #(
   end
 
   // Window and valid-slot count captured with the hop end
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (hop_end) begin
       pending_oldest_q <= window_oldest;
       pending_valid_q  <= window_valid;
@@ -117,7 +119,7 @@ module sweep_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     if (start) begin
       oldest_q      <= pending_oldest_q;
       slot_valid_q  <= pending_valid_q;
@@ -179,7 +181,7 @@ module sweep_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     rd_slot_q         <= slot;
     rd_first_stream_q <= first_stream_q;
     rd_tag_q          <= {last_round, slot_valid_q[slot], first_stream_q, index_q};
@@ -254,7 +256,7 @@ module sweep_ctrl #(
   end
 
   // Invalid slots and idle lanes read as zero
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     lane_index_q        <= tag_index;
     lane_first_stream_q <= tag_first_stream;
     lane_active_q       <= active;
@@ -272,6 +274,12 @@ module sweep_ctrl #(
   assign lane_i            = lane_i_q;
   assign lane_q            = lane_q_q;
   assign lane_last_round   = lane_last_round_q;
+
+  // --------------------------------------------------------------------------
+  // Read clock enable
+  // --------------------------------------------------------------------------
+
+  assign read_active = hop_end | pending_q | running_q | reading_q | rd_valid_q | lane_valid_q;
 
   // --------------------------------------------------------------------------
   // Checks
