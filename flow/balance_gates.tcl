@@ -87,11 +87,32 @@ proc free_means {branches} {
   return $means
 }
 
+# A late gate is moved one stage up the tree: its clock pin leaves the net of
+# the buffer that drives it for that buffer's input net, and a buffer left
+# without a load goes. Nothing is moved above the clock's first buffer.
+proc advance_gate {gate} {
+  set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set buffer [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} { return 0 }
+  set input [[$buffer findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getBTerms]]} { return 0 }
+  set output [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $input
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  return 1
+}
+
 # Shift mode times the paths between core_clk and hclk registers on one edge,
 # so a clock whose free registers arrive early at FF is delayed at its port
-# to the latest clock. A gated branch that arrives early is then delayed by
-# buffers ahead of its gate until it lies within the limit of its clock's
-# free registers. A late branch is only reported.
+# to the latest clock. Each gated branch is then brought within the limit of
+# its clock's free registers: a late one by moving its gate up the tree, an
+# early one by buffers ahead of its gate.
 proc balance_gates {skip limit buffer} {
   set branches [gate_branches $skip]
   set means [free_means $branches]
@@ -116,6 +137,13 @@ proc balance_gates {skip limit buffer} {
     if {$clock eq "" || ![dict exists $means $clock]} continue
     set target [dict get $means $clock]
     set after $before
+    set moved 0
+    while {$after - $target > $limit && $moved < 3} {
+      if {![advance_gate $gate]} break
+      estimate_parasitics -placement
+      lassign [mean_arrival $pins ff] clock after count
+      incr moved
+    }
     set added 0
     while {$target - $after > $limit && $added < 8} {
       insert_buffer -buffer_cell $buffer -load_pins [get_pins "$gate/CLK"] \
@@ -126,7 +154,7 @@ proc balance_gates {skip limit buffer} {
       incr added
       if {$after - $previous < 1.0} break
     }
-    puts [format "gate %-50s %-8s %5d registers  ff mean %6.1f -> %6.1f ps against %6.1f  buffers %d" \
-      $gate $clock $count $before $after $target $added]
+    puts [format "gate %-50s %-8s %5d registers  ff mean %6.1f -> %6.1f ps against %6.1f  up %d  buffers %d" \
+      $gate $clock $count $before $after $target $moved $added]
   }
 }
