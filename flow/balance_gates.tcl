@@ -87,32 +87,56 @@ proc free_means {branches} {
   return $means
 }
 
-# A late gate is moved one stage up the tree: its clock pin leaves the net of
-# the buffer that drives it for that buffer's input net, and a buffer left
-# without a load goes. Nothing is moved above the clock's first buffer.
-proc advance_gate {gate} {
+# A gate's clock pin moves to another net; the net it leaves is returned
+proc move_clock_pin {gate net} {
   set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
-  set driver [[$clock_pin getNet] getFirstOutput]
-  if {$driver eq "NULL"} { return 0 }
-  set buffer [$driver getInst]
-  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} { return 0 }
-  set input [[$buffer findITerm A] getNet]
-  if {$input eq "NULL" || [llength [$input getBTerms]]} { return 0 }
-  set output [$clock_pin getNet]
+  set left [$clock_pin getNet]
   $clock_pin disconnect
-  $clock_pin connect $input
-  if {[llength [$output getITerms]] == 1} {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+  $clock_pin connect $net
+  estimate_parasitics -placement
+  return $left
+}
+
+# Input net of the buffer that drives a gate's clock pin, or NULL at the
+# clock's first buffer
+proc net_above {gate} {
+  set driver [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
+  set driver [$driver getFirstOutput]
+  if {$driver eq "NULL"} { return NULL }
+  set buffer [$driver getInst]
+  if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} { return NULL }
+  set input [[$buffer findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getBTerms]]} { return NULL }
+  return $input
+}
+
+# Clock buffers that a move left without a load go
+proc remove_idle_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(clkbuf_|gate_balance)} [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set found 1
+      }
+    }
   }
-  return 1
+  return $removed
 }
 
 # Shift mode times the paths between core_clk and hclk registers on one edge,
 # so a clock whose free registers arrive early at FF is delayed at its port
-# to the latest clock. Each gated branch is then brought within the limit of
-# its clock's free registers: a late one by moving its gate up the tree, an
-# early one by buffers ahead of its gate.
+# to the latest clock. Each gated branch is then brought toward its clock's
+# free registers, a late one by moving its gate up the tree and an early one
+# by a buffer ahead of its gate. A step is kept only where it brings the
+# branch closer, and none is tried once the branch lies within the limit.
 proc balance_gates {skip limit buffer} {
   set branches [gate_branches $skip]
   set means [free_means $branches]
@@ -139,9 +163,15 @@ proc balance_gates {skip limit buffer} {
     set after $before
     set moved 0
     while {$after - $target > $limit && $moved < 3} {
-      if {![advance_gate $gate]} break
-      estimate_parasitics -placement
-      lassign [mean_arrival $pins ff] clock after count
+      set above [net_above $gate]
+      if {$above eq "NULL"} break
+      set left [move_clock_pin $gate $above]
+      set arrival [lindex [mean_arrival $pins ff] 1]
+      if {abs($arrival - $target) >= abs($after - $target)} {
+        move_clock_pin $gate $left
+        break
+      }
+      set after $arrival
       incr moved
     }
     set added 0
@@ -149,12 +179,16 @@ proc balance_gates {skip limit buffer} {
       insert_buffer -buffer_cell $buffer -load_pins [get_pins "$gate/CLK"] \
         -buffer_name gate_balance -net_name gate_balance
       estimate_parasitics -placement
-      set previous $after
-      lassign [mean_arrival $pins ff] clock after count
+      set arrival [lindex [mean_arrival $pins ff] 1]
+      if {abs($arrival - $target) >= abs($after - $target)} {
+        move_clock_pin $gate [net_above $gate]
+        break
+      }
+      set after $arrival
       incr added
-      if {$after - $previous < 1.0} break
     }
     puts [format "gate %-50s %-8s %5d registers  ff mean %6.1f -> %6.1f ps against %6.1f  up %d  buffers %d" \
       $gate $clock $count $before $after $target $moved $added]
   }
+  puts "gate balance: [remove_idle_buffers] clock buffers without a load removed"
 }

@@ -72,6 +72,9 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 if {$setup_worst < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+# The repair leaves the csi_tdata paths to the pads of input_hold.tcl, and
+# extraction can leave one under the margin that the route stage gave it
+pad_csi_data $hold_margin global_routing
 repair_hold eco func $hold_margin
 detailed_placement
 
