@@ -35,6 +35,7 @@ include tools/handoff.mk
 -include scripts/scan.mk
 -include scripts/signoff.mk
 -include scripts/power.mk
+-include scripts/trace.mk
 
 # ------------------------------------------------------------------------------
 # Input hashes
