@@ -132,19 +132,19 @@ proc remove_idle_buffers {} {
 }
 
 # Shift mode times the paths between core_clk and hclk registers on one edge,
-# so a clock whose free registers arrive early at FF is delayed at its port
-# to the latest clock. Each gated branch is then brought toward its clock's
+# so a clock of the delayed list whose free registers arrive early at FF is
+# delayed at its port to the latest clock. Each gated branch is then brought toward its clock's
 # free registers, a late one by moving its gate up the tree and an early one
 # by a buffer ahead of its gate. A step is kept only where it brings the
 # branch closer, and none is tried once the branch lies within the limit.
-proc balance_gates {skip limit buffer} {
+proc balance_gates {skip limit buffer delayed} {
   set branches [gate_branches $skip]
   set means [free_means $branches]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
   dict for {clock mean} $means {
     set added 0
     set before $mean
-    while {$latest - $mean > $limit && $added < 8} {
+    while {$clock in $delayed && $latest - $mean > $limit && $added < 8} {
       insert_buffer -buffer_cell $buffer -net $clock -buffer_name ${clock}_balance -net_name ${clock}_balance
       estimate_parasitics -placement
       set previous $mean

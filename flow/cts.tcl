@@ -113,7 +113,10 @@ report_sram_clock
 # coarsely, and builds the hclk tree apart from core_clk. A branch that comes
 # out early needs hold buffers on every path that it launches into later
 # registers, across the domains too in shift mode.
-balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R
+#
+# Only hclk is ever delayed at its pin. A later core_clk tree would take its
+# delay out of the CSI inputs' hold in shift mode, whose budgets stay fixed.
+balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R {hclk}
 
 # Branch, bank gates and balance buffers kept out of timing repair
 foreach inst [$block getInsts] {

@@ -157,3 +157,19 @@ $(LAYOUT_NETLIST) $(CHECK_DIR)/equiv/in/netlist.v &: $(NETLIST_DEF) scripts/writ
 
 vt-mix: $(CHECK_DEF)
 	tclsh scripts/vt_mix.tcl $(if $(VT_MIX_HOLD),-hold) -max_slvt $(VT_MAX_SLVT) -min_rvt $(VT_MIN_RVT) $(CHECK_DEF)
+
+# ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+
+GATE_DB  ?= $(FLOW_DIR)/8_final.odb
+GATE_DIR ?= $(CHECK_DIR)/gates
+
+# Setup at SS and hold at FF at the enable of every clock gate, extracted
+.PHONY: report-gates
+report-gates: $(GATE_DB)
+	@mkdir -p $(GATE_DIR)
+	DB_FILE=$(GATE_DB) SDC_FUNC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=4 \
+	  $(LAYOUT_TOOL) -threads 4 -exit scripts/gate_enables.tcl > $(GATE_DIR)/gates.log 2>&1 || \
+	  { tail -n 5 $(GATE_DIR)/gates.log; exit 1; }
+	@sed -n '/^gate /,$$p' $(GATE_DIR)/gates.log

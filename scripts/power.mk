@@ -13,6 +13,8 @@ IDLE_SOURCES   := tb/models/fakeram_256x64.sv model/dve_ref_pkg.sv \
                   tests/idle/genzano_dve_idle_tb.sv tests/idle/idle_power_window.sv
 IDLE_RUNARGS   := +test=idle +period_ns=0.7407
 IDLE_JOBS      := 4
+# The idle target is held only on request (IDLE_TARGET=1)
+IDLE_TARGET    ?=
 SRAM_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: power-idle power-workload
@@ -41,7 +43,8 @@ power-idle: $(IDLE_DIR)/window.vcd $(IDLE_DIR)/window.txt scripts/vcd_activity.p
 	! grep '^idle power' $(IDLE_DIR)/power.log | grep -v 'from user$$' \
 	  || { echo "power-idle: input pins without activity from the dump"; exit 1; }
 	python3 scripts/power_groups.py $(IDLE_DIR)/instances.tsv $(IDLE_DIR)/sram_clocks.tsv \
-	  --liberty $(SRAM_LIBERTY) --label "the idle window" | tee $(IDLE_DIR)/groups.txt
+	  --liberty $(SRAM_LIBERTY) --label "the idle window" $(if $(IDLE_TARGET),--idle-target) > $(IDLE_DIR)/groups.txt; \
+	  status=$$?; cat $(IDLE_DIR)/groups.txt; exit $$status
 
 # ------------------------------------------------------------------------------
 # Workload, from the sign-off run's own power by instance

@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="Liberty view of the SRAM")
     parser.add_argument("--macro-mw", type=float, default=4.0, help="per-macro estimate for the IR analysis")
     parser.add_argument("--label", default="", help="name of the run, printed with the table")
+    parser.add_argument("--idle-target", action="store_true",
+                        help="fail unless the power other than leakage is below the leakage")
     args = parser.parse_args()
 
     rows = read_instances(args.instances)
@@ -156,6 +158,11 @@ def main():
     print("combinational by unit, mW")
     for unit, value in sorted(logic.items(), key=lambda item: -item[1]):
         print(f"  {unit:<28} {value:10.4f}")
+    if args.idle_target:
+        verdict = "met" if dynamic_total < leakage_total else "missed"
+        print(f"idle target {verdict}: {dynamic_total:.4f} mW other than leakage against {leakage_total:.4f} mW of leakage")
+        if verdict != "met":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -12,10 +12,12 @@ SIGNOFF_FLAGS ?=
 # Steps of make signoff, in order; every step runs even after a failure
 SIGNOFF_STEPS := recover handoff signoff-final signoff-recovered \
                  scan-flush-final xcheck check-floorplan-final check-clocks-final \
-                 check-clocks-recovered vt-mix-recovered
+                 check-clocks-recovered vt-mix-recovered power-idle-final power-workload \
+                 report-gates-final report-hold trace-compare
 
 .PHONY: signoff signoff-final signoff-recovered scan-flush-final \
-        check-floorplan-final check-clocks-final check-clocks-recovered vt-mix-recovered
+        check-floorplan-final check-clocks-final check-clocks-recovered vt-mix-recovered \
+        power-idle-final report-gates-final
 
 signoff:
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -48,3 +50,9 @@ check-clocks-recovered: $(RECOVERED_DEF)
 
 vt-mix-recovered: $(RECOVERED_DEF)
 	$(MAKE) --no-print-directory vt-mix VT_MIX_HOLD=1 CHECK_DEF=$(RECOVERED_DEF)
+
+power-idle-final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory power-idle IDLE_TARGET=1
+
+report-gates-final: $(FINAL_DEF)
+	$(MAKE) --no-print-directory report-gates GATE_DB=$(FLOW_DIR)/8_final.odb
