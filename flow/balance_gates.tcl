@@ -97,46 +97,34 @@ proc move_clock_pin {gate net} {
   return $left
 }
 
-# Input net of the buffer that drives a gate's clock pin, or NULL at the
-# clock's first buffer
+# Input net of the buffer that drives a gate's clock pin
 proc net_above {gate} {
   set driver [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
   set driver [$driver getFirstOutput]
   if {$driver eq "NULL"} { return NULL }
   set buffer [$driver getInst]
   if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} { return NULL }
-  set input [[$buffer findITerm A] getNet]
-  if {$input eq "NULL" || [llength [$input getBTerms]]} { return NULL }
-  return $input
+  return [[$buffer findITerm A] getNet]
 }
 
-# Clock buffers that a move left without a load go
-proc remove_idle_buffers {} {
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {![regexp {^(clkbuf_|gate_balance)} [$inst getName]]} continue
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} continue
-      if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
-        set found 1
-      }
-    }
-  }
-  return $removed
+# A buffer that was put ahead of a gate and not kept goes again
+proc remove_balance_buffer {gate} {
+  set net [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
+  set buffer [[$net getFirstOutput] getInst]
+  move_clock_pin $gate [net_above $gate]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  estimate_parasitics -placement
 }
 
 # Shift mode times the paths between core_clk and hclk registers on one edge,
 # so a clock of the delayed list whose free registers arrive early at FF is
-# delayed at its port to the latest clock. Each gated branch is then brought toward its clock's
-# free registers, a late one by moving its gate up the tree and an early one
-# by a buffer ahead of its gate. A step is kept only where it brings the
-# branch closer, and none is tried once the branch lies within the limit.
+# delayed at its port to the latest clock. An early gated branch is then
+# delayed by buffers ahead of its gate, each kept only where it brings the
+# branch closer to its clock's free registers. A late branch is reported.
+# Moving a late gate up the tree was tried in trials R23 to R25; it shifted
+# the mean arrival of the core registers, which the port budgets count from,
+# and took up to 49 ps off the CSI inputs' hold at SS.
 proc balance_gates {skip limit buffer delayed} {
   set branches [gate_branches $skip]
   set means [free_means $branches]
@@ -161,19 +149,6 @@ proc balance_gates {skip limit buffer delayed} {
     if {$clock eq "" || ![dict exists $means $clock]} continue
     set target [dict get $means $clock]
     set after $before
-    set moved 0
-    while {$after - $target > $limit && $moved < 3} {
-      set above [net_above $gate]
-      if {$above eq "NULL"} break
-      set left [move_clock_pin $gate $above]
-      set arrival [lindex [mean_arrival $pins ff] 1]
-      if {abs($arrival - $target) >= abs($after - $target)} {
-        move_clock_pin $gate $left
-        break
-      }
-      set after $arrival
-      incr moved
-    }
     set added 0
     while {$target - $after > $limit && $added < 8} {
       insert_buffer -buffer_cell $buffer -load_pins [get_pins "$gate/CLK"] \
@@ -181,14 +156,13 @@ proc balance_gates {skip limit buffer delayed} {
       estimate_parasitics -placement
       set arrival [lindex [mean_arrival $pins ff] 1]
       if {abs($arrival - $target) >= abs($after - $target)} {
-        move_clock_pin $gate [net_above $gate]
+        remove_balance_buffer $gate
         break
       }
       set after $arrival
       incr added
     }
-    puts [format "gate %-50s %-8s %5d registers  ff mean %6.1f -> %6.1f ps against %6.1f  up %d  buffers %d" \
-      $gate $clock $count $before $after $target $moved $added]
+    puts [format "gate %-50s %-8s %5d registers  ff mean %6.1f -> %6.1f ps against %6.1f  buffers %d" \
+      $gate $clock $count $before $after $target $added]
   }
-  puts "gate balance: [remove_idle_buffers] clock buffers without a load removed"
 }

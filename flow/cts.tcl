@@ -75,13 +75,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_sram_clock
 
-# Extracted wires take 16 to 17 ps off the SS lead that placed wires give,
-# and 10 to 11 ps off the FF lead, so the branch is built early. Where it
+# Extracted wires take 7 to 17 ps off the SS lead that placed wires give,
+# and 4 to 11 ps off the FF lead, so the branch is built early. Where it
 # comes out earlier still, a chain of buffers at the tap delays it until no
 # SRAM pin leads the lane input registers by over 60 ps at either corner, as
-# long as no lead falls below 25 ps. A buffer takes about 10 ps off the FF
-# lead. Each ps of lead at FF is a ps of hold at the SRAM inputs, which need
-# 50 ps.
+# long as no lead falls below 25 ps. A BUFx12f takes the smallest step; in
+# trial R22 one BUFx4f took 35 ps off the SS lead and 16 ps off the FF lead.
+# Each ps of lead at FF is a ps of hold at the SRAM inputs, which need 50 ps.
 set step  10.0
 set trims 0
 set last  ""
@@ -95,7 +95,7 @@ while {$trims < 16} {
   if {$last ne ""} { set step [expr {max(5.0, $last - $least)}] }
   if {$most <= 60.0 || $least - $step < 25.0} break
   set out_net [[$tap findITerm Y] getNet]
-  insert_buffer -net [$out_net getName] -buffer_cell BUFx4f_ASAP7_75t_R \
+  insert_buffer -net [$out_net getName] -buffer_cell BUFx12f_ASAP7_75t_R \
     -location [list $tap_x $tap_y] \
     -buffer_name sram_clock_trim -net_name sram_clock_trim
   estimate_parasitics -placement
