@@ -118,18 +118,15 @@ report_sram_clock
 # delay out of the CSI inputs' hold in shift mode, whose budgets stay fixed.
 balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R {hclk}
 
-# Every clock buffer and gate is kept out of timing repair, so that the
-# arrivals balanced here hold to the routed database. In trial R26 the
-# repairs resized leaf buffers of the register trees, which took 15 ps off
-# the lane input registers' FF arrival and brought the SRAM input registers'
-# clock to that of the SRAM pins, and 1,666 hold buffers went onto the SRAM
-# write pins.
+# Branch, bank gates and balance buffers kept out of timing repair
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[regexp {^(sram_clock_|clkbuf_|clkload)} $name] || [string match *_sram_clock $name]
-      || [string match *_balance* $name] || [string match ICG* [[$inst getMaster] getName]]} {
-    set_dont_touch [get_cells $name]
+  if {[string match sram_clock_* [$inst getName]] || [string match *_sram_clock [$inst getName]]
+      || [string match *_balance* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
   }
+}
+foreach gate $sram_gates {
+  set_dont_touch [get_cells [$gate getName]]
 }
 
 detailed_placement
