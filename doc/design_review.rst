@@ -15,7 +15,9 @@ worked concrete cases through it, recomputed its budgets and reported only
 faults that they could show with a failing case. The first review found
 DR-1 to DR-9, and the specification was changed for each. A second review of
 the revised specification raised SR-1 to SR-6, which the specification
-already answered, and each is kept here with the rule that answers it.
+already answered, and each is kept here with the rule that answers it. The
+idle clocking of release 1.2 (specification, section 9.6) was reviewed in
+the same way before its RTL, and its findings are DR-10 to DR-12.
 
 A finding is rated high when it gives wrong results, loses data, stops the
 block or misses a sign-off target in ordinary use, and medium when it needs a
@@ -100,4 +102,26 @@ SR-5    An AHB access just after ``hresetn`` rises   medium   No change. Flops t
 SR-6    A skipped profile copy still raises          medium   No change. The event is sent only when the   ``test=readback``
         sweep-done and announces a profile that is            profile was copied.
         not in the buffer.
+DR-10   With ``csi_tready`` behind the ingest gate,  high     The ready logic, ``csi_tready``, the slot-   ``test=idle`` and
+        a hop-end beat loads ready low and no                 valid bits and the interlock stay on the     ``test=idle_core_reset`` of
+        further beat is accepted, so the gate                 free clock. A flop stays free when its next  the idle testbench, the locked
+        closes. The sweep later releases the                  state depends on a port, the other domain or bench on the gated RTL, ``make
+        interlock, but the ready flop gets no edge            a unit that changes while its own group      trace-compare``
+        and the next hop hangs. A core reset in idle          idles.
+        ends the same way.
+DR-11   A gate enabled by the stage ahead, or by its high     Each gate's enable is the registered valid   ``make trace-compare`` over
+        own occupancy, strands data in a closed               of the stage that feeds it, OR'd with every  every run of the locked and
+        group. The hop-end beat's last quotients              valid bit, count, occupancy, output valid    idle testbenches, one
+        stay in the ratio pipeline, the pending               and strobe inside the group, and those bits  assertion per gated group that
+        sweep never starts and the block deadlocks.           stay on the free clock.                      no data arrives while its gate
+        A queue misses the word that arrives while                                                         is closed
+        it is empty, and a gated result register
+        repeats a beat.
+DR-12   What stays clocked in idle (CSI input flops, medium   The CSI data bits get a gate enabled by      idle power by group at TT on
+        enable registers, synchronizers, read                 ``csi_tvalid`` (about 280 ps at SS after the the final netlists of 1.1 and
+        scheduler, sweep control, the tree up to the          input budget), and the read scheduler with   1.2, in the run record of the
+        gates, the AHB slave) comes to about 1.8 to           the sweep control a gate that is open while  idle power
+        2.6 mW by 2.5 fJ a flop and cycle, against            a sweep runs or is pending. The estimate is
+        2.1 mW of leakage at TT, so the idle target           written by group, and the measurement
+        was about even odds.                                  replaces it.
 ======= ============================================ ======== ============================================ ==============================

@@ -709,23 +709,34 @@ the bottom left.
 ---------------
 
 The SRAMs get a balanced branch of their own, tapped from ``core_clk`` at the
-root, ahead of the register tree's first buffer. The SRAM clock pins are
-taken off ``core_clk`` before the register tree is built, so that the tree
-builder does not put them on a macro tree of its own. A tap buffer beside the
-``core_clk`` pin then drives a second tree, built with buffers at most 20 um
-apart and a leaf buffer in the channel beside each macro's clock pin, at the
-top corners of the macros (y = 41.7 and 83.7).
+root, ahead of the register tree's first buffer. Each SRAM is clocked through
+a clock gate of its own (``u_history.gen_bank[b].u_bank.u_clock_gate``),
+enabled by the bank's registered chip enable ``sram_enable[b]`` and open
+while the core domain is in reset, so a bank takes a clock edge only when it
+is read or written. The macro's Liberty view charges its clock pin on every
+edge, enabled or not (1.345 pJ an edge, 3.6 mW a macro at 1.35 GHz), which
+is why the gates sit at the pins.
+
+The bank gates' clock pins are taken off ``core_clk`` before the register
+tree is built, so that the tree builder does not put them on a tree of its
+own. A BUFx12f tap beside the ``core_clk`` pin then drives a second tree of
+BUFx12f buffers up to 60 um apart, which ends at the 16 gates in the channels
+beside the macros' clock pins. The flow sizes the gates as ICGx8DC. The RTL
+wrapper's ICGx2 takes about 100 ps at SS to drive the macro's 25 fF clock
+pin, against about 45 ps for ICGx8DC (trial R19), and the wider buffer
+spacing takes another 40 ps off the branch, so that the pins still lead the
+lane input registers.
 
 The branch arrives at every SRAM clock pin 0 to 50 ps before the mean arrival
-at the lane input registers, at SS and at FF, aiming at 25 ps at the typical
-corner. The SRAMs launch the read path, so an early SRAM clock adds to its
-slack and to the hold slack into the SRAM pins. The 50 ps bound limits what
-the setup into the SRAM pins loses. The branch's delay is matched to the
-register tree with its stage count and a chain of trim buffers at the tap,
-added after the first tree until no lead at the placement estimate is over
-60 ps, as long as no lead falls under 25 ps. Extracted wires then take 16 to
-17 ps off the SS lead and 10 to 11 ps off the FF lead (runs R13 and R14), so
-that the routed lead stays inside the window. The project's clock-arrival
+at the lane input registers, at SS and at FF. The SRAMs launch the read path,
+so an early SRAM clock adds to its slack and to the hold slack into the SRAM
+pins. The 50 ps bound limits what the setup into the SRAM pins loses. A chain
+of trim buffers at the tap is added after the first tree until no lead at
+the placement estimate is over 60 ps, as long as no lead falls under 25 ps.
+The branch of 60 um buffers is longer in wire than the register tree, so its
+lead at FF is smaller than at SS (18 to 22 ps against 42 to 46 ps on the
+routed trial R21, 24 to 27 ps against 33 to 39 ps in release 1.1), and each
+ps of FF lead is a ps of hold at the SRAM inputs. The project's clock-arrival
 script checks the window on the routed database at SS and FF.
 
 9.4 Clock gates
@@ -738,9 +749,9 @@ takes ``scan_en`` on its test enable.
 ======== ===================== ========================
 Domain   Registers             Enable
 ======== ===================== ========================
-core_clk each ``doppler_lane`` ``sweep_busy``
-core_clk ``combiner``          ``sweep_busy``
-core_clk ``peak_tracker``      ``sweep_busy``
+core_clk each ``doppler_lane`` ``sweep_busy | sweep_start``
+core_clk ``combiner``          ``sweep_busy | sweep_start``
+core_clk ``peak_tracker``      ``sweep_busy | sweep_start``
 core_clk shadow set            a set arriving
 core_clk active set            sweep start
 core_clk read-back buffer      profile copy
@@ -749,7 +760,16 @@ hclk     committed set         accepted commit or reset
 hclk     set in flight         transfer start
 ======== ===================== ========================
 
-The SRAM branch has no gate, because each macro's chip enable stops it.
+The SRAM bank gates of section 9.3 and the idle-clocking gates of section
+9.6 come on top of these.
+
+The tree builder balances a gated branch against the free registers only
+coarsely. After the trees are built, the flow measures the mean FF arrival
+at each gate's registers and at the free registers of each clock. The hclk
+tree is first delayed at its pin until its free registers lie within 4 ps of
+the core_clk ones, because shift mode times the paths between the two
+domains on one edge. A gated branch that still arrives more than 4 ps early
+is then delayed by buffers ahead of its gate. A late branch is reported.
 
 9.5 Scan shift
 --------------
@@ -775,6 +795,195 @@ leaf by leaf). Each chain keeps its flops, its first and last flop and its
 lockup latches. A latch whose launching flop changes moves beside the new
 one and takes its leaf. A latch whose launching flop stays keeps its place
 and clock (5 of the 32 in release 1.1).
+
+9.6 Idle clocking
+-----------------
+
+The block idles between hops. In idle the core clock reaches only control
+flops, because every group of core-domain flops that carries data has a
+clock gate of its own besides those of section 9.4. Each of these gates is a
+``clock_gate`` instance. Its enable is the registered valid of the stage that
+feeds the group, OR'd with every valid bit, occupancy and output valid inside
+the group, all of them on the free clock. The input register is the
+exception, because its enable is ``csi_tvalid`` itself. Every enable also
+contains ``~core_rst_sync_n``, so the gate is open while the core domain is
+in reset and the synchronous resets reach every flop behind it. ``scan_en``
+drives each gate's test enable.
+
+The gates and the flops behind them are listed in the table below, with L
+standing for ``LANES``.
+
+================================= ===================================== ==========
+Gate                              Flops (bits)                          Bits
+================================= ===================================== ==========
+``u_ingest.u_input_clock_gate``   ``data_q`` (128)                      139
+                                  ``beat_group_q`` (6)
+                                  ``beat_slot_q`` (5)
+``u_ratio.u_pipeline_clock_gate`` ``pair_q``, ``group_q``, ``slot_q``,  1,211
+                                  ``zero_q`` (153)
+                                  products and operands of stages 1
+                                  to 10 (842)
+                                  ``u_reciprocal`` (184)
+                                  ``quot_i``, ``quot_q`` (32)
+``u_history.u_write_clock_gate``  ``hold_i``, ``hold_q`` (32)           1,395
+                                  ``entry_bank``, ``entry_address``,
+                                  ``entry_data``, ``entry_first``,
+                                  ``entry_group``, ``entry_slot`` (200)
+                                  ``sram_address`` (128)
+                                  ``sram_data`` (1,024)
+                                  ``first_word_group``,
+                                  ``first_word_slot`` (11)
+``u_result.u_data_clock_gate``    ``res_tdata`` (64)                    129
+                                  ``skid_data_q`` (64)
+                                  ``skid_last_q`` (1)
+``u_read_clock_gate``             ``sweep_ctrl``:                       349 + 363L
+                                  ``pending_oldest_q``,                 (1,075 at
+                                  ``pending_valid_q``,                  two lanes)
+                                  ``pending_count_q`` (53)
+                                  ``oldest_q``, ``slot_valid_q``,
+                                  ``valid_slots_q`` (43)
+                                  ``rd_slot_q``, ``rd_first_stream_q``,
+                                  ``rd_tag_q`` (30)
+                                  lane input registers (15 + 33L)
+                                  ``history_buffer`` and its muxes:
+                                  ``decode_address`` (128)
+                                  ``decode_lane_bank``,
+                                  ``decode_lane_half``, ``decode_tag``,
+                                  ``lookup_bank``, ``lookup_half``,
+                                  ``lookup_tag`` (32 + 10L)
+                                  ``select``, ``channel_data`` (288L)
+                                  ``read_tag``, ``channel_tag``,
+                                  ``rd_tag_out`` (48)
+                                  ``rd_data_i``, ``rd_data_q`` (32L)
+================================= ===================================== ==========
+
+The enables and the cycles in which the gates open are given in the table
+below. ``record_changed_q`` is a flop on the free clock that holds the sweep
+gate's enable, or ``scan_en``, of the previous cycle.
+
+========================= ===================== =============================== ===== ===== ==============
+Gate                      Enable, OR of         Opens                           Core  Scan  Enable path
+                                                                                reset shift timing
+========================= ===================== =============================== ===== ===== ==============
+``u_input_clock_gate``    ``csi_tvalid``        in the cycle a beat is offered, open  open  see run record
+                          ``holding_q``         so the edge that accepts it is
+                                                clocked, and for the four edges
+                                                that turn the register
+``u_pipeline_clock_gate`` ``beat_valid``        in the cycle ``beat_valid``     open  open  see run record
+                          ``~select_q[0]``      rises, so the edge that takes
+                          ``valid_q`` (any bit) pair 0 into stage 1 is clocked,
+                                                until pair 3 leaves stage 11
+``u_write_clock_gate``    ``quot_valid``        in the cycle ``quot_valid``     open  open  see run record
+                          ``hold_valid``        rises, so the edge that takes
+                          ``entry_valid`` (any) the quotient is clocked, and in
+                          ``decode_valid``      the cycle before a read loads
+                                                ``sram_address``
+``u_data_clock_gate``     ``rec_valid``         in the cycle a record beat is   open  open  see run record
+                          ``skid_valid_q``      offered, and in the cycle after
+                          ``res_tvalid``        every edge of the sweep clock
+                          ``record_changed_q``
+``u_read_clock_gate``     ``hop_end``           in the cycle of the hop end, so open  open  see run record
+                          ``pending_q``         the edge that captures the
+                          ``running_q``         window is clocked, until the
+                          ``reading_q``         record of its sweep has been
+                          ``rd_valid_q``        accepted and its last read has
+                          ``decode_valid``      left the lane input registers
+                          ``lookup_valid``
+                          ``read_valid``
+                          ``channel_valid``
+                          ``rd_data_valid``
+                          ``lane_valid_q``
+========================= ===================== =============================== ===== ===== ==============
+
+A gate closes only in cycles in which no flop behind it would change on a
+free clock, or in which the flops that would change hold no valid data.
+Every port therefore behaves cycle by cycle as it would with all of these
+flops on the free clock. Two groups need more than their valid bits for
+this.
+
+* ``res_tdata`` loads ``rec_data`` whenever the output is free, valid or
+  not, and ``rec_data`` changes on edges of the sweep clock between records
+  as well. ``record_changed_q`` keeps the result gate open in the cycle after
+  each such edge, so ``res_tdata`` still follows ``rec_data``.
+* The read path loads in every cycle. Once the last read has passed the lane
+  input registers, its flops hold constant values and its read data is zero,
+  so the valid bits of the read pipeline cover it. This relies on the minimum
+  core reset of section 5.2, during which the read path settles.
+
+The ratio pipeline loads in every cycle too. After a core reset a stage that
+holds no valid quotient can keep a value that a free clock would have
+replaced. Such a value never reaches the history, because the write queue
+takes a quotient only with its valid bit.
+
+The core-domain flops that stay on the free clock are listed in the table
+below. A flop stays there when its next state depends on a port, on the hclk
+domain or on a unit that changes while its own group idles, or when it is
+part of a gate's enable.
+
+======================= ================================== =====================================
+Module                  Flops                              Reason
+======================= ================================== =====================================
+``csi_ingest``          ``ready_q``, ``holding_q``,        ``csi_tready`` and its ready logic,
+                        ``phase_q``                        which follow ``csi_tvalid`` and the
+                                                           interlock limit
+``csi_ingest``          ``group_q``, ``slot_q``,           packet framing and slot-valid bits,
+                        ``slot_valid_q``                   read by the interlock and the window
+                                                           capture
+``csi_ingest``          ``valid_q``, ``hop_end_q``         valids that open the ratio and read
+                                                           gates
+``ratio_unit``          ``select_q``, ``valid_q``          enable terms
+``history_write_queue`` ``hold_valid``, ``entry_valid``,   occupancy and order of the queue
+                        ``older``
+``history_buffer``      ``decode_valid``,                  read and write strobes, and the bank
+                        ``decode_banks``, ``sram_enable``, gates' enables
+                        ``sram_write``,
+                        ``first_word_write``,
+                        ``lookup_valid``
+``history_read_mux``    ``read_valid``,                    enable terms
+                        ``channel_valid``,
+                        ``rd_data_valid``
+``sweep_ctrl``          ``pending_q``, ``start_q``,        sweep start, which waits for the
+                        ``running_q``                      configuration from the hclk domain
+``sweep_ctrl``          ``reading_q``, ``index_q``,        read rounds and the interlock limit
+                        ``first_stream_q``, ``limit_q``,   that drives ``csi_tready``
+                        ``rd_valid_q``, ``lane_valid_q``
+``sweep_ctrl``          ``number_q``                       counts ``record_done``, which follows
+                                                           ``res_tready``
+``result_stream``       ``skid_valid_q``, ``res_tvalid``,  follow ``res_tready``
+                        ``res_tlast``, ``record_done``
+``result_stream``       ``record_changed_q``               enable register
+crossings               reset and crossing                 follow the other domain
+                        synchronizers, handshake
+                        control
+======================= ================================== =====================================
+
+The idle power of release 1.1 was measured on its final netlist (run I1 of
+the idle power record): 68.9 mW at TT besides 2.19 mW of leakage, of which
+58.1 mW is the SRAM clock pins, 6.8 mW the registers on the free clock and
+4.0 mW the clock tree. That record is the reason for this change, and RTL
+freeze is lifted for it. It is declared again at the commit that the
+README names for release 1.2.
+
+The estimate of what stays clocked in idle is given in the table below. It
+scales the registers of release 1.1 by the flops that stay free, about
+1.6 uW a flop at 1.35 GHz, and takes the tree from the share of its leaf
+buffers that serve free flops. The target is that the power in idle other
+than leakage stays below the block's leakage at TT, which the measurement
+of section 7.1 of the integration notes replaces.
+
+======================================= ================ ==============
+Group                                   Release 1.1, mW  Estimate, mW
+======================================= ================ ==============
+SRAM clock pins                         58.1             0
+Registers of the history buffer         3.7              0.1
+Registers of the ratio unit             2.0              0.03
+Registers of ingest, sweep and result   0.9              0.2
+Other registers (crossings, AHB slave)  0.2              0.2
+Clock tree and gates                    4.0              0.5 to 1.0
+Total other than leakage                68.9             0.9 to 1.5
+Leakage at TT, cells and SRAMs          2.19             2.2
+======================================= ================ ==============
+
 
 10 Budgets
 ==========
