@@ -55,3 +55,20 @@ survivor 93 was also proved by k-induction on ``peak_tracker`` with its
 divider and tracker, in a scratch run that is not part of the repository.
 At two lanes the second write-queue entry, its age and bank compare, and
 ``first_issue[1]`` are logic that no input reaches.
+
+Release 1.2
+===========
+
+The RTL of release 1.2 moved the write queue's entries behind the write
+path's clock gate, which moved the draw. The mutant check of the release
+1.2 call caught 29 of 30 mutants overall and 18 of 20 control mutants, as
+the RTL's own run (``--only coverage,mutants``) did before it. The control
+survivors are 93 and 105 above. The new survivor overall is 5, which holds
+``u_history.u_write_queue.entry_address[14]``, bit 6 of the address in
+write-queue entry 1, at 0. Entry 1 never fills at two lanes, as for
+survivor 105, so no output changes there. With ``LANES`` = 4 the locked
+bench fails four runs on this mutant (malformed and interlock, each with
+two seeds), each on a record that differs from the reference model
+(``BENCH FAIL record 6 (hop at cycle 23699) differs from the model``), in a
+scratch copy of the RTL. ``make bench-lanes`` runs the bench at four lanes
+in CI, so it answers survivor 5 as it answers 105.

@@ -62,3 +62,19 @@ S27,signoff_drc,,,,,0,,6f3b12b
 S28,signoff_drc,,,,,0,,6f3b12b
 C8,ci,,,,,0,,de3247e
 S26,signoff_release,15.1,0,2.3,0,0,23059,de3247e
+R19,route,22.1,0,8.0,,,,159065c
+R20,eco,15.5,0,5.1,,,,87c37f5
+R21,eco,12.7,0,5.3,,,,08ddb65
+R22,eco,14.2,0,-3.3,,,,1314464
+R23,eco,8.6,0,-4.4,,,,77b61c6
+R24,route,,,-16.4,,,,9fcb42b
+R25,route,7.7,,-49.2,,,,da83995
+R26,eco,19.0,0,5.3,,,,afcd864
+R27,eco,12.2,0,5.2,,,,f3edaa3
+I1,power_idle,,,,,,,6f3b12b
+I2,power_idle,,,,,,,77b61c6
+R28,final,19.0,0,5.3,0,0,11854,1fc6069
+S29,signoff,23.8,0,2.5,0,0,11854,1fc6069
+S30,signoff,18.1,0,2.5,0,0,11854,1fc6069
+I3,power_idle,,,,,,,1fc6069
+S31,signoff_drc,,,,,0,,1fc6069

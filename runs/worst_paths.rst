@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. worst_paths.rst   Worst paths of the recovered database, R8 and R13
+.. worst_paths.rst   Worst paths of R8 and R13, gate enables of R28
 .. ===========================================================================
 
 ======================================================
@@ -356,3 +356,36 @@ mode, where each query ended in an error. On R13 every other group was read
 in both modes, while on R12 the session stopped at the first crossing group,
 so its shift mode was read only for the worst paths and the port groups. The
 spread between runs of the same flow was not measured.
+
+6 Clock gate enables of R28
+===========================
+
+Release 1.2 adds a clock gate at each SRAM pin and five gates on the core
+groups of the block specification, section 9.6. ``make report-gates``
+(``scripts/gate_enables.tcl``) times the enable of every gate on R28's final
+database, one session with both corners, extracted with the platform's
+rules and with the functional constraints, in the ``make signoff`` call of
+commit 1fc6069. The slack of each new gate's enable is given in the table
+below, setup at SS and hold at FF. The bank gates are given by their worst
+and best slack over the 16.
+
+=================================== ========================= ============ ===========
+Gate                                Enable from               Setup, SS    Hold, FF
+=================================== ========================= ============ ===========
+``u_read_clock_gate``               hop end and read valids   +99.28 ps    +169.68 ps
+``u_ingest.u_input_clock_gate``     ``csi_tvalid`` (port)     +115.47 ps   +82.44 ps
+``u_history.u_write_clock_gate``    quotient and queue valids +135.20 ps   +172.42 ps
+``u_result.u_data_clock_gate``      record valid and strobes  +148.98 ps   +115.74 ps
+``u_ratio.u_pipeline_clock_gate``   beat and stage valids     +156.55 ps   +178.08 ps
+16 bank gates ``u_clock_gate``      ``sram_enable[b]``        +146.06 to   +85.33 to
+                                                              +265.75 ps   +136.21 ps
+=================================== ========================= ============ ===========
+
+The worst enable, 99.28 ps at SS, lies 75 ps above the worst setup path of
+the block (+23.79 ps in S29, a window register of lane 0). No enable path
+is among the 39 worst paths that the sign-off command lists by check,
+mode and corner. The input gate's enable comes from ``csi_tvalid`` after
+the 300 ps input budget and keeps 115.47 ps at SS, where the plan had
+estimated about 280 ps. The path was not broken down, so the share of the
+gate's setup, its early clock and the wire from the pin is not known. The hold of that port path into ``u_ingest.data_q[89]``, +18.32 ps
+at SS, is the worst hold at SS in S29 and S30.
