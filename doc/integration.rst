@@ -14,19 +14,20 @@ has one instance. The channel estimator sits in the notch at the macro's
 upper-right corner and drives the CSI stream across the notch's vertical
 inner edge. Records leave on the left edge, and the AHB-Lite slave, clocks,
 resets and scan pins are on the bottom edge. The block runs one sweep after
-each hop of sounding packets and then idles. Its power in idle has not been
-measured (section 7.1).
+each hop of sounding packets and then idles, with every group of registers
+that carries data behind a closed clock gate (section 7.1).
 
-The figures below are those of release 1.1, database R18 (commit
-6f3b12b). Run S24 of the sign-off command checks its final database, and run
-S25 its leakage-recovered database. Recovery swaps threshold flavours only,
-so cells, places and wires are the same in both. The hand-off views are
-written from the recovered database. Figures marked R18 were read or
-measured on that recovered database. The outline, pins, clock trees and
-chains were read on the databases of run R17, which equal R18's except for
-the threshold flavour of the 1,085 cells on the buffer trees of
-``scan_en`` and ``scan_mode``. Release 1.0 was database R13 of commit
-c60a40e, and its figures stand in these notes as of commit 20cdcd8.
+The figures below are those of release 1.2, database R28 (commit 1fc6069).
+Run S29 of the sign-off command checks its final database, and run S30 its
+leakage-recovered database. Recovery swaps threshold flavours only, so
+cells, places and wires are the same in both. The hand-off views are
+written from the recovered database. Figures marked R28 were read or
+measured on that database in the signed-off ``make signoff`` call. Figures
+marked R18 are those of release 1.1 (commit 6f3b12b) and were not measured
+again on R28: the outline, pins and macros are the same in both, and the
+read-back of the hand-off views and the feed points were not run on R28.
+Release 1.0 was database R13 of commit c60a40e, and its figures stand in
+these notes as of commit 20cdcd8.
 
 What the block does at its pins is specified in the Genzano-DVE interface.
 Its floorplan, grid and clocks are specified in the Genzano-DVE block
@@ -161,17 +162,19 @@ asserted at power-on. The release needs no timing relation to either clock.
 
 The insertion delays of the register trees are given in the table below,
 from the clock pin to every register clock pin, the lockup latches included
-(R17, clock check on the recovered database, with equal figures on the final
-database). Each arrival is taken midway between early and late, so the
-figures can differ by a few picoseconds from the Liberty models.
+(R28, clock check on the final database, with equal figures on the
+recovered database). Each arrival is taken midway between early and late,
+so the figures can differ by a few picoseconds from the Liberty models.
+Of the core_clk registers 13,304 sit behind clock gates, and of the hclk
+registers 865.
 
 ========== ====== ========= ========== ========== ========== =========
 Clock      Corner Registers Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========= ========== ========== ========== =========
-core_clk   SS     13,534    291.6      309.2      316.7      25.1
-core_clk   FF     13,534    155.6      170.3      175.4      19.9
-hclk       SS     1,033     333.4      342.0      351.4      17.9
-hclk       FF     1,033     179.9      186.5      191.8      11.9
+core_clk   SS     13,535    311.6      326.4      334.8      23.3
+core_clk   FF     13,535    168.0      181.3      188.1      20.0
+hclk       SS     1,033     309.2      336.7      356.5      47.3
+hclk       FF     1,033     174.6      188.8      192.5      17.9
 ========== ====== ========= ========== ========== ========== =========
 
 The SoC balances ``core_clk`` at the block's pin against the channel
@@ -182,15 +185,17 @@ models. The CSI and result interfaces are synchronous across the boundary.
 ---------------------
 
 The 16 SRAMs are clocked from a branch of their own, tapped from
-``core_clk`` next to its pin, which must arrive 0 to 50 ps before the mean
-arrival at the 64 lane input registers. Its figures are given in the table
-below (R17, same clock check on the recovered and the final database).
+``core_clk`` next to its pin and ending at a clock gate beside each macro,
+which passes an edge only when the bank is read or written. The pins behind
+the gates must be reached 0 to 50 ps before the mean arrival at the 64 lane
+input registers. The figures are given in the table below (R28, same clock
+check on the final and the recovered database).
 
 ====== ====================== ====================== ==================
 Corner SRAM clock pins (ps)   Lane input mean (ps)   Lead (ps)
 ====== ====================== ====================== ==================
-SS     266.1 to 272.0         305.0                  33.1 to 39.0
-FF     139.4 to 142.5         166.9                  24.4 to 27.4
+SS     289.4 to 294.4         326.8                  32.4 to 37.4
+FF     155.7 to 160.0         182.7                  22.7 to 27.0
 ====== ====================== ====================== ==================
 
 The branch and the lead lie inside the block and need nothing from the SoC.
@@ -293,29 +298,31 @@ controls the reset of the control flops.
 
 Both signed-off modes hold ``scan_en`` constant, so neither the sign-off nor
 the Liberty models time it. Its delays from the pin are given in the table
-below (R18, scan enable report on the recovered database, with extracted
+below (R28, scan enable report on the recovered database, with extracted
 parasitics, the BUFx2 driver of the port budgets and 5% OCV). The figures
 are the same in mode func and mode shift, since ``scan_en`` reaches the
-14,531 scan flops and 7 clock gates through a buffer tree only.
+14,532 scan flops and 28 clock gates through a buffer tree only.
 
 ====== ================= ================= ================= ================= =================
 Corner Latest at a scan  Earliest at a     Latest at a clock Settle before an  Hold after an
        flop (ps)         scan flop (ps)    gate (ps)         edge (ps)         edge (ps)
 ====== ================= ================= ================= ================= =================
-SS     898.5             37.1              662.9             767.1             344.4
-FF     440.2             18.3              336.4             397.0             196.2
+SS     1,239.9           74.1              1,187.8           1,169.8           320.6
+FF     596.5             37.5              572.2             580.2             179.9
 ====== ================= ================= ================= ================= =================
 
 The last two columns are taken against the active edge of both shift clocks
 at their pins, and count the clock insertion delay, the setup or hold time
-and the shift mode's uncertainty. The latest arrival is at an SRAM input
+and the shift mode's uncertainty. The latest arrival is at a read address
 register of the history buffer, in the SRAM band. After ``scan_en`` changes
-at its pin, the test program must wait at least 0.90 ns before the next
-capture or shift edge, which is the latest arrival at SS and 0.13 ns more
-than the setup check asks. ``scan_en`` must not change within 0.35 ns after
+at its pin, the test program must wait at least 1.24 ns before the next
+capture or shift edge, which is the latest arrival at SS and 0.07 ns more
+than the setup check asks. ``scan_en`` must not change within 0.33 ns after
 an active edge. A change at the falling edge of the 10 ns shift clocks meets
-both, with 4.10 ns to spare before the next edge and 4.65 ns after the
-last.
+both, with 3.76 ns to spare before the next edge and 4.68 ns after the
+last. In release 1.1 (R18) the latest arrival was 0.90 ns; the tree to the
+28 gates and the flops now behind them was built anew and was not sized
+for this delay, which no check bounds.
 
 7 Power
 =======
@@ -324,39 +331,63 @@ last.
 --------------------------
 
 The block has one always-on supply on the nets VDD and VSS, with no power
-switch, isolation or retention. The power on the testbench's workload run,
-which streams packets at full rate, is 162.7 mW at TT (run S25). The final
-database before recovery gave 162.9 mW (run S24), of which 7.97 mW is
-clock power and 2.15 mW leakage. The leakage at each corner is given in the
-table below.
+switch, isolation or retention. Its power at TT is given in the table below,
+on the testbench's workload run, which streams packets at full rate (the
+sign-off command's power check, runs S29 and S30), and in idle (the
+project's ``make power-idle`` on R28's final netlist, over 20.5 us of the
+idle testbench with every port idle and both clocks running). Each figure
+includes 16 x 4 mW for the SRAMs where marked, the estimate that the IR
+analysis takes, and the SRAMs' own Liberty power everywhere.
 
-The block's power in idle, between hops, has not been measured, since no run
-holds it idle with its clocks running. In idle the sweep clock gate closes
-and stops the lanes, the combiner and the peak tracker. core_clk keeps
-running at the ingest, the ratio unit, the history control, the SRAM clock
-branch with the 16 SRAM clock pins, and the synchronizers, because none of
-these has a clock gate that closes in idle. hclk runs at the register file
-whenever the host drives it. Leakage alone therefore does not set the idle
-power.
+================================= ============ ============ ============
+Figure                            Workload     Workload     Idle
+                                  final (mW)   recovered    final (mW)
+                                               (mW)
+================================= ============ ============ ============
+Total with the IR estimate        105.1        104.9        67.4
+Total without it                  41.1         40.9         3.41
+SRAM clock pins                   3.16                      0
+Clock tree and gates              6.60                      0.77
+Registers                         18.31                     0.46
+Combinational logic               10.85                     0.00
+Leakage                           2.15         2.12         2.18
+================================= ============ ============ ============
+
+In idle, core_clk still runs from its pin through the top of the register
+tree to the 28 clock gates, all closed, and at the 231 of its 13,535
+flops that stay on the free clock (R28, clock check): the CSI ready logic, packet framing and slot-valid bits, the write
+queue's occupancy, the SRAM and read strobes, the sweep start and read
+round control, the result stream's valid and ``record_done``, the gate
+enable registers and the reset and crossing synchronizers. Each of them has
+its next state set by a port, the hclk domain or a unit that changes while
+its own group idles (block specification, section 9.6). hclk runs at the
+168 of its 1,033 flops that no gate stops, the AHB-Lite slave and the
+crossings, whenever the host drives it. The 1.23 mW
+other than leakage is below the block's leakage of 2.18 mW at TT. Release
+1.1 took 68.9 mW in the same window (58.1 mW of it at the SRAM clock pins),
+as measured by the same script on its final netlist.
+
+The leakage of the recovered database at each corner is given in the table
+below (R28, Vt-mix note of the hand-off).
 
 ====== ================== ============ ============ ===========================
 Corner Conditions         Total (mW)   SRAMs (mW)   Run
 ====== ================== ============ ============ ===========================
-SS     0.63 V, 100 C      2.47         2.06         R18
-TT     0.70 V, 25 C       2.12                      S25 (2.15 in S24)
-FF     0.77 V, 0 C        2.09         2.06         R18
+SS     0.63 V, 100 C      2.46         2.06         R28
+TT     0.70 V, 25 C       2.11         2.06         R28 (2.12 in S30)
+FF     0.77 V, 0 C        2.09         2.06         R28
 ====== ================== ============ ============ ===========================
 
 The SRAMs have only a typical view, so their 2.06 mW is the same at every
 corner and every power figure here is an estimate. The recovered database
-holds 4.4% SLVT, 21.4% LVT and 74.2% RVT of its 75,801 standard cells
-(R18, Vt-mix note), a count without the 16 SRAMs, within the SoC power
+holds 3.9% SLVT, 20.6% LVT and 75.4% RVT of its 77,808 standard cells
+(R28, Vt-mix note), a count without the 16 SRAMs, within the SoC power
 plan's SLVT at most 25% and RVT at least 35%.
 
 7.2 IR drop
 -----------
 
-The static IR drop is 2.05% of 0.7 V on the worst rail (run S25),
+The static IR drop is 1.16% of 0.7 V on the worst rail (runs S29 and S30),
 against the block's limit of 3% on VDD and on VSS each. It is computed with
 4 mW for each SRAM, an estimate, and with only the feed points of section
 7.3 as ideal sources. That 3% is the block's share of the chip's allowance.
@@ -368,8 +399,9 @@ power plan must hold the sum.
 
 The block's grid ends in vertical M9 straps 1.6 um wide. The drop of
 section 7.2 holds only if the SoC grid lands on every strap at the points
-given in the table below (R18 and the sign-off configuration of runs S24
-and S25, 134 points on VDD and 123 on VSS). The points lie at most 20 um
+given in the table below (R18 and the sign-off configuration of runs S29
+and S30, 134 points on VDD and 123 on VSS; the grid and feed point script
+are unchanged in R28). The points lie at most 20 um
 apart along each strap, with half a spacing left at each end of a strap
 piece.
 
@@ -414,8 +446,8 @@ only lowers the drop.
 ================
 
 The views handed off are listed in the table below. ``make handoff`` writes
-them into ``build/handoff`` from the recovered database of run R18, which
-run S25 signs off.
+them into ``build/handoff`` from the recovered database of run R28, which
+run S30 signs off.
 
 ============ ============================= ========================================== ======================================
 View         File                          Content                                    Use in the SoC
@@ -496,13 +528,14 @@ The views and the figures above leave out or estimate the items below.
   the IR drop are estimates.
 * The GDS holds no SRAM layout. The sign-off's DRC and LVS took the SRAMs as
   black boxes at their LEF pins, and the SoC merges their layout.
-* The sign-off's DRC ran on a sample of 92 of the die's 459 windows (run
-  S25), and with two more draws on the same database (runs S27 and S28) on
-  at least 182 distinct windows in all. The other windows were not checked,
+* The sign-off's DRC ran on a sample of 92 of the die's 459 windows in each
+  of runs S29 and S30, and on another draw of 92 on the recovered database
+  (run S31, seed 4). Release 1.1's three draws covered at least 182
+  distinct windows of R18. The other windows were not checked,
   and markers in the rules that stock blocks also break were not judged.
   ASAP7 has no LVS deck, so LVS traced metal and vias to the cell pins and
   extracted no devices.
-  The router's own report of R18 is clean.
+  The router's own report of R28 is clean.
 * The Liberty models cover the functional mode only. ``scan_en`` and
   ``scan_mode`` have no arcs, and the shift mode has no model (section 6.3).
   The models carry no power or leakage data, and the figures of section 7.1

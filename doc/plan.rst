@@ -858,31 +858,33 @@ Gate                              Flops (bits)                          Bits
 ================================= ===================================== ==========
 
 The enables and the cycles in which the gates open are given in the table
-below. ``record_changed_q`` is a flop on the free clock that holds the sweep
-gate's enable, or ``scan_en``, of the previous cycle.
+below, with the setup slack of each enable at SS on the final database of
+run R28 (``make report-gates``). ``record_changed_q`` is a flop on the free
+clock that holds the sweep gate's enable, or ``scan_en``, of the previous
+cycle.
 
 ========================= ===================== =============================== ===== ===== ==============
 Gate                      Enable, OR of         Opens                           Core  Scan  Enable path
                                                                                 reset shift timing
 ========================= ===================== =============================== ===== ===== ==============
-``u_input_clock_gate``    ``csi_tvalid``        in the cycle a beat is offered, open  open  see run record
+``u_input_clock_gate``    ``csi_tvalid``        in the cycle a beat is offered, open  open  +115.5 ps
                           ``holding_q``         so the edge that accepts it is
                                                 clocked, and for the four edges
                                                 that turn the register
-``u_pipeline_clock_gate`` ``beat_valid``        in the cycle ``beat_valid``     open  open  see run record
+``u_pipeline_clock_gate`` ``beat_valid``        in the cycle ``beat_valid``     open  open  +156.6 ps
                           ``~select_q[0]``      rises, so the edge that takes
                           ``valid_q`` (any bit) pair 0 into stage 1 is clocked,
                                                 until pair 3 leaves stage 11
-``u_write_clock_gate``    ``quot_valid``        in the cycle ``quot_valid``     open  open  see run record
+``u_write_clock_gate``    ``quot_valid``        in the cycle ``quot_valid``     open  open  +135.2 ps
                           ``hold_valid``        rises, so the edge that takes
                           ``entry_valid`` (any) the quotient is clocked, and in
                           ``decode_valid``      the cycle before a read loads
                                                 ``sram_address``
-``u_data_clock_gate``     ``rec_valid``         in the cycle a record beat is   open  open  see run record
+``u_data_clock_gate``     ``rec_valid``         in the cycle a record beat is   open  open  +149.0 ps
                           ``skid_valid_q``      offered, and in the cycle after
                           ``res_tvalid``        every edge of the sweep clock
                           ``record_changed_q``
-``u_read_clock_gate``     ``hop_end``           in the cycle of the hop end, so open  open  see run record
+``u_read_clock_gate``     ``hop_end``           in the cycle of the hop end, so open  open  +99.3 ps
                           ``pending_q``         the edge that captures the
                           ``running_q``         window is clocked, until the
                           ``reading_q``         record of its sweep has been
@@ -968,8 +970,9 @@ The estimate of what stays clocked in idle is given in the table below. It
 scales the registers of release 1.1 by the flops that stay free, about
 1.6 uW a flop at 1.35 GHz, and takes the tree from the share of its leaf
 buffers that serve free flops. The target is that the power in idle other
-than leakage stays below the block's leakage at TT, which the measurement
-of section 7.1 of the integration notes replaces.
+than leakage stays below the block's leakage at TT. The measurement on the
+final netlist of run R28 replaces the estimate: 1.23 mW other than leakage
+against 2.18 mW of leakage (integration notes, section 7.1).
 
 ======================================= ================ ==============
 Group                                   Release 1.1, mW  Estimate, mW
