@@ -262,3 +262,22 @@ run's TT parasitics. The trials R19 to R27 were not signed off, and R24 and
 R25 were stopped at routing. The write path's branch was not delayed
 against the SRAM pins, which would move the SRAM write pins' hold buffers
 into setup slack of the write path, and no trial measured that.
+
+9 Release
+=========
+
+``signoff run signoff/genzano_dve_recovered.toml --release`` in a clone of
+commit 650670d (1fc6069 with S29's and S30's record in runs/signoff.csv),
+with the build of the call linked, gave SIGNOFF PASS, 30 passed, record 19
+of 19 (run S32):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS genzano_dve_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A draw of DRC windows with seed 4 on the recovered database (run S31, in
+the clone of 1fc6069) found no violation on its 92 windows. ``bash
+.ci/run`` in a fresh clone of 650670d with an empty ``HOME`` passed (run
+C9, ``8 passed, 0 failed``, 1,224 s).
+

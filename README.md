@@ -10,60 +10,152 @@ an alpha-beta velocity tracker. One record per sweep leaves on a 64-bit
 AXI4-Stream, and a 32-bit AHB-Lite slave carries configuration and profile
 read-back. The block is built with `LANES` = 2 Doppler lanes.
 
-![Routed layout of run R18](doc/images/genzano_dve_route.png)
+![Routed layout of run R28](doc/images/genzano_dve_route.png)
 
-Release 1.1 is **signed off**: one `make signoff` call in a fresh clone of
-commit 6f3b12b, with the lock reference present, ended in SIGNOFF PASS on
-the final database of run R18 and on its leakage-recovered database (runs
-S24 and S25), and every own check of that call passed. The hand-off views
-are written from the recovered database. Release 1.0 (commit c60a40e) stays
-buildable from its own commit, as the section on release 1.0 says.
+Release 1.2 is **signed off**: one `make signoff` call in a fresh clone of
+commit 1fc6069, with the lock reference present and an empty `build/`, ended
+in SIGNOFF PASS on the final database of run R28 and on its
+leakage-recovered database (runs S29 and S30), and every own check of that
+call passed. `--release` then passed on the recovered configuration (run
+S32). Release 1.2 gates the clocks that ran free in idle, and its idle power
+other than leakage, 1.23 mW at TT, lies below the block's leakage of
+2.18 mW. The hand-off views are written from the recovered database.
+Release 1.1 is rebuilt from commit 6f3b12b and release 1.0 from commit
+c60a40e, as their sections say.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the signed-off runs. Runs S24 and S25 are one `make signoff` call in a
-fresh clone of commit 6f3b12b with the lock reference present: S24 judged
-the final database of run R18, S25 its leakage-recovered database, and the
-own checks in the table ran in the same call (record runs/signoff_r17.rst).
+of the signed-off runs. Runs S29 and S30 are one `make signoff` call in a
+fresh clone of commit 1fc6069 with the lock reference present: S29 judged
+the final database of run R28, S30 its leakage-recovered database, and the
+own checks in the table ran in the same call (record runs/idle_clocking.rst).
 runs/runs.csv gives the commit that each run was made from.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +24.3 ps final, +15.1 ps recovered (func, SS) | S24, S25 (6f3b12b) | met |
-| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +18.7 ps at SS, +2.3 ps at FF final; +2.3 ps at FF recovered | S24, S25 (6f3b12b) | met |
-| Fabric clock | 400 MHz, 75 ps | included in the slack above | S24 (6f3b12b) | met |
-| Scan shift | 100 MHz | setup +4.48 ns at SS, hold +2.3 ps at FF | S24 (6f3b12b) | met |
-| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S24 (6f3b12b) | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S24 (6f3b12b) | met |
-| Router report | clean | 0 markers, and 0 in sign-off's routing check | R18, S24 (6f3b12b) | met |
-| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S24 (6f3b12b), goals | met |
-| Static IR drop | 3% per rail | 2.05% on VSS, 1.53% on VDD | S24 (6f3b12b) | met, estimate |
-| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S24, S25 (6f3b12b) | met |
-| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S24 (6f3b12b) | met |
-| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 4.4%, RVT 74.2% of 75,801 standard cells | S25 (6f3b12b), Vt mix | met |
-| Size | about 82,000 placed instances and 16 SRAMs | 75,801 placed cells, 16 SRAMs, LANES = 2 | S24 (6f3b12b) | met |
-| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | R18 (6f3b12b), floorplan check | met |
-| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S24 (6f3b12b) | met |
-| Scan | 16 balanced chains | 16 chains of 908 and 909 flops with 32 lockup latches, flushed on the recovered netlist | S25 (6f3b12b), scan flush | met |
-| SRAM clock branch | 0 to 50 ps before the lane registers | 33.1 to 39.0 ps (SS), 24.4 to 27.4 ps (FF) | S25 (6f3b12b), clock check | met, estimate |
-| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled, and on at least 182 distinct windows with two more draws; LVS clean | S24, S27, S28 (6f3b12b) | met |
-| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 100% and 90% | S24 (6f3b12b) | met |
-| Equivalence | final netlist equal to the RTL | 6 of 6 items pass, 1,666 of 44,906 points by 20,000 random cycles | S24 (6f3b12b) | met |
-| Power | reported | 162.9 mW on the workload at TT, 124.2 mW in the SRAMs, leakage 2.15 mW; 162.7 mW and leakage 2.12 mW after recovery | S24, S25 (6f3b12b) | estimate |
+| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +23.8 ps final, +18.1 ps recovered (func, SS) | S29, S30 (1fc6069) | met |
+| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +18.3 ps at SS, +2.5 ps at FF final; +2.5 ps at FF recovered, at an SRAM write pin | S29, S30 (1fc6069) | met, estimate |
+| Fabric clock | 400 MHz, 75 ps | included in the slack above | S29 (1fc6069) | met |
+| Scan shift | 100 MHz | setup +4.50 ns at SS, hold +2.5 ps at FF | S29 (1fc6069) | met |
+| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S29 (1fc6069) | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S29 (1fc6069) | met |
+| Router report | clean | 0 markers, and 0 in sign-off's routing check | R28, S29 (1fc6069) | met |
+| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S29 (1fc6069), goals | met |
+| Static IR drop | 3% per rail | 1.16% on VSS, 0.85% on VDD | S29 (1fc6069) | met, estimate |
+| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S29, S30 (1fc6069) | met |
+| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S29 (1fc6069) | met |
+| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 3.9%, RVT 75.4% of 77,808 standard cells | S30 (1fc6069), Vt mix | met |
+| Size | about 82,000 placed instances and 16 SRAMs | 77,808 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S29 (1fc6069), Y1 | two lanes, nearest to the target by the sizing rule |
+| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | R28 (1fc6069), floorplan check | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S29 (1fc6069) | met |
+| Scan | 16 balanced chains | 16 chains of 908 and 909 flops with 32 lockup latches, flushed on the recovered netlist | S30 (1fc6069), scan flush | met |
+| SRAM clock branch | 0 to 50 ps before the lane registers | 32.4 to 37.4 ps (SS), 22.7 to 27.0 ps (FF), behind the bank gates | S30 (1fc6069), clock check | met, estimate |
+| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S29 and S30 and on another draw of 92 (S31); LVS clean | S29, S30, S31 (1fc6069) | met |
+| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 96.7% and 90% | S29 (1fc6069) | met |
+| Equivalence | final netlist equal to the RTL | 6 of 6 items pass, 1,669 of 44,928 points by 20,000 random cycles, scan off | S29 (1fc6069) | met |
+| Power | reported | 105.1 mW on the workload at TT, 69.3 mW of it in the SRAMs (64 mW the IR estimate), leakage 2.15 mW; 104.9 mW and 2.12 mW after recovery; 1.23 mW besides 2.18 mW of leakage in idle | S29, S30, I3 (1fc6069) | estimate |
 
-Figures marked as estimates rest on the typical-only SRAM views. The size
-target of about 82,000 instances was met at release 1.0 (82,609 cells);
-release 1.1 reaches the same function with 6,808 fewer cells, all of them
-hold and repair buffers.
+Figures marked as estimates rest on the typical-only SRAM views; the worst
+hold path of both configurations ends at an SRAM write pin, so the hold
+figure is one. The size target names about 82,000 instances, and `LANES` is
+the sizing parameter: two lanes are the value nearest to it (78,911
+instances at trial synthesis against 98,289 at three), and the flow of
+release 1.2 places 77,808 cells. Release 1.0 placed 82,609 with the same
+function, 6,808 of the difference hold and repair buffers that release 1.1
+took out.
+
+## Release 1.2
+
+Release 1.2 is commit 1fc6069, the commit of the signed-off `make signoff`
+call (runs S29 and S30, flow run R28). The commits after it change documents
+and run records only. Its reason is the idle power of release 1.1, 68.9 mW
+at TT besides 2.19 mW of leakage, 58.1 mW of it at the SRAM clock pins,
+which the SRAMs' Liberty view charges on every edge. RTL freeze was lifted
+for this change and is declared again at commit 1fc6069. The outline, pins,
+macros, budgets and the locked testbench are those of release 1.1.
+
+What changed from 1.1 (record runs/idle_clocking.rst, block specification
+sections 9.3, 9.4 and 9.6, review rows DR-10 to DR-12):
+
+* Each SRAM has a clock gate at its pin, enabled by the bank's registered
+  chip enable, at the end of a branch of BUFx12f buffers; the flow sizes the
+  gates as ICGx8DC, so that the pins still lead the lane registers.
+* Five more gates stop the CSI input register (enabled by `csi_tvalid`), the
+  ratio pipeline, the history write path with the SRAM input registers, the
+  result data and the read scheduler with the history read side. Valid bits,
+  occupancy, strobes, the ready logic, slot-valid bits and the interlock
+  stay on the free clock, and one assertion per group checks that no data
+  reaches a closed gate.
+* After the trees are built, hclk is delayed at its pin to the core_clk
+  registers and an early gated branch is delayed ahead of its gate.
+* An idle testbench of its own (tests/idle) is an extra bench of the
+  sign-off configuration. `make power-idle` measures the idle window on the
+  final netlist, `make trace-compare` traces every port against release 1.1
+  on every run of both testbenches (15 of 15 match), and `make report-gates`
+  times every gate's enable.
+
+The table below compares the releases. 1.1's figures are R18's (S24 final,
+S25 recovered, idle I1), 1.2's are R28's (S29 final, S30 recovered, idle
+I3). Idle power is the project's own `make power-idle`, workload power the
+sign-off command's, both grouped by `scripts/power_groups.py`, in mW at TT
+on the final databases. Hold buffers are counted by `make report-hold` on
+the recovered database and leakage by corner comes from the Vt-mix note.
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Idle: SRAM clock pins | 58.107 mW | 0.000 mW |
+| Idle: clock tree and gates | 3.954 mW | 0.767 mW |
+| Idle: registers | 6.820 mW | 0.459 mW |
+| Idle: combinational logic | 0.000 mW | 0.001 mW |
+| Idle: other than leakage | 68.881 mW | 1.228 mW |
+| Idle: leakage, cells + SRAMs | 0.129 + 2.062 mW | 0.121 + 2.062 mW |
+| Workload: SRAM clock pins (Liberty) | 58.107 mW | 3.162 mW |
+| Workload: other SRAM power (Liberty) | 0.073 mW | 0.050 mW |
+| Workload: clock tree and gates | 7.972 mW | 6.602 mW |
+| Workload: registers | 19.876 mW | 18.308 mW |
+| Workload: combinational logic | 10.721 mW | 10.851 mW |
+| Workload: leakage, cells + SRAMs | 0.090 + 2.062 mW | 0.086 + 2.062 mW |
+| Workload: IR estimate, apart | 64.0 mW | 64.0 mW |
+| Workload total, final / recovered | 162.9 / 162.7 mW | 105.1 / 104.9 mW |
+| Clock power, sign-off, final | 7.97 mW | 6.60 mW |
+| Leakage at SS after recovery, cells + SRAMs | 0.403 + 2.062 mW | 0.401 + 2.062 mW |
+| Leakage at TT after recovery, cells + SRAMs | 0.049 + 2.062 mW | 0.049 + 2.062 mW |
+| Leakage at FF after recovery, cells + SRAMs | 0.031 + 2.062 mW | 0.030 + 2.062 mW |
+| Placed standard cells (sign-off) | 75,801 | 77,808 |
+| Clock gates | 7 | 28 |
+| Hold buffers, CSI pads included | 925 | 2,411 |
+| of them at the SRAM write pins | 372 | 1,666 |
+| register to register, core_clk / hclk | 30 / 294 | 321 / 193 |
+| Standard-cell area (sign-off) | 11,674.6 um2 | 11,854.2 um2 |
+| Worst setup at SS, func, final / recovered | +24.3 / +15.1 ps | +23.8 / +18.1 ps |
+| Worst setup at SS, shift, final / recovered | +4.48 / +4.48 ns | +4.50 / +4.50 ns |
+| Worst hold at FF, func, final / recovered | +2.3 / +2.3 ps | +2.5 / +2.5 ps |
+| Worst hold at FF, shift, final / recovered | +2.3 / +2.3 ps | +2.5 / +2.5 ps |
+| Vt mix after recovery, SLVT / LVT / RVT | 4.4% / 21.4% / 74.2% | 3.9% / 20.6% / 75.4% |
+
+The workload's power falls by 57.8 mW, almost all of it at the SRAM clock
+pins, because a bank now takes an edge only when it is read or written. The
+hold buffers rise by 1,486: the SRAM input registers now sit behind the
+write path's gate, whose branch reaches them at about the time the bank
+gates reach the SRAM pins at FF, so nearly every SRAM write pin takes one
+or two buffers (runs/idle_clocking.rst, section 7). No new group of hold
+buffers appears.
+
+The sign-off command was then run with `--release`, which allows nothing
+open, on the recovered configuration in a clone of commit 650670d (1fc6069
+with S29's and S30's record): SIGNOFF PASS, 30 passed, record 19 of 19 (run S32). A
+draw of DRC windows with seed 4 on the recovered database (run S31) found
+no violation. CI passed from a fresh clone of 650670d with an empty `HOME`
+(run C9, 8 passed in 1,224 s).
 
 ## Release 1.1
 
 Release 1.1 is commit 6f3b12b, the commit of the signed-off `make signoff`
 call (runs S24 and S25, flow run R18). It changes the flow only: the RTL,
 outline, pins, macros, budgets, uncertainties, derates and the testbench are
-those of release 1.0. The commits after it change documents and run records
-only.
+those of release 1.0. It is rebuilt from its own commit: `git checkout
+6f3b12b`, an empty `build/`, and `make signoff`.
 
 What changed from 1.0 (record runs/hold_repair.rst):
 
@@ -136,7 +228,7 @@ rebuilt from its own commit: `git checkout c60a40e`, an empty `build/`,
 and `make signoff`, which rebuilds synthesis, the flow, the recovery and the
 hand-off views of that release and signs them off.
 
-Open, or not judged, in release 1.1:
+Open, or not judged, in release 1.1 (several closed or changed in 1.2):
 
 * The sign-off command's DRC ran on a sample of 92 of the die's 459
   windows in each run, at least 182 distinct windows in the three draws of runs
@@ -156,33 +248,62 @@ Open, or not judged, in release 1.1:
   the branches were not balanced by hand. Five lockup latches whose
   launching flop stayed keep their place 83 to 136 um from it.
 
+## Open in release 1.2
+
+* The sign-off command's DRC ran on a sample of 92 of the die's 459
+  windows in each run (S29, S30, and S31 with another seed). The other
+  windows were not checked. The SRAMs have no layout in the GDS, so the
+  SoC's DRC and LVS must cover them.
+* The SRAMs have typical views only, so every figure through them (SRAM
+  path slack, the worst hold path at the SRAM write pins, the SRAM clock
+  lead, power and IR drop) is an estimate.
+* The sign-off command's power check takes its activity from the locked
+  testbench only, so the idle power is the project's own measurement, on
+  one run of the idle testbench, on the final netlist. The recovered
+  database's idle power was not measured.
+* Hold buffers rose from 925 to 2,411, 1,666 of them at the SRAM write
+  pins; the write path's branch was not delayed against the SRAM pins. The
+  gated core branches arrive 4 to 10 ps after the free registers at FF.
+* Two control mutants (93, 105) and one other (5) survive in the sign-off
+  command's draw, besides one set aside and one proved equivalent. None
+  changes an output at two lanes, and the bench at four lanes kills the two
+  in the write queue (runs/mutant_survivors.rst).
+* The equivalence proof holds scan off, and the scan flush leaves out logic
+  that only feeds D pins. The port traces against release 1.1 are two-state
+  and start from zero.
+* The hand-off views were not read back on R28 (`make readback-views`), and
+  the latest `scan_en` arrival rose from 0.90 to 1.24 ns at SS, which no
+  check bounds (integration notes, section 6.3).
+* Five lockup latches keep their place away from their launching flop, as
+  in release 1.1.
+
 ## Status
 
-RTL freeze is declared at commit e8f2de4, the commit that keeps the reset
-synchronizer's scan bypass an AND-OR. From there an RTL change needs a reason
-from a report, a review or a failing test, and the outline stays at
-W 266.706 um by H 166.590 um with a notch of 120.042 um by 66.690 um (core
-35,494 um2), as doc/plan.rst section 7.1 states and the locked die-area goal
-holds. No RTL change has been made since. signoff/pending holds no row.
+RTL freeze was declared at commit e8f2de4 and lifted once, for the idle
+clocking of release 1.2, with the idle power record as its reason. It is
+declared again at commit 1fc6069. The outline stays at W 266.706 um by
+H 166.590 um with a notch of 120.042 um by 66.690 um (core 35,494 um2), as
+the block specification section 7.1 states and the locked die-area goal
+holds. signoff/pending holds no row.
 
 Closed: the specification, review table, interlock models, reference model,
-RTL at full size, testbench at two to five lanes, constraints of both modes,
-every flow stage from synthesis to GDS with a clean router report, the
-leakage recovery, the hand-off views with the Vt-mix note and their
-read-back, the project's own checks, release 1.0 (S14 to S17), and for
-release 1.1 the hold repair accounted by call and by group on both
-releases, the repair margins derived, and one `make signoff` call that
-signs off the final and the recovered database (S24, S25), with
-`--release` passing on the recovered configuration (S26). The testbench and
-reference model are locked, and no test changed. What stays open or was not
-judged is listed under Release 1.0 above.
+RTL at full size, testbench at two to five lanes, the idle testbench,
+constraints of both modes, every flow stage from synthesis to GDS with a
+clean router report, the leakage recovery, the hand-off views with the
+Vt-mix note, the project's own checks, releases 1.0 (S14 to S17) and 1.1
+(S24 to S28), and for release 1.2 the idle power of both releases by group,
+the SRAM and core clock gates with their review rows, and one `make
+signoff` call that signs off the final and the recovered database (S29,
+S30), with `--release` passing on the recovered configuration (S32). The
+testbench and reference model are locked, and no locked file changed.
 
 ## Own checks
 
 The sign-off command is not copied, wrapped or tested here. The project's
 own scripts cover what it does not measure, and `make signoff` runs the
 command on the final and the recovered database and then these scripts.
-Each of them has been seen to fail on a damaged input.
+Each of them has been seen to fail on a damaged input, and each report
+fails where a figure can't be read.
 
 | Target | Checks |
 |---|---|
@@ -195,6 +316,10 @@ Each of them has been seen to fail on a damaged input.
 | `make equiv` | equivalence of the last netlist of the flow with the RTL |
 | `make bench-lanes` | the twelve bench runs at three, four and five lanes |
 | `make report-hold` | hold buffers by repair call (from the stage logs) and by endpoint group, with area and leakage at SS (a report, not a check) |
+| `make power-idle` | idle power by group at TT on the final netlist, from the idle testbench's window; with `IDLE_TARGET=1` (as in `make signoff`) fails unless the power other than leakage is below the leakage |
+| `make power-workload` | the sign-off command's workload power grouped the same way (a report) |
+| `make report-gates` | setup at SS and hold at FF at every clock gate's enable, extracted (a report) |
+| `make trace-compare` | every port of the RTL against release 1.1 (6f3b12b) at every time step, over every run of the locked and idle testbenches; `make trace-compare-selftest` shows it failing on perturbed traces |
 | `make readback-views` | the hand-off LEF and Liberty views read back: pins, notch, obstructions, feed points on pins, port timing against the block (not in `make signoff` or CI) |
 
 ## Documents
@@ -229,6 +354,8 @@ be a link to a cache folder.
 | `make handoff` | GDS, LEF, Liberty at SS and FF, scan-inserted netlist, SPEF, SDC and the Vt-mix note |
 | `make early` | sign-off constraint check on the placed design |
 | `make signoff` | the whole sign-off of the final and recovered database, then the own checks |
+| `make power-idle` | idle power by group, after `make signoff-final` |
+| `make trace-compare` | port traces of the RTL against release 1.1 |
 | `make ci` | the CI test command |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
