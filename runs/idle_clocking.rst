@@ -279,5 +279,6 @@ of 19 (run S32):
 A draw of DRC windows with seed 4 on the recovered database (run S31, in
 the clone of 1fc6069) found no violation on its 92 windows. ``bash
 .ci/run`` in a fresh clone of 650670d with an empty ``HOME`` passed (run
-C9, ``8 passed, 0 failed``, 1,224 s).
+C9, ``8 passed, 0 failed``, 1,224 s), and again in a fresh clone of
+62ad71d, which adds documents only (run C10, 8 passed, 1,073 s).
 

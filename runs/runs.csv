@@ -80,3 +80,4 @@ I3,power_idle,,,,,,,1fc6069
 S31,signoff_drc,,,,,0,,1fc6069
 C9,ci,,,,,0,,650670d
 S32,signoff_release,18.1,0,2.5,0,0,11854,650670d
+C10,ci,,,,,0,,62ad71d

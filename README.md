@@ -147,7 +147,8 @@ open, on the recovered configuration in a clone of commit 650670d (1fc6069
 with S29's and S30's record): SIGNOFF PASS, 30 passed, record 19 of 19 (run S32). A
 draw of DRC windows with seed 4 on the recovered database (run S31) found
 no violation. CI passed from a fresh clone of 650670d with an empty `HOME`
-(run C9, 8 passed in 1,224 s).
+(run C9, 8 passed in 1,224 s), and again from a fresh clone of 62ad71d, the
+last commit before this record (run C10, 8 passed in 1,073 s).
 
 ## Release 1.1
 
