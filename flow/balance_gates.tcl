@@ -65,6 +65,21 @@ proc gate_branches {skip} {
   return $branches
 }
 
+# Clock gate whose branch holds the registers of an instance pattern
+proc gate_of {pattern} {
+  set found {}
+  dict for {gate pins} [gate_branches {}] {
+    foreach pin $pins {
+      if {[string match $pattern [file dirname $pin]]} {
+        lappend found $gate
+        break
+      }
+    }
+  }
+  if {[llength $found] != 1} { error "gate_of: $pattern is clocked behind [llength $found] gates" }
+  return [lindex $found 0]
+}
+
 # Mean FF arrival of the registers on no gate, by clock
 proc free_means {branches} {
   set gated [dict create]
@@ -125,7 +140,9 @@ proc remove_balance_buffer {gate} {
 # Moving a late gate up the tree was tried in trials R23 to R25; it shifted
 # the mean arrival of the core registers, which the port budgets count from,
 # and took up to 49 ps off the CSI inputs' hold at SS.
-proc balance_gates {skip limit buffer delayed} {
+# A gate listed in lags is balanced instead to another gate's branch plus a
+# lag in ps, as a dict of gate name and {reference lag}.
+proc balance_gates {skip limit buffer delayed {lags {}}} {
   set branches [gate_branches $skip]
   set means [free_means $branches]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -148,6 +165,10 @@ proc balance_gates {skip limit buffer delayed} {
     lassign [mean_arrival $pins ff] clock before count
     if {$clock eq "" || ![dict exists $means $clock]} continue
     set target [dict get $means $clock]
+    if {[dict exists $lags $gate]} {
+      lassign [dict get $lags $gate] reference lag
+      set target [expr {[lindex [mean_arrival [dict get $branches $reference] ff] 1] + $lag}]
+    }
     set after $before
     set added 0
     while {$target - $after > $limit && $added < 8} {

@@ -8,6 +8,7 @@ read_sdc $::env(SDC_FILE)
 source flow/sram_clock.tcl
 source flow/input_hold.tcl
 source flow/balance_gates.tcl
+source flow/skew_plan.tcl
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -39,7 +40,6 @@ if {[llength $sram_gates] != 16} {
 }
 
 clock_tree_synthesis -max_skew 25
-source flow/restitch.tcl
 
 # ------------------------------------------------------------------------------
 # SRAM branch
@@ -116,12 +116,28 @@ report_sram_clock
 #
 # Only hclk is ever delayed at its pin. A later core_clk tree would take its
 # delay out of the CSI inputs' hold in shift mode, whose budgets stay fixed.
-balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R {hclk}
+#
+# The configuration registers cross from hclk to core_clk at their shadow
+# stage, which shift mode times on one edge. The two hclk stages before it
+# are balanced to the shadow stage plus a lag instead, derived in the block
+# specification, clock structure.
+set config_lag [list [gate_of {u_config_sync.shadow_q*}] $::env(CONFIG_HCLK_LAG)]
+balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R {hclk} \
+  [dict create [gate_of {u_config_sync.committed_q*}] $config_lag [gate_of {u_config_sync.transmit_q*}] $config_lag]
+
+# Write data registers after the SRAM pins, block specification, clock
+# structure
+delay_write_data $::env(WRITE_DATA_LAG) BUFx4f_ASAP7_75t_R 4
+report_sram_clock
+
+# Scan order follows the finished tree, so that neighbours on a chain share
+# as much of it as they can
+source flow/restitch.tcl
 
 # Branch, bank gates and balance buffers kept out of timing repair
 foreach inst [$block getInsts] {
   if {[string match sram_clock_* [$inst getName]] || [string match *_sram_clock [$inst getName]]
-      || [string match *_balance* [$inst getName]]} {
+      || [string match *_balance* [$inst getName]] || [string match write_data_delay* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

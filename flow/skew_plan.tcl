@@ -1,0 +1,89 @@
+# ==============================================================================
+# skew_plan.tcl   Clock arrivals of the planned sink groups
+# ==============================================================================
+
+# Registers whose output reaches an SRAM pin of the given name through
+# buffers and inverters only
+proc sram_pin_registers {pin_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match "${pin_name}*" [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          set net [[$source findITerm A] getNet]
+          continue
+        }
+        if {[regexp {^(SDF|DFF)} $master]} { dict set found [$source getName] 1 }
+        break
+      }
+    }
+  }
+  dict keys $found
+}
+
+# Mean rising arrival of the clock pins of some registers, in ps
+proc registers_mean {insts corner} {
+  set sum 0.0
+  foreach inst $insts {
+    set sum [expr {$sum + [lindex [rising_arrival [get_pins $inst/CLK] $corner] 1]}]
+  }
+  expr {$sum / [llength $insts]}
+}
+
+proc sram_pins_mean {corner} {
+  set sum 0.0
+  set count 0
+  foreach pin [sram_clock_pins] {
+    set sum [expr {$sum + [clock_arrival $pin $corner]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+# The SRAM write data registers take their clock behind a delay of their
+# own on each leaf of the tree, so that they launch later than the SRAM
+# pins capture by what the SRAM's hold needs. One stage is added on every
+# leaf at a time until the mean lag at FF reaches the plan's figure.
+proc delay_write_data {lag_ff buffer stages} {
+  set insts [sram_pin_registers wd_in]
+  if {[llength $insts] == 0} { error "skew_plan: no register drives an SRAM wd_in pin" }
+  set leaves {}
+  foreach inst $insts {
+    set clock_pin [[[ord::get_db_block] findInst $inst] findITerm CLK]
+    dict lappend leaves [[$clock_pin getNet] getName] "$inst/CLK"
+  }
+  set lag [expr {[registers_mean $insts ff] - [sram_pins_mean ff]}]
+  puts [format "write data registers: %d on %d leaves, lag at FF %.1f ps, plan %.1f ps" \
+    [llength $insts] [dict size $leaves] $lag $lag_ff]
+  set nets [dict keys $leaves]
+  set added 0
+  while {$lag < $lag_ff && $added < $stages} {
+    set next {}
+    foreach net $nets {
+      if {$added == 0} {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins [dict get $leaves $net]] \
+          -buffer_name write_data_delay -net_name write_data_delay
+      } else {
+        insert_buffer -buffer_cell $buffer -net $net -buffer_name write_data_delay -net_name write_data_delay
+      }
+    }
+    estimate_parasitics -placement
+    # The new nets are those that now reach the registers
+    set nets {}
+    foreach inst $insts {
+      set net [[[[ord::get_db_block] findInst $inst] findITerm CLK] getNet]
+      if {[$net getName] ni $nets} { lappend nets [$net getName] }
+    }
+    incr added
+    set lag [expr {[registers_mean $insts ff] - [sram_pins_mean ff]}]
+    puts [format "write data registers: stage %d, lag at FF %.1f ps, at SS %.1f ps" \
+      $added $lag [expr {[registers_mean $insts ss] - [sram_pins_mean ss]}]]
+  }
+}
