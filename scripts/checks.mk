@@ -16,7 +16,7 @@ VT_MIX_HOLD    ?=
 CI_STEPS       := check bench-lanes place final check-flow equiv early check-floorplan
 
 .PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases report-scan-enable vt-mix \
-        report-hold
+        report-hold report-hold-paths
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan
@@ -129,16 +129,36 @@ report-scan-enable: $(SCAN_ENABLE_DB)
 HOLD_DB  ?= $(FLOW_DIR)/9_recover.odb
 HOLD_DIR ?= $(CHECK_DIR)/hold
 
+# Hold buffers of release 1.1, the bound on the recovered database in all,
+# at the SRAM write pins and between core_clk registers
+HOLD_MAX_TOTAL ?= 925
+HOLD_MAX_SRAM  ?= 372
+HOLD_MAX_CORE  ?= 30
+
 # Hold buffers of each repair call, from the stage logs, and the buffers of
 # the database by the group of their endpoints
 report-hold: $(HOLD_DB)
 	@mkdir -p $(HOLD_DIR)
 	python3 tools/hold_calls.py cts=$(FLOW_DIR)/5_cts.log route=$(FLOW_DIR)/6_route.log \
 	  eco=$(FLOW_DIR)/7_eco.log > $(HOLD_DIR)/calls.txt
-	DB_FILE=$(HOLD_DB) SDC_FUNC=$(SDC_FUNC) HOLD_TABLE=$(HOLD_DIR)/groups.txt NUM_CORES=4 \
-	  $(LAYOUT_TOOL) -threads 4 -exit scripts/hold_account.tcl > $(HOLD_DIR)/groups.log 2>&1 || \
-	  { tail -n 5 $(HOLD_DIR)/groups.log; exit 1; }
-	@cat $(HOLD_DIR)/calls.txt $(HOLD_DIR)/groups.txt
+	@DB_FILE=$(HOLD_DB) SDC_FUNC=$(SDC_FUNC) HOLD_TABLE=$(HOLD_DIR)/groups.txt NUM_CORES=4 \
+	  HOLD_MAX_TOTAL=$(HOLD_MAX_TOTAL) HOLD_MAX_SRAM=$(HOLD_MAX_SRAM) HOLD_MAX_CORE=$(HOLD_MAX_CORE) \
+	  $(LAYOUT_TOOL) -threads 4 -exit scripts/hold_account.tcl > $(HOLD_DIR)/groups.log 2>&1; status=$$?; \
+	  cat $(HOLD_DIR)/calls.txt; if [ -f $(HOLD_DIR)/groups.txt ]; then cat $(HOLD_DIR)/groups.txt; fi; \
+	  grep -E '^(PASS|FAIL)' $(HOLD_DIR)/groups.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $(HOLD_DIR)/groups.log; echo "report-hold: exit $$status"; fi; \
+	  exit $$status
+
+# Clock arrivals and hold figures of sampled hold-buffer paths at FF, by group
+HOLD_PATH_SAMPLES ?= 8
+
+report-hold-paths: $(HOLD_DB) report-hold
+	DB_FILE=$(HOLD_DB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) HOLD_NAMES=$(HOLD_DIR)/groups.txt.names \
+	  HOLD_PATHS=$(HOLD_DIR)/paths.txt HOLD_SAMPLES=$(HOLD_PATH_SAMPLES) NUM_CORES=4 \
+	  $(if $(HOLD_SPEF),SPEF_FF=$(HOLD_SPEF)) \
+	  $(LAYOUT_TOOL) -threads 4 -exit scripts/hold_paths.tcl > $(HOLD_DIR)/paths.log 2>&1 || \
+	  { grep -E '^FAIL' $(HOLD_DIR)/paths.log; tail -n 5 $(HOLD_DIR)/paths.log; exit 1; }
+	@cat $(HOLD_DIR)/paths.txt
 
 # ------------------------------------------------------------------------------
 # Netlist of the placed design
@@ -173,3 +193,19 @@ report-gates: $(GATE_DB)
 	  $(LAYOUT_TOOL) -threads 4 -exit scripts/gate_enables.tcl > $(GATE_DIR)/gates.log 2>&1 || \
 	  { tail -n 5 $(GATE_DIR)/gates.log; exit 1; }
 	@sed -n '/^gate /,$$p' $(GATE_DIR)/gates.log
+
+# ------------------------------------------------------------------------------
+# Clock arrival by sink group
+# ------------------------------------------------------------------------------
+
+CLOCK_GROUP_DB  ?= $(FLOW_DIR)/9_recover.odb
+CLOCK_GROUP_DIR ?= $(CHECK_DIR)/clock_groups
+
+.PHONY: report-clock-groups
+report-clock-groups: $(CLOCK_GROUP_DB)
+	@mkdir -p $(CLOCK_GROUP_DIR)
+	@DB_FILE=$(CLOCK_GROUP_DB) SDC_FUNC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=4 \
+	  GROUP_TABLE=$(CLOCK_GROUP_DIR)/groups.txt \
+	  $(LAYOUT_TOOL) -threads 4 -exit scripts/clock_groups.tcl > $(CLOCK_GROUP_DIR)/groups.log 2>&1 || \
+	  { grep -E '^FAIL' $(CLOCK_GROUP_DIR)/groups.log; tail -n 5 $(CLOCK_GROUP_DIR)/groups.log; exit 1; }
+	@cat $(CLOCK_GROUP_DIR)/groups.txt

@@ -222,3 +222,29 @@ set file [open $out.names w]
 dict for {group list} $names { puts $file [list $group $list] }
 close $file
 puts "hold_account: [llength $buffers] buffers of $db_file in $out"
+
+# ------------------------------------------------------------------------------
+# Bounds
+# ------------------------------------------------------------------------------
+
+proc group_count {group} {
+  if {[dict exists $::count $group]} { return [dict get $::count $group] }
+  return 0
+}
+
+set bounds [list total $all_count $::env(HOLD_MAX_TOTAL) \
+                 "SRAM write pins" [group_count "SRAM write pins"] $::env(HOLD_MAX_SRAM) \
+                 "register to register, core_clk" [group_count "register to register, core_clk"] $::env(HOLD_MAX_CORE)]
+set failures 0
+foreach {group found bound} $bounds {
+  if {![string is integer -strict $bound]} {
+    puts "FAIL  bound  $group: no bound given"
+    incr failures
+  } elseif {$found > $bound} {
+    puts "FAIL  bound  $group: $found hold buffers, bound $bound"
+    incr failures
+  } else {
+    puts "PASS  bound  $group: $found hold buffers, bound $bound"
+  }
+}
+if {$failures} { exit 1 }
