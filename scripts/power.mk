@@ -3,10 +3,10 @@
 # ==============================================================================
 
 POWER_DIR      := $(BUILD_DIR)/power
-# A sign-off run of the final layout gives the layout, the TT parasitics and
-# the workload's power by instance
+# A sign-off run gives the netlist, the layout, the TT parasitics and the
+# workload's power by instance. Each run's idle window has its own folder.
 POWER_RUN      ?= $(SIGNOFF_OUT)/genzano_dve
-IDLE_DIR       := $(POWER_DIR)/idle
+IDLE_DIR       ?= $(POWER_DIR)/idle
 IDLE_NETLIST   := $(POWER_RUN)/layout/final.v
 IDLE_CELLS     := $(IDLE_DIR)/cells.v
 IDLE_SOURCES   := tb/models/fakeram_256x64.sv model/dve_ref_pkg.sv \
@@ -20,7 +20,7 @@ SRAM_LIBERTY   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 .PHONY: power-idle power-workload
 
 # ------------------------------------------------------------------------------
-# Idle window on the final netlist
+# Idle window on the sign-off run's netlist
 # ------------------------------------------------------------------------------
 
 $(IDLE_CELLS): $(IDLE_NETLIST) scripts/liberty_cells.py

@@ -146,6 +146,176 @@ proc shape_union {boxes} {
   odb::orSets $sets
 }
 
+# Load at each input in fF, as {least largest wire pins}: the port net's
+# wire and the cell input pins on it. The timer sums the pins for each edge,
+# and the smaller and the larger sum are kept.
+proc input_loads {} {
+  set scene [sta::cmd_scene]
+  set loads {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    set net  [get_nets -of_objects $port]
+    if {[llength $net] != 1} { error "readback: input $name is on [llength $net] nets" }
+    set pins [get_pins -of_objects $net -filter "direction == input"]
+    foreach pin $pins {
+      if {[$pin liberty_port] eq "NULL"} { error "readback: [get_full_name $pin] has no Liberty port" }
+    }
+    set figures {}
+    foreach bound {min max} {
+      lappend figures [expr {1e15 * ([$net wire_capacitance $scene $bound] + [$net pin_capacitance $scene $bound])}]
+    }
+    dict set loads $name [list {*}$figures [expr {1e15 * [$net wire_capacitance $scene max]}] [llength $pins]]
+  }
+  return $loads
+}
+
+# Rows of a pulse width or period report, as {pin figures...}. The timer's
+# notes can land in the report when it times the design for it. Any other
+# line that is neither a heading nor a row stops the read-back.
+proc check_rows {path kind} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set number  {-?[0-9]+(?:\.[0-9]+)?}
+  set heading {^\s*(-*|Required\s+Actual|Min|Pin\s+Width\s+Width\s+Slack|Pin\s+Period\s+Period\s+Slack)\s*$}
+  set rows {}
+  foreach line $lines {
+    if {[regexp $heading $line] || [regexp {^\[INFO [A-Z]+-[0-9]+\] } $line]} continue
+    if {$kind eq "pulse" &&
+        [regexp "^(\\S+) \\((high|low)\\)\\s+($number)\\s+($number)\\s+($number) \\((MET|VIOLATED)\\)$" $line \
+           -> pin sense required actual slack]} {
+      lappend rows [list $pin $sense $required $actual $slack]
+    } elseif {$kind eq "period" &&
+              [regexp "^(\\S+)\\s+($number)\\s+($number)\\s+($number) \\((MET|VIOLATED)\\)$" $line \
+                 -> pin period least slack]} {
+      lappend rows [list $pin $period $least $slack]
+    } else {
+      error "readback: $path, line not parsed: $line"
+    }
+  }
+  if {![llength $rows]} { error "readback: no $kind checks in $path" }
+  return $rows
+}
+
+proc pin_clocks {name} {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} { error "readback: pin $name of a check not found" }
+  set clocks {}
+  foreach clock [get_property $pin clocks] { lappend clocks [get_full_name $clock] }
+  return $clocks
+}
+
+# Worst setup slack in ps of the paths that a clock launches and captures
+# between its own registers, SRAMs and clock gates, and the path's endpoint.
+# Each endpoint gives its worst path, so one path more than there are
+# outputs always reaches an endpoint inside the block.
+proc internal_setup {clock} {
+  set ends [find_timing_paths -from [all_registers -clock $clock -clock_pins] -to [get_clocks $clock] \
+              -path_delay max -group_path_count [expr {[llength [all_outputs]] + 1}] -endpoint_path_count 1 -sort_by_slack]
+  foreach end $ends {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    if {[llength [get_ports -quiet $endpoint]]} continue
+    return [list [get_property $end slack] $endpoint]
+  }
+  error "readback: no path of $clock ends inside the block"
+}
+
+proc define_period {clock port period} {
+  create_clock -name $clock -period $period -waveform [list 0 [expr {$period / 2.0}]] [get_ports $port]
+  set_propagated_clock [get_clocks $clock]
+}
+
+# Least period at which the clock's internal paths meet setup, found by
+# timing the block again at each trial period, since half-cycle paths and
+# latches do not follow the period one for one
+proc least_period {clock port} {
+  set period [get_property [get_clocks $clock] period]
+  lassign [internal_setup $clock] slack endpoint
+  if {$slack < 0} { error "readback: $clock fails setup at its own period, $slack ps" }
+  set pass $period
+  set pass_slack $slack
+  set pass_end $endpoint
+  set fail ""
+  set previous ""
+  for {set trial 0} {$trial < 40 && $pass_slack >= 0.01} {incr trial} {
+    if {$fail ne "" && $pass - $fail < 0.01} break
+    if {$previous ne "" && [lindex $previous 1] != $slack} {
+      lassign $previous last last_slack
+      set next [expr {$period - $slack * ($period - $last) / ($slack - $last_slack)}]
+    } else {
+      set next [expr {$period - $slack}]
+    }
+    if {$fail ne "" && ($next <= $fail || $next >= $pass)} { set next [expr {($fail + $pass) / 2.0}] }
+    set previous [list $period $slack]
+    set period $next
+    define_period $clock $port $period
+    lassign [internal_setup $clock] slack endpoint
+    if {$slack >= 0} {
+      set pass $period
+      set pass_slack $slack
+      set pass_end $endpoint
+    } else {
+      set fail $period
+    }
+  }
+  if {$pass_slack >= 0.01 && ($fail eq "" || $pass - $fail >= 0.01)} {
+    error "readback: least period of $clock not found in 40 trials"
+  }
+  return [list $pass $pass_slack $pass_end]
+}
+
+# Minimum period and minimum pulse widths that a Liberty view gives at one
+# clock pin, read from the text, since the loaded model has no query for them
+proc view_clock_limits {path pin} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { error "readback: no pin $pin in $path" }
+  set depth 0
+  set end [string length $text]
+  for {set i [string first "\{" $text $start]} {$i < $end} {incr i} {
+    set char [string index $text $i]
+    if {$char eq "\{"} { incr depth }
+    if {$char eq "\}"} {
+      incr depth -1
+      if {!$depth} break
+    }
+  }
+  set limits {}
+  foreach group [lrange [split [string map {"timing()" \x01} [string range $text $start $i]] \x01] 1 end] {
+    if {![regexp {timing_type\s*:\s*(\w+)\s*;} $group -> type]} continue
+    if {$type ni {minimum_period min_pulse_width}} continue
+    foreach sense {rise fall} {
+      set pattern {_constraint\([^)]*\)\s*\{\s*values\(([^)]*)\)}
+      if {![regexp $sense$pattern $group -> values]} {
+        error "readback: $pin $type in $path has no $sense values"
+      }
+      dict set limits $type $sense [regexp -all -inline {\-?[0-9]+(?:\.[0-9]+)?(?:[eE]-?[0-9]+)?} $values]
+    }
+  }
+  return $limits
+}
+
+# Plain capacitance of every input pin, from the Liberty text, since the
+# timer reads the rise and fall figures only
+proc plain_capacitance {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set figures {}
+  foreach {match name value} [regexp -all -inline {pin\("([^"]+)"\) \{\s*direction : input;[^{}]*?\scapacitance : ([0-9.eE+-]+);} $text] {
+    dict set figures $name $value
+  }
+  return $figures
+}
+
+proc span {values} {
+  set sorted [lsort -real $values]
+  if {[lindex $sorted 0] == [lindex $sorted end]} { return [format "%.2f" [lindex $sorted 0]] }
+  format "%.2f to %.2f" [lindex $sorted 0] [lindex $sorted end]
+}
+
 # ------------------------------------------------------------------------------
 # Block: outline, pins and own timing at one corner
 # ------------------------------------------------------------------------------
@@ -197,6 +367,93 @@ if {$step eq "block"} {
     die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] notch $notch band_x $band_x \
     pins $pins times [group_times]]
   puts "readback: block figures at $corner in $work/block_$corner.txt"
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Block with the view's own parasitics: load at each input
+# ------------------------------------------------------------------------------
+
+if {$step eq "loads"} {
+  set corner $::env(READBACK_CORNER)
+  read_db $::env(DB_FILE)
+  read_corner_libraries $corner
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  read_spef $::env(SPEF_FILE)
+  write_figures $work/loads_$corner.txt [dict create spef $::env(SPEF_FILE) loads [input_loads]]
+  puts "readback: input loads at $corner in $work/loads_$corner.txt"
+  exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Block with the sign-off parasitics: clock limits
+# ------------------------------------------------------------------------------
+
+if {$step eq "clocks"} {
+  set corner $::env(READBACK_CORNER)
+  read_db $::env(DB_FILE)
+  read_corner_libraries $corner
+  read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+  set_thread_count $::env(NUM_CORES)
+  read_spef $::env(SPEF_FILE)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set_propagated_clock [all_clocks]
+
+  set clocks {}
+  foreach clock [all_clocks] {
+    set period   [get_property $clock period]
+    set waveform [$clock waveform]
+    set high     [expr {$period * ([lindex $waveform 1] - [lindex $waveform 0]) / [$clock period]}]
+    dict set clocks [get_full_name $clock] [dict create period $period high $high sink_period {0 none} period_sinks 0]
+  }
+
+  # Pulse width checks of every clock sink, under the sink's own clock. The
+  # width that the pin must get is the clock's own pulse less the worst slack.
+  report_check_types -min_pulse_width -max_count 1000000 -no_line_splits > $work/pulse_$corner.rpt
+  set sinks {}
+  foreach row [check_rows $work/pulse_$corner.rpt pulse] {
+    lassign $row pin sense required actual slack
+    foreach clock [pin_clocks $pin] {
+      dict set sinks $clock $pin 1
+      dict update clocks $clock figures {
+        set width [dict get $figures high]
+        if {$sense eq "low"} { set width [expr {[dict get $figures period] - $width}] }
+        set at_pin [expr {$width - $slack}]
+        if {![dict exists $figures pin_$sense] || $at_pin > [lindex [dict get $figures pin_$sense] 0]} {
+          dict set figures pin_$sense [list $at_pin $pin $required $actual $slack]
+        }
+        if {![dict exists $figures sink_$sense] || $required > [lindex [dict get $figures sink_$sense] 0]} {
+          dict set figures sink_$sense [list $required $pin]
+        }
+      }
+    }
+  }
+
+  # Least period that a sink asks for, such as the SRAM's
+  report_check_types -min_period -max_count 1000000 -no_line_splits > $work/period_$corner.rpt
+  foreach row [check_rows $work/period_$corner.rpt period] {
+    lassign $row pin period least slack
+    foreach clock [pin_clocks $pin] {
+      dict with clocks $clock { incr period_sinks }
+      if {$least > [lindex [dict get $clocks $clock sink_period] 0]} { dict set clocks $clock sink_period [list $least $pin] }
+    }
+  }
+
+  # Least period from setup, last, since it defines the clocks anew
+  dict for {clock figures} $clocks {
+    if {![dict exists $sinks $clock]} { error "readback: $clock has no pulse width check at any sink" }
+    set gates 0
+    foreach pin [dict keys [dict get $sinks $clock]] {
+      if {[string match ICG* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} { incr gates }
+    }
+    dict set clocks $clock pulse_sinks [list [dict size [dict get $sinks $clock]] $gates]
+    set port [get_full_name [get_property [get_clocks $clock] sources]]
+    dict set clocks $clock setup_period [least_period $clock $port]
+  }
+
+  write_figures $work/clocks_$corner.txt [dict create spef $::env(SPEF_FILE) clocks $clocks loads [input_loads]]
+  puts "readback: clock limits at $corner in $work/clocks_$corner.txt"
   exit 0
 }
 
@@ -582,6 +839,123 @@ if {$step eq "view"} {
     judge $item [expr {![llength $lost] && abs($largest) <= $tolerance}] \
       [format "block %8.2f  view %8.2f ps, largest difference %+6.2f ps at %s, block slack %.2f ps; no arc %s" \
         $worst_block $worst_view $largest $largest_port $worst_slack [listed $lost]]
+  }
+
+  # Input pin capacitance against the block's load on the view's own SPEF:
+  # the least and the largest figure that the timer reads, and the plain
+  # capacitance, which is the largest rounded. The two sides differ by the
+  # files' rounding, under a hundredth of the tolerance, while the lightest
+  # real fault, a load at the wrong corner on a BUFx2 input, moves a pin by
+  # 0.07 fF.
+  set cap_tolerance 0.01
+  lappend items capacitance/$corner
+  set load_figures  [read_figures $work/loads_$corner.txt]
+  set clock_figures [read_figures $work/clocks_$corner.txt]
+  set loads         [dict get $load_figures loads]
+  set signoff_loads [dict get $clock_figures loads]
+  set plain [plain_capacitance $::env(LIB_FILE)]
+  set view_loads {}
+  foreach pin [get_lib_pins [get_full_name $cell]/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set name [get_full_name $pin]
+    if {![dict exists $plain $name]} { error "readback: input $name has no plain capacitance in $::env(LIB_FILE)" }
+    dict set view_loads $name [list \
+      [expr {1e15 * min([$pin capacitance rise min], [$pin capacitance fall min])}] \
+      [expr {1e15 * max([$pin capacitance rise max], [$pin capacitance fall max])}] [dict get $plain $name]]
+  }
+  set beyond  {}
+  set largest 0.0
+  set largest_pin none
+  set signoff_largest 0.0
+  set signoff_pin none
+  dict for {name view} $view_loads {
+    if {![dict exists $loads $name]} continue
+    lassign $view view_least view_largest view_plain
+    lassign [dict get $loads $name] block_least block_largest wire count
+    set difference 0.0
+    foreach {view_figure block_figure} [list $view_least $block_least $view_largest $block_largest $view_plain $block_largest] {
+      if {abs($view_figure - $block_figure) > abs($difference)} { set difference [expr {$view_figure - $block_figure}] }
+    }
+    if {abs($difference) > abs($largest)} {
+      set largest $difference
+      set largest_pin $name
+    }
+    if {abs($difference) > $cap_tolerance} {
+      lappend beyond $name
+      lappend items capacitance/$corner/$name
+      judge capacitance/$corner/$name 0 [format "view %.4f to %.4f fF, plain %.4f fF; block %.4f to %.4f fF (wire %.4f fF, loads %d); %+.4f fF" \
+        $view_least $view_largest $view_plain $block_least $block_largest $wire $count $difference]
+    }
+    set signoff_difference [expr {$view_largest - [lindex [dict get $signoff_loads $name] 1]}]
+    if {abs($signoff_difference) > abs($signoff_largest)} {
+      set signoff_largest $signoff_difference
+      set signoff_pin $name
+    }
+  }
+  set missing {}
+  foreach name [dict keys $loads] {
+    if {![dict exists $view_loads $name]} { lappend missing $name }
+  }
+  set extra {}
+  foreach name [dict keys $view_loads] {
+    if {![dict exists $loads $name]} { lappend extra $name }
+  }
+  judge capacitance/$corner [expr {![llength $beyond] && ![llength $missing] && ![llength $extra]}] \
+    [format "%d input pins against %s, largest difference %+.6f fF at %s, beyond %.2f fF %d; no pin in the view %s, no input on the block %s" \
+      [dict size $view_loads] [file tail [dict get $load_figures spef]] $largest $largest_pin \
+      $cap_tolerance [llength $beyond] [listed $missing] [listed $extra]]
+  lappend items capacitance/$corner/signoff
+  inform capacitance/$corner/signoff [format "largest difference from the sign-off extraction %+.4f fF at %s (%s)" \
+    $signoff_largest $signoff_pin [dict get $clock_figures spef]]
+
+  # Clock limits that the view carries, and the block's own with the
+  # sign-off parasitics
+  set clock_limits [dict get $clock_figures clocks]
+  foreach clock {core_clk hclk} {
+    lappend items clocks/$corner/$clock/view clocks/$corner/$clock/period clocks/$corner/$clock/pulse
+    set carried [view_clock_limits $::env(LIB_FILE) $clock]
+    set text {}
+    if {[dict exists $carried minimum_period]} {
+      lappend text "minimum_period [span [dict get $carried minimum_period rise]] ps"
+    } else {
+      lappend text "no minimum_period"
+    }
+    if {[dict exists $carried min_pulse_width]} {
+      lappend text "min_pulse_width high [span [dict get $carried min_pulse_width rise]] ps,\
+        low [span [dict get $carried min_pulse_width fall]] ps over its input slews"
+    } else {
+      lappend text "no min_pulse_width"
+    }
+    inform clocks/$corner/$clock/view "the view gives [join $text {, }]"
+
+    if {![dict exists $clock_limits $clock]} {
+      unjudged clocks/$corner/$clock/period "no clock $clock in the block"
+      unjudged clocks/$corner/$clock/pulse "no clock $clock in the block"
+      continue
+    }
+    set figures [dict get $clock_limits $clock]
+    lassign [dict get $figures setup_period] least slack endpoint
+    lassign [dict get $figures sink_period] sink_least sink_pin
+    set limit "setup at $endpoint"
+    if {$sink_least > $least} { set limit "the least period of $sink_pin" }
+    set sinks "no sink has a least period of its own"
+    if {[dict get $figures period_sinks]} {
+      set sinks [format "%d sinks have a least period of their own, at most %.2f ps at %s" \
+        [dict get $figures period_sinks] $sink_least $sink_pin]
+    }
+    set period [expr {max($least, $sink_least)}]
+    inform clocks/$corner/$clock/period [format "%.2f ps (%.1f MHz), set by %s; %s; defined at %.2f ps" \
+      $period [expr {1e6 / $period}] $limit $sinks [dict get $figures period]]
+
+    set text {}
+    foreach sense {high low} {
+      lassign [dict get $figures pin_$sense] at_pin pin required actual slack
+      lassign [dict get $figures sink_$sense] sink_required sink_pin
+      lappend text [format "%s %.2f ps at the clock pin, set by %s (requires %.2f, gets %.2f, slack %.2f), largest at a sink %.2f at %s" \
+        $sense $at_pin $pin $required $actual $slack $sink_required $sink_pin]
+    }
+    lassign [dict get $figures pulse_sinks] count gates
+    inform clocks/$corner/$clock/pulse "[join $text {; }]; $count sinks with a pulse width check, $gates of them clock gates"
   }
 }
 

@@ -10,14 +10,14 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 
 # Steps of make signoff, in order; every step runs even after a failure
-SIGNOFF_STEPS := recover handoff signoff-final signoff-recovered \
+SIGNOFF_STEPS := recover handoff signoff-final signoff-recovered readback-views \
                  scan-flush-final xcheck check-floorplan-final check-clocks-final \
-                 check-clocks-recovered vt-mix-recovered power-idle-final power-workload \
-                 report-gates-final report-hold trace-compare
+                 check-clocks-recovered vt-mix-recovered power-idle-final power-idle-recovered \
+                 power-workload report-gates-final report-hold report-clock-groups trace-compare
 
 .PHONY: signoff signoff-final signoff-recovered scan-flush-final \
         check-floorplan-final check-clocks-final check-clocks-recovered vt-mix-recovered \
-        power-idle-final report-gates-final
+        power-idle-final power-idle-recovered report-gates-final
 
 signoff:
 	bash scripts/ci_steps.sh $(SIGNOFF_STEPS)
@@ -53,6 +53,10 @@ vt-mix-recovered: $(RECOVERED_DEF)
 
 power-idle-final: $(FINAL_DEF)
 	$(MAKE) --no-print-directory power-idle IDLE_TARGET=1
+
+power-idle-recovered: $(RECOVERED_DEF)
+	$(MAKE) --no-print-directory power-idle IDLE_TARGET=1 POWER_RUN=$(SIGNOFF_OUT)/genzano_dve_recovered \
+	  IDLE_DIR=$(POWER_DIR)/idle_recovered
 
 report-gates-final: $(FINAL_DEF)
 	$(MAKE) --no-print-directory report-gates GATE_DB=$(FLOW_DIR)/8_final.odb
