@@ -1,5 +1,5 @@
 # ============================================================================
-# idle_sim.mk   Idle window of the final netlist in the simulator
+# idle_sim.mk   Idle window of a sign-off netlist in the simulator
 # ============================================================================
 
 # The netlist runs from X in four states, with cell models from Liberty.
