@@ -15,8 +15,8 @@ VT_MIX_HOLD    ?=
 # Steps of make ci, in order
 CI_STEPS       := check bench-lanes place final check-flow equiv early check-floorplan
 
-.PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases report-scan-enable vt-mix \
-        report-hold report-hold-paths
+.PHONY: check-floorplan check-floorplan-cases check-flow check-clocks check-clocks-cases vt-mix report-hold \
+        report-hold-paths
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan
@@ -73,27 +73,41 @@ CLOCK_CHECK_DB  ?= $(FLOW_DIR)/8_final.odb
 CLOCK_CHECK_DIR ?= $(CHECK_DIR)/clocks
 CLOCK_CASE_DIR  ?= $(CHECK_DIR)/clock_cases
 
-CLOCK_CHECK = DB_FILE=$(1) OUT_DIR=$(2) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) NUM_CORES=4 \
+# Pairs of item and limit in ps that replace limits of the scan arrivals in
+# scripts/check_clocks.tcl, such as SCAN_LIMITS='scan_en/flop/ss 1200'
+SCAN_LIMITS     ?=
+
+CLOCK_CHECK = DB_FILE=$(1) OUT_DIR=$(2) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) SCAN_LIMITS='$(3)' NUM_CORES=4 \
   $(LAYOUT_TOOL) -exit scripts/check_clocks.tcl > $(2)/clocks.log 2>&1
 
 check-clocks: $(CLOCK_CHECK_DB)
 	@mkdir -p $(CLOCK_CHECK_DIR)
-	@$(call CLOCK_CHECK,$(CLOCK_CHECK_DB),$(CLOCK_CHECK_DIR)); status=$$?; \
+	@$(call CLOCK_CHECK,$(CLOCK_CHECK_DB),$(CLOCK_CHECK_DIR),$(SCAN_LIMITS)); status=$$?; \
 	  grep -E '^(PASS|FAIL|INFO|check_clocks)|^Error' $(CLOCK_CHECK_DIR)/clocks.log; \
 	  if [ $$status -ne 0 ]; then echo "check-clocks: exit $$status, see $(CLOCK_CHECK_DIR)/clocks.log"; fi; \
 	  exit $$status
 
-# Each damaged copy of the database must fail on every item listed for it.
-# The copies take about 230 MB each.
+# Limits of 100 ps, under any arrival that scan_en or scan_mode can have here
+SCAN_CASE_ITEMS  := scan_en/flop/ss scan_en/flop/ff scan_en/gate/ss scan_en/gate/ff scan_mode/ss scan_mode/ff
+SCAN_CASE_LIMITS := $(foreach item,$(SCAN_CASE_ITEMS),$(item) 100)
+
+# Each damaged copy of the database must fail on every item listed for it,
+# and the undamaged one on every scan arrival under SCAN_CASE_LIMITS. The
+# copies take about 230 MB each.
 check-clocks-cases: $(CLOCK_CHECK_DB)
 	@mkdir -p $(CLOCK_CASE_DIR)
 	@SOURCE_DB=$(CLOCK_CHECK_DB) CASE_DIR=$(CLOCK_CASE_DIR) \
 	  $(LAYOUT_TOOL) -exit tests/cases/damage_clocks.tcl > $(CLOCK_CASE_DIR)/damage.log 2>&1 \
 	  || { tail -20 $(CLOCK_CASE_DIR)/damage.log; exit 1; }
+	@echo "scan_limits $(SCAN_CASE_ITEMS)" >> $(CLOCK_CASE_DIR)/cases.txt
 	@failed=0; \
 	while read -r name items; do \
 	  mkdir -p $(CLOCK_CASE_DIR)/$$name; \
-	  $(call CLOCK_CHECK,$(CLOCK_CASE_DIR)/$$name.odb,$(CLOCK_CASE_DIR)/$$name) < /dev/null; status=$$?; \
+	  if [ $$name = scan_limits ]; then \
+	    $(call CLOCK_CHECK,$(CLOCK_CHECK_DB),$(CLOCK_CASE_DIR)/$$name,$(SCAN_CASE_LIMITS)) < /dev/null; status=$$?; \
+	  else \
+	    $(call CLOCK_CHECK,$(CLOCK_CASE_DIR)/$$name.odb,$(CLOCK_CASE_DIR)/$$name,$(SCAN_LIMITS)) < /dev/null; status=$$?; \
+	  fi; \
 	  for item in $$items; do \
 	    if [ $$status -eq 1 ] && grep -qE "^FAIL +$$item " $(CLOCK_CASE_DIR)/$$name/clocks.log; then \
 	      echo "caught  $$name: $$(grep -m1 -E "^FAIL +$$item " $(CLOCK_CASE_DIR)/$$name/clocks.log)"; \
@@ -103,24 +117,6 @@ check-clocks-cases: $(CLOCK_CHECK_DB)
 	  done; \
 	done < $(CLOCK_CASE_DIR)/cases.txt; \
 	exit $$failed
-
-# ------------------------------------------------------------------------------
-# Scan enable timing
-# ------------------------------------------------------------------------------
-
-SCAN_ENABLE_DB  ?= $(FLOW_DIR)/9_recover.odb
-SCAN_ENABLE_DIR ?= $(CHECK_DIR)/scan_enable
-
-# Both modes hold scan_en constant, so its delays are reported for the test
-# program rather than timed. There is no limit, and only an item that can't
-# be measured fails.
-report-scan-enable: $(SCAN_ENABLE_DB)
-	@mkdir -p $(SCAN_ENABLE_DIR)
-	@DB_FILE=$(SCAN_ENABLE_DB) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) NUM_CORES=4 \
-	  $(LAYOUT_TOOL) -threads 4 -exit scripts/scan_enable.tcl > $(SCAN_ENABLE_DIR)/scan_enable.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|INFO|scan_enable)|^Error' $(SCAN_ENABLE_DIR)/scan_enable.log; \
-	  if [ $$status -ne 0 ]; then echo "report-scan-enable: exit $$status, see $(SCAN_ENABLE_DIR)/scan_enable.log"; fi; \
-	  exit $$status
 
 # ------------------------------------------------------------------------------
 # Hold repair account

@@ -36,12 +36,16 @@ proc input_net {inst} {
 }
 
 # Cells of the clock trees are kept from repair, so the mark is lifted for
-# the swap and put back after it
+# the swap and put back after it. A refused swap only warns, so it is caught
+# here to avoid writing an undamaged copy.
 proc swap_master {inst master} {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $inst swapMaster $master
   $inst setDoNotTouch $kept
+  if {[[$inst getMaster] getName] ne [$master getName]} {
+    error "damage: [$inst getName] can't take [$master getName]"
+  }
 }
 
 set srams {}
@@ -56,7 +60,10 @@ set sram_net   [$sram_clock getNet]
 # SRAM branch buffer swapped to a weak cell
 # ------------------------------------------------------------------------------
 
-set leaf   [driver $sram_net]
+# The SRAM pin sits behind its bank's clock gate, so the buffer that drives
+# the gate is swapped
+set leaf [driver $sram_net]
+if {[string match ICG* [[$leaf getMaster] getName]]} { set leaf [driver [[$leaf findITerm CLK] getNet]] }
 set strong [$leaf getMaster]
 swap_master $leaf $weak_buffer
 write_case sram_weak_buffer sram_lead/ff
@@ -105,6 +112,25 @@ set strong [$busiest getMaster]
 swap_master $busiest $weak_buffer
 write_case clock_buffer_weak "clock_slew/func/ss clock_slew/shift/ss"
 swap_master $busiest $strong
+
+# ------------------------------------------------------------------------------
+# Scan enable of a flop and a clock gate, and every scan_mode load, left open
+# ------------------------------------------------------------------------------
+
+set scan_flop ""
+set clock_gate ""
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$scan_flop eq "" && [string match SDF* $master]} { set scan_flop $inst }
+  if {$clock_gate eq "" && [string match ICG* $master]} { set clock_gate $inst }
+}
+if {$scan_flop eq "" || $clock_gate eq ""} { error "damage: no scan flop or clock gate found" }
+set open_pins [list [$scan_flop findITerm SE] [$clock_gate findITerm SE]]
+lappend open_pins {*}[[[$block findBTerm scan_mode] getNet] getITerms]
+set open_nets [lmap iterm $open_pins { $iterm getNet }]
+foreach iterm $open_pins { $iterm disconnect }
+write_case scan_pins_open "scan_en/flop/ss scan_en/flop/ff scan_en/gate/ss scan_en/gate/ff scan_mode/ss scan_mode/ff"
+foreach iterm $open_pins net $open_nets { $iterm connect $net }
 
 # ------------------------------------------------------------------------------
 # Register clock pin left open
