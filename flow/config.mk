@@ -43,7 +43,7 @@ export CTS_HOLD_MARGIN  = 8
 
 # Lag in ps of the SRAM write data registers behind the SRAM clock pins at FF,
 # placement estimate, derived in the block specification, clock structure
-export WRITE_DATA_LAG   = 55
+export WRITE_DATA_LAG   = 45
 # Lag in ps of the hclk configuration stages behind the shadow stage at FF,
 # placement estimate
 export CONFIG_HCLK_LAG  = 22

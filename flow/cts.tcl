@@ -127,7 +127,7 @@ balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R {hc
 
 # Write data registers after the SRAM pins, block specification, clock
 # structure
-delay_write_data $::env(WRITE_DATA_LAG) BUFx4f_ASAP7_75t_R 4
+delay_write_data $::env(WRITE_DATA_LAG) BUFx12f_ASAP7_75t_R BUFx4f_ASAP7_75t_R 4
 report_sram_clock
 
 # Scan order follows the finished tree, so that neighbours on a chain share

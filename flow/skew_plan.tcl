@@ -49,38 +49,45 @@ proc sram_pins_mean {corner} {
 
 # The SRAM write data registers take their clock behind a delay of their
 # own on each leaf of the tree, so that they launch later than the SRAM
-# pins capture by what the SRAM's hold needs. One stage is added on every
-# leaf at a time until the mean lag at FF reaches the plan's figure.
-proc delay_write_data {lag_ff buffer stages} {
+# pins capture by what the SRAM's hold needs. A strong buffer drives the
+# registers of each leaf, so that their clock slew stays that of a leaf,
+# and lighter stages go ahead of it one at a time until the mean lag at FF
+# reaches the plan's figure.
+proc delay_write_data {lag_ff driver stage stages} {
+  set block [ord::get_db_block]
   set insts [sram_pin_registers wd_in]
   if {[llength $insts] == 0} { error "skew_plan: no register drives an SRAM wd_in pin" }
   set leaves {}
   foreach inst $insts {
-    set clock_pin [[[ord::get_db_block] findInst $inst] findITerm CLK]
+    set clock_pin [[$block findInst $inst] findITerm CLK]
     dict lappend leaves [[$clock_pin getNet] getName] "$inst/CLK"
   }
   set lag [expr {[registers_mean $insts ff] - [sram_pins_mean ff]}]
   puts [format "write data registers: %d on %d leaves, lag at FF %.1f ps, plan %.1f ps" \
     [llength $insts] [dict size $leaves] $lag $lag_ff]
-  set nets [dict keys $leaves]
+
+  # Each leaf's chain is followed by its first cell
+  set heads {}
   set added 0
   while {$lag < $lag_ff && $added < $stages} {
-    set next {}
-    foreach net $nets {
-      if {$added == 0} {
-        insert_buffer -buffer_cell $buffer -load_pins [get_pins [dict get $leaves $net]] \
+    if {$added == 0} {
+      dict for {net pins} $leaves {
+        insert_buffer -buffer_cell $driver -load_pins [get_pins $pins] \
           -buffer_name write_data_delay -net_name write_data_delay
-      } else {
-        insert_buffer -buffer_cell $buffer -net $net -buffer_name write_data_delay -net_name write_data_delay
+        set first [lindex $pins 0]
+        lappend heads [[[[$block findInst [file dirname $first]] findITerm CLK] getNet] getFirstOutput]
       }
+    } else {
+      set next {}
+      foreach head $heads {
+        set head_inst [$head getInst]
+        insert_buffer -buffer_cell $stage -load_pins [get_pins [$head_inst getName]/A] \
+          -buffer_name write_data_delay -net_name write_data_delay
+        lappend next [[[$head_inst findITerm A] getNet] getFirstOutput]
+      }
+      set heads $next
     }
     estimate_parasitics -placement
-    # The new nets are those that now reach the registers
-    set nets {}
-    foreach inst $insts {
-      set net [[[[ord::get_db_block] findInst $inst] findITerm CLK] getNet]
-      if {[$net getName] ni $nets} { lappend nets [$net getName] }
-    }
     incr added
     set lag [expr {[registers_mean $insts ff] - [sram_pins_mean ff]}]
     puts [format "write data registers: stage %d, lag at FF %.1f ps, at SS %.1f ps" \
