@@ -20,12 +20,12 @@ set lead_most   50.0
 # 1.3 on its final and recovered database, rounded up to 10 ps. SCAN_LIMITS
 # overrides any of them, as pairs of item and limit.
 set scan_limits {
-  scan_en/flop/ss   1250
-  scan_en/flop/ff    600
-  scan_en/gate/ss   1190
-  scan_en/gate/ff    570
-  scan_mode/ss      1030
-  scan_mode/ff       490
+  scan_en/flop/ss   1120
+  scan_en/flop/ff    560
+  scan_en/gate/ss   1060
+  scan_en/gate/ff    530
+  scan_mode/ss      1100
+  scan_mode/ff       520
 }
 
 set items {registers}
