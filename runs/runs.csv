@@ -81,3 +81,16 @@ S31,signoff_drc,,,,,0,,1fc6069
 C9,ci,,,,,0,,650670d
 S32,signoff_release,18.1,0,2.5,0,0,11854,650670d
 C10,ci,,,,,0,,62ad71d
+R29,eco,14.4,0,5.3,,,,
+R30,eco,13.8,0,5.3,,,,5ea2209
+R31,eco,13.8,0,5.2,,,,
+R32,eco,13.8,0,5.3,,,,6811aa6
+R33,final,13.8,0,5.3,0,0,11708,8cd6edb
+S33,signoff,19.2,0,2.2,0,0,11708,8cd6edb
+S34,signoff,16.4,0,2.2,0,0,11708,8cd6edb
+R35,eco,19.3,0,6.0,,,,c1c302b
+R36,final,19.3,0,6.0,0,0,11722,3fbd607
+S35,signoff,26.1,0,1.4,0,0,11722,3fbd607
+S36,signoff,17.4,0,1.4,0,0,11722,3fbd607
+I4,power_idle,,,,,,,3fbd607
+I5,power_idle,,,,,,,3fbd607
