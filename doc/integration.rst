@@ -17,15 +17,16 @@ resets and scan pins are on the bottom edge. The block runs one sweep after
 each hop of sounding packets and then idles, with every group of registers
 that carries data behind a closed clock gate (section 7.1).
 
-The figures below are those of release 1.2, database R28 (commit 1fc6069).
-Run S29 of the sign-off command checks its final database, and run S30 its
+The figures below are those of release 1.3, database R36 (commit 3fbd607).
+Run S35 of the sign-off command checks its final database, and run S36 its
 leakage-recovered database. Recovery swaps threshold flavours only, so
 cells, places and wires are the same in both. The hand-off views are
-written from the recovered database. Figures marked R28 were read or
-measured on that database in the signed-off ``make signoff`` call. Figures
-marked R18 are those of release 1.1 (commit 6f3b12b) and were not measured
-again on R28: the outline, pins and macros are the same in both, and the
-read-back of the hand-off views and the feed points were not run on R28.
+written from the recovered database and read back in the same call.
+Figures marked R36 were read or measured on that database in the
+signed-off ``make signoff`` call. Figures marked R18 are those of release
+1.1 (commit 6f3b12b) and were not measured again: the outline, pins, macros,
+grid and feed point script are the same, and the feed points were not run
+on R36. Release 1.2 was database R28 of commit 1fc6069.
 Release 1.0 was database R13 of commit c60a40e, and its figures stand in
 these notes as of commit 20cdcd8.
 
@@ -162,19 +163,20 @@ asserted at power-on. The release needs no timing relation to either clock.
 
 The insertion delays of the register trees are given in the table below,
 from the clock pin to every register clock pin, the lockup latches included
-(R28, clock check on the final database, with equal figures on the
+(R36, clock check on the final database, with equal figures on the
 recovered database). Each arrival is taken midway between early and late,
 so the figures can differ by a few picoseconds from the Liberty models.
 Of the core_clk registers 13,304 sit behind clock gates, and of the hclk
-registers 865.
+registers 865. The latest core_clk registers are the SRAM write data
+registers, which are clocked late on purpose (section 4.4).
 
 ========== ====== ========= ========== ========== ========== =========
 Clock      Corner Registers Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========= ========== ========== ========== =========
-core_clk   SS     13,535    311.6      326.4      334.8      23.3
-core_clk   FF     13,535    168.0      181.3      188.1      20.0
-hclk       SS     1,033     309.2      336.7      356.5      47.3
-hclk       FF     1,033     174.6      188.8      192.5      17.9
+core_clk   SS     13,535    311.0      328.6      379.2      68.2
+core_clk   FF     13,535    166.9      182.4      209.9      43.0
+hclk       SS     1,033     321.1      348.9      355.9      34.8
+hclk       FF     1,033     181.8      195.0      202.0      20.1
 ========== ====== ========= ========== ========== ========== =========
 
 The SoC balances ``core_clk`` at the block's pin against the channel
@@ -188,18 +190,47 @@ The 16 SRAMs are clocked from a branch of their own, tapped from
 ``core_clk`` next to its pin and ending at a clock gate beside each macro,
 which passes an edge only when the bank is read or written. The pins behind
 the gates must be reached 0 to 50 ps before the mean arrival at the 64 lane
-input registers. The figures are given in the table below (R28, same clock
+input registers. The figures are given in the table below (R36, same clock
 check on the final and the recovered database).
 
 ====== ====================== ====================== ==================
 Corner SRAM clock pins (ps)   Lane input mean (ps)   Lead (ps)
 ====== ====================== ====================== ==================
-SS     289.4 to 294.4         326.8                  32.4 to 37.4
-FF     155.7 to 160.0         182.7                  22.7 to 27.0
+SS     287.9 to 293.4         326.0                  32.5 to 38.0
+FF     154.7 to 158.9         181.9                  23.1 to 27.2
 ====== ====================== ====================== ==================
 
 The branch and the lead lie inside the block and need nothing from the SoC.
 They rest on the typical-only SRAM view and are estimates.
+
+4.4 Clock arrival by sink group
+-------------------------------
+
+The clock tree is built to the skew plan of the block specification,
+section 9.7. The arrival of each group of sinks against the mean of the 231
+free ``core_clk`` registers (322.1 ps at SS, 170.1 ps at FF) is given in the
+table below (R36, ``make report-clock-groups`` on the recovered database,
+extracted). These arrivals lie inside the block. They are given because the
+hold figures of the views rest on them.
+
+=========================================== ===== ============ ============
+Group                                       Sinks SS mean (ps) FF mean (ps)
+=========================================== ===== ============ ============
+Free ``core_clk`` registers                 231   0.0          0.0
+SRAM clock pins                             16    -32.0        -13.4
+SRAM write data registers                   1,024 +49.9        +35.9
+Behind the CSI input gate                   139   -0.4         +1.6
+Behind the ratio pipeline gate              1,210 +0.6         +5.6
+Behind the write path gate, other           336   +2.4         +10.2
+Behind the read scheduler gate              1,074 +5.4         +12.6
+Behind the sweep gate                       7,536 +3.0         +12.1
+Behind the result data gate                 129   -2.3         -1.4
+Behind the read-back buffer gate            1,280 +3.6         +8.4
+Shadow and active configuration sets        576   +4.2, +5.1   +7.9, +6.4
+Free hclk registers                         168   +3.1         +13.6
+hclk staging set                            288   +32.7        +20.5
+hclk committed set and set in flight        577   +28.6, +33.2 +30.6, +30.2
+=========================================== ===== ============ ============
 
 5 Port timing budgets
 =====================
@@ -293,36 +324,66 @@ cycles are applied at the shift frequency. With ``scan_mode`` at 1 the reset
 synchronizers pass their pins straight through, so the pattern generator
 controls the reset of the control flops.
 
-6.3 Scan enable timing
-----------------------
+6.3 Scan enable and scan mode timing
+------------------------------------
 
-Both signed-off modes hold ``scan_en`` constant, so neither the sign-off nor
-the Liberty models time it. Its delays from the pin are given in the table
-below (R28, scan enable report on the recovered database, with extracted
-parasitics, the BUFx2 driver of the port budgets and 5% OCV). The figures
-are the same in mode func and mode shift, since ``scan_en`` reaches the
-14,532 scan flops and 28 clock gates through a buffer tree only.
+Both signed-off modes hold ``scan_en`` and ``scan_mode`` constant, so neither
+the sign-off nor the Liberty models time a change of either. The clock check
+(``make check-clocks``) lifts the case in the shift mode's constraints and
+gives both pins a zero input delay on ``core_clk``. An arrival is therefore
+the delay from a change at the pin, driven by the BUFx2 of the port budgets,
+counted from the instant of the clock edge at the clock pins, with extracted
+parasitics and 5% OCV. The latest arrivals are given in the table below
+with the check's limits in parentheses (R36, recovered database; on the
+final database ``scan_en`` is equal within 0.1 ps and ``scan_mode`` arrives
+by up to 75 ps earlier, since the recovery swaps cells on its paths). The check fails where an arrival exceeds
+its limit or can't be measured.
 
-====== ================= ================= ================= ================= =================
-Corner Latest at a scan  Earliest at a     Latest at a clock Settle before an  Hold after an
-       flop (ps)         scan flop (ps)    gate (ps)         edge (ps)         edge (ps)
-====== ================= ================= ================= ================= =================
-SS     1,239.9           74.1              1,187.8           1,169.8           320.6
-FF     596.5             37.5              572.2             580.2             179.9
-====== ================= ================= ================= ================= =================
+====== ================== ================== ================== ================
+Corner ``scan_en`` at a   ``scan_en`` at a   ``scan_mode`` (ps) Earliest
+       scan flop (ps)     clock gate (ps)                       ``scan_en`` (ps)
+====== ================== ================== ================== ================
+SS     1,115.1 (1,120)    1,057.7 (1,060)    1,094.0 (1,100)    75.5
+FF     551.2 (560)        526.0 (530)        516.8 (520)        38.1
+====== ================== ================== ================== ================
 
-The last two columns are taken against the active edge of both shift clocks
-at their pins, and count the clock insertion delay, the setup or hold time
-and the shift mode's uncertainty. The latest arrival is at a read address
-register of the history buffer, in the SRAM band. After ``scan_en`` changes
-at its pin, the test program must wait at least 1.24 ns before the next
-capture or shift edge, which is the latest arrival at SS and 0.07 ns more
-than the setup check asks. ``scan_en`` must not change within 0.33 ns after
-an active edge. A change at the falling edge of the 10 ns shift clocks meets
-both, with 3.76 ns to spare before the next edge and 4.68 ns after the
-last. In release 1.1 (R18) the latest arrival was 0.90 ns; the tree to the
-28 gates and the flops now behind them was built anew and was not sized
-for this delay, which no check bounds.
+``scan_en`` reaches 14,532 scan flops, the 28 clock gates and the data pin
+of ``u_result.record_changed_q``, through a buffer tree only. It arrives
+last at a decode address register of the history buffer and at the clock
+gate of SRAM bank 4. ``scan_mode`` reaches 1,026 registers and 27 clock
+gates, through the reset synchronizer bypass among others, and arrives last
+at the AHB read data register.
+
+The times that the test program must keep around the active clock edges are
+given in the table below. The lead is counted before the first edge after a
+change and the hold after the last edge before it, both at the block's clock
+pin. They include the clock insertion delay and each pin's setup or hold
+time, but no clock uncertainty (75 ps of setup and 8 ps of hold in shift
+mode come on top).
+
+======================================= ======== ========= ========= ========= =========
+Change                                  Clock    SS lead   SS hold   FF lead   FF hold
+                                                 (ps)      (ps)      (ps)      (ps)
+======================================= ======== ========= ========= ========= =========
+``scan_en`` falls (shift to capture)    core_clk 896.6     289.6     448.6     160.6
+``scan_en`` falls (shift to capture)    hclk     643.8     313.1     313.5     182.0
+``scan_en`` rises (capture to shift)    core_clk 966.0     258.1     458.5     148.4
+``scan_en`` rises (capture to shift)    hclk     649.1     285.5     318.4     170.8
+``scan_mode``, either edge              core_clk 396.3     216.6     192.0     120.7
+``scan_mode``, either edge              hclk     831.0     269.1     365.1     155.6
+======================================= ======== ========= ========= ========= =========
+
+The ``core_clk`` leads are set by the clock gates of the SRAM banks, whose
+test enable needs up to 123 ps of setup at SS, and the hclk leads by the
+gate of the committed configuration set. Each figure is the larger of the
+final and the recovered database. At SS the last shift edge and the first
+capture edge of ``core_clk`` must be at least 1.19 ns apart, which is 1.60
+functional periods, so ``scan_en`` can't change between a shift edge and a
+capture edge one functional period later. A change at the falling edge of
+the 10 ns shift clocks meets every figure, with 3.96 ns to spare before the
+next edge (75 ps of uncertainty included) and 4.68 ns after the last. In
+release 1.2 the latest arrival at a scan flop was 1.24 ns and in release
+1.1 0.90 ns.
 
 7 Power
 =======
@@ -333,61 +394,67 @@ for this delay, which no check bounds.
 The block has one always-on supply on the nets VDD and VSS, with no power
 switch, isolation or retention. Its power at TT is given in the table below,
 on the testbench's workload run, which streams packets at full rate (the
-sign-off command's power check, runs S29 and S30), and in idle (the
-project's ``make power-idle`` on R28's final netlist, over 20.5 us of the
-idle testbench with every port idle and both clocks running). Each figure
-includes 16 x 4 mW for the SRAMs where marked, the estimate that the IR
-analysis takes, and the SRAMs' own Liberty power everywhere.
+sign-off command's power check, runs S35 and S36), and in idle (the
+project's ``make power-idle`` on R36's final and recovered netlists, runs I4
+and I5, over 20.5 us of the idle testbench with every port idle and both
+clocks running). Each figure includes 16 x 4 mW for the SRAMs where marked,
+the estimate that the IR analysis takes, and the SRAMs' own Liberty power
+everywhere.
 
-================================= ============ ============ ============
-Figure                            Workload     Workload     Idle
-                                  final (mW)   recovered    final (mW)
-                                               (mW)
-================================= ============ ============ ============
-Total with the IR estimate        105.1        104.9        67.4
-Total without it                  41.1         40.9         3.41
-SRAM clock pins                   3.16                      0
-Clock tree and gates              6.60                      0.77
-Registers                         18.31                     0.46
-Combinational logic               10.85                     0.00
-Leakage                           2.15         2.12         2.18
-================================= ============ ============ ============
+================================= ============ ============ ============ ============
+Figure                            Workload     Workload     Idle         Idle
+                                  final (mW)   recovered    final (mW)   recovered
+                                               (mW)                      (mW)
+================================= ============ ============ ============ ============
+Total with the IR estimate        105.7        105.4        67.4         67.4
+Total without it                  41.7         41.4         3.43         3.37
+SRAM clock pins                   3.16         3.16         0            0
+Clock tree and gates              7.11         7.11         0.77         0.77
+Registers                         18.32        18.29        0.46         0.46
+Combinational logic               10.89        10.69        0.00         0.00
+Leakage                           2.16         2.12         2.20         2.14
+================================= ============ ============ ============ ============
+
+The clock tree's figure counts the 84 delay buffers of the write data
+registers (block specification, section 9.7), which take 0.9 mW of it on
+the workload and nothing in idle, where the write path's gate is closed.
 
 In idle, core_clk still runs from its pin through the top of the register
 tree to the 28 clock gates, all closed, and at the 231 of its 13,535
-flops that stay on the free clock (R28, clock check): the CSI ready logic, packet framing and slot-valid bits, the write
+flops that stay on the free clock (R36, clock check): the CSI ready logic, packet framing and slot-valid bits, the write
 queue's occupancy, the SRAM and read strobes, the sweep start and read
 round control, the result stream's valid and ``record_done``, the gate
 enable registers and the reset and crossing synchronizers. Each of them has
 its next state set by a port, the hclk domain or a unit that changes while
 its own group idles (block specification, section 9.6). hclk runs at the
 168 of its 1,033 flops that no gate stops, the AHB-Lite slave and the
-crossings, whenever the host drives it. The 1.23 mW
-other than leakage is below the block's leakage of 2.18 mW at TT. Release
-1.1 took 68.9 mW in the same window (58.1 mW of it at the SRAM clock pins),
-as measured by the same script on its final netlist.
+crossings, whenever the host drives it. The 1.23 mW other than leakage is
+below the block's leakage of 2.20 mW at TT on the final database and of
+2.14 mW on the recovered one, and ``make signoff`` holds that target on
+both. Release 1.1 took 68.9 mW in the same window (58.1 mW of it at the
+SRAM clock pins), as measured by the same script on its final netlist.
 
 The leakage of the recovered database at each corner is given in the table
-below (R28, Vt-mix note of the hand-off).
+below (R36, Vt-mix note of the hand-off).
 
 ====== ================== ============ ============ ===========================
 Corner Conditions         Total (mW)   SRAMs (mW)   Run
 ====== ================== ============ ============ ===========================
-SS     0.63 V, 100 C      2.46         2.06         R28
-TT     0.70 V, 25 C       2.11         2.06         R28 (2.12 in S30)
-FF     0.77 V, 0 C        2.09         2.06         R28
+SS     0.63 V, 100 C      2.48         2.06         R36
+TT     0.70 V, 25 C       2.11         2.06         R36 (2.12 in S36)
+FF     0.77 V, 0 C        2.09         2.06         R36
 ====== ================== ============ ============ ===========================
 
 The SRAMs have only a typical view, so their 2.06 mW is the same at every
 corner and every power figure here is an estimate. The recovered database
-holds 3.9% SLVT, 20.6% LVT and 75.4% RVT of its 77,808 standard cells
-(R28, Vt-mix note), a count without the 16 SRAMs, within the SoC power
+holds 4.3% SLVT, 22.0% LVT and 73.7% RVT of its 76,041 standard cells
+(R36, Vt-mix note), a count without the 16 SRAMs, within the SoC power
 plan's SLVT at most 25% and RVT at least 35%.
 
 7.2 IR drop
 -----------
 
-The static IR drop is 1.16% of 0.7 V on the worst rail (runs S29 and S30),
+The static IR drop is 1.16% of 0.7 V on the worst rail (runs S35 and S36),
 against the block's limit of 3% on VDD and on VSS each. It is computed with
 4 mW for each SRAM, an estimate, and with only the feed points of section
 7.3 as ideal sources. That 3% is the block's share of the chip's allowance.
@@ -399,9 +466,9 @@ power plan must hold the sum.
 
 The block's grid ends in vertical M9 straps 1.6 um wide. The drop of
 section 7.2 holds only if the SoC grid lands on every strap at the points
-given in the table below (R18 and the sign-off configuration of runs S29
-and S30, 134 points on VDD and 123 on VSS; the grid and feed point script
-are unchanged in R28). The points lie at most 20 um
+given in the table below (R18 and the sign-off configuration of runs S35
+and S36, 134 points on VDD and 123 on VSS; the grid and feed point script
+are unchanged in R36). The points lie at most 20 um
 apart along each strap, with half a spacing left at each end of a strap
 piece.
 
@@ -446,8 +513,8 @@ only lowers the drop.
 ================
 
 The views handed off are listed in the table below. ``make handoff`` writes
-them into ``build/handoff`` from the recovered database of run R28, which
-run S30 signs off.
+them into ``build/handoff`` from the recovered database of run R36, which
+run S36 signs off.
 
 ============ ============================= ========================================== ======================================
 View         File                          Content                                    Use in the SoC
@@ -471,6 +538,35 @@ SDC          ``genzano_dve_func.sdc``,     constraints of the block for the func
 Vt-mix note  ``genzano_dve_vt_mix.rst``    final shares of SLVT, LVT and RVT          the SoC power plan
                                            instances, written by ``make handoff``
 ============ ============================= ========================================== ======================================
+
+``make signoff`` reads the views back after S36 (``make readback-views``).
+Besides the pins, notch, obstructions, feed points and port timing, it
+compares every input pin's capacitance in the SS and FF Liberty views with
+the block's port net at the same corner, wire and loads from the view's own
+SPEF: all 213 input pins agree within 0.0001 fF at both corners, against a
+tolerance of 0.01 fF. The sign-off run's extraction reads up to 0.38 fF more
+on one long input net (``hwdata[26]``).
+
+The Liberty views carry a minimum period and pulse width for both clock
+pins. The block's own figures, timed on the recovered database with the
+sign-off run's parasitics, are given in the table below beside them. The
+period covers setup between the clock's own registers, clock gates and
+SRAMs with the constraints' uncertainty, and leaves out the port paths. The
+pulse widths are at the block's clock pin, after the distortion of the tree.
+
+====== ======== ============ ============ ============ ============ ============== ==============
+Corner Clock    Least period View period  Least pulse  Least pulse  View pulse     View pulse
+                (ps)         (ps)         high (ps)    low (ps)     high (ps)      low (ps)
+====== ======== ============ ============ ============ ============ ============== ==============
+SS     core_clk 721.6        725.6        112.4        152.0        129.6 to 132.3 170.8 to 176.4
+SS     hclk     1,245.3      1,266.7      57.4         99.7         84.8 to 87.6   131.9 to 138.0
+FF     core_clk 413.0        414.1        52.5         70.9         59.4 to 65.6   79.9 to 90.8
+FF     hclk     626.2        635.4        34.3         42.3         45.1 to 51.2   59.9 to 71.0
+====== ======== ============ ============ ============ ============ ============== ==============
+
+The views' figures lie on the safe side of the block's. The SRAMs have no
+pulse width in their view, and their own least period of 157 ps is far
+under the clock's.
 
 9 Use of the views in the SoC
 =============================
@@ -529,13 +625,13 @@ The views and the figures above leave out or estimate the items below.
 * The GDS holds no SRAM layout. The sign-off's DRC and LVS took the SRAMs as
   black boxes at their LEF pins, and the SoC merges their layout.
 * The sign-off's DRC ran on a sample of 92 of the die's 459 windows in each
-  of runs S29 and S30, and on another draw of 92 on the recovered database
-  (run S31, seed 4). Release 1.1's three draws covered at least 182
+  of runs S35 and S36, and on another draw of 92 on the recovered database
+  (run S38, seed 5). Release 1.1's three draws covered at least 182
   distinct windows of R18. The other windows were not checked,
   and markers in the rules that stock blocks also break were not judged.
   ASAP7 has no LVS deck, so LVS traced metal and vias to the cell pins and
   extracted no devices.
-  The router's own report of R28 is clean.
+  The router's own report of R36 is clean.
 * The Liberty models cover the functional mode only. ``scan_en`` and
   ``scan_mode`` have no arcs, and the shift mode has no model (section 6.3).
   The models carry no power or leakage data, and the figures of section 7.1

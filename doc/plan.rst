@@ -770,6 +770,7 @@ tree is first delayed at its pin until its free registers lie within 4 ps of
 the core_clk ones, because shift mode times the paths between the two
 domains on one edge. A gated branch that still arrives more than 4 ps early
 is then delayed by buffers ahead of its gate. A late branch is reported.
+Two groups are balanced to a lag instead, as section 9.7 gives.
 
 9.5 Scan shift
 --------------
@@ -789,9 +790,10 @@ clock-to-output, about 37 ps at FF against 6 to 8 ps of hold time and 8 ps
 of uncertainty. The 5% derates apply to the part of the two clock paths that
 is not shared, so two neighbours whose paths part near the root lose up to
 20 ps more than two under one leaf. The chains are therefore stitched by
-location at placement, and once the trees are built each segment between
-lockup latches is walked again in the order of the tree (subtree by subtree,
-leaf by leaf). Each chain keeps its flops, its first and last flop and its
+location at placement, and once the trees are built and balanced, with the
+delay buffers of section 9.7 in place, each segment between lockup latches
+is walked again in the order of the tree (subtree by subtree, leaf by
+leaf). Each chain keeps its flops, its first and last flop and its
 lockup latches. A latch whose launching flop changes moves beside the new
 one and takes its leaf. A latch whose launching flop stays keeps its place
 and clock (5 of the 32 in release 1.1).
@@ -988,6 +990,76 @@ Leakage at TT, cells and SRAMs          2.19             2.2
 ======================================= ================ ==============
 
 
+9.7 Skew plan
+-------------
+
+Each group of clock sinks has a planned arrival against the mean of the free
+``core_clk`` registers (those behind no clock gate), given in the table
+below with the need that sets it. The 5% derates apply to every part of two
+clock paths that is not shared, so two sinks at about 180 ps of insertion at
+FF lose about 18 ps of hold to them, and a path between branches that part
+at a pin (the SRAM branch, or the other clock in shift mode) loses it on the
+whole insertion. The hold figures take the 8 ps uncertainty of the
+constraints and the margins of section 10.6. ``make report-clock-groups``
+gives the arrivals of the routed database, extracted.
+
+============================= ====================== ====================== ==========================================
+Group                         SS                     FF                     Set by
+============================= ====================== ====================== ==========================================
+Free ``core_clk`` registers   0                      0                      reference
+Gated ``core_clk`` branches   -4 to +15 ps           -4 to +15 ps           hold between branches, port budgets
+SRAM clock pins               0 to 50 ps before the  0 to 50 ps before the  read path setup, section 9.3
+                              lane input registers   lane input registers
+SRAM write data registers     after the SRAM pins    at least 41 ps after   hold at the SRAM data pins, section 10.3
+                              (about 1.7 times FF)   the SRAM pins
+hclk registers, free          not planned            not earlier than -4 ps shift mode crossings
+hclk staging branch           not planned            within 4 ps of the     hold between hclk branches
+                                                     free hclk registers
+hclk committed and transmit   not planned            at least 22 ps after   shift mode hold of the configuration
+stages                                               the shadow stage       crossing
+============================= ====================== ====================== ==========================================
+
+The gated ``core_clk`` branches are delayed by buffers ahead of their gate
+when they arrive over 4 ps before the free registers (section 9.4). A late
+branch is not moved up the tree, because that moved the mean of the core
+registers that the port budgets count from and took up to 49 ps of hold
+from the CSI inputs (trials R23 to R25). The read and sweep branches come
+out about 12 ps late at FF, which costs about a dozen hold buffers between
+them.
+
+The write data registers (the registers whose output reaches an SRAM
+``wd_in`` pin through buffers and inverters) launch into the SRAM's 50 ps
+hold. Their data path without delay cells is at least 45 ps at FF (37 to
+39 ps of clock-to-output of SDFHx1 and an inverter, release 1.2). The SRAM
+pin's late arrival is about 1.05 times its insertion of 158 ps plus 2 ps at
+the ``core_clk`` pin, and the register's early arrival 0.95 times its own,
+so the register must arrive at 199 ps or later to keep the tree's margin of
+8 ps: 41 ps after the SRAM pins. The lag is bounded from above by the hold
+into the registers' D pins from the write queue, which had at least 40 ps
+at the lag of release 1.2 (25 ps), and is far from the setup into the SRAM
+pins (263 ps of slack at SS). The flow finds the registers by query and
+puts one BUFx12f per clock leaf between the leaf and them, so that their
+clock slew stays that of a leaf (at most 60 ps at TT), and then one BUFx4f
+at a time ahead of it, until the lag reaches 45 ps at FF on the placement
+estimate: the 41 ps above and the 3 ps by which the estimate reads the lag
+higher than extraction (trial R30). Two stages reach 52.8 ps there (trial
+R35). A further stage adds 11 ps and moves the scan chain's crossings from
+the write queue into the write data registers into hold repair (R29).
+
+The configuration registers cross from hclk to ``core_clk`` between the
+transmit and the shadow stage. Functional mode bounds that crossing by one
+``core_clk`` period (540 ps of slack at SS), but shift mode times it on one
+edge. Its data path is at least 42 ps, and with 8 ps of hold time, the
+uncertainty, the tree's 8 ps margin and about 20 ps of derate and pin
+difference between the two clocks, the transmit stage must arrive about as
+late as the shadow stage after extraction. The global-route estimate read
+this crossing up to 10 ps worse than extraction (release 1.2: 279 buffers at
+global route, 4 needed on extracted wires), so the committed and transmit
+stages, found by the registers behind their gates, are balanced to the
+shadow stage plus 22 ps at FF on the placement estimate. The committed stage
+moves with the transmit stage, because it launches into it. Delaying it
+another 11 ps moved 240 hold ends to the staging to committed paths (R31).
+
 10 Budgets
 ==========
 
@@ -1044,6 +1116,13 @@ of about e - 38 ps before any delay cell. With the routed lead of 25 to
 29 ps at FF, a third of the 1,184 SRAM input pins (16 x (64 + 8 + 2)) takes
 one delay cell (372 in run R16). With a lead of 12.6 to 16.9 ps, as a trim
 buffer left it in run R13, they took 2,178.
+
+From release 1.2 the write data registers sit behind the write path's gate,
+which reaches them about when the bank gates reach the SRAM pins, and
+1,666 delay cells went into the SRAM write pins. Release 1.3 clocks them
+41 ps or more after the SRAM pins at FF (section 9.7), so the data pins
+take none and mainly the address and control pins keep delay cells (88 in
+trial R35).
 
 10.4 Sweep fill
 ---------------
