@@ -168,7 +168,13 @@ The own checks of the same call:
 
 .. code-block:: text
 
-{OWNCHECKS}
+   PASS readback-views (42 s)         capacitance/ss and /ff: 213 input pins, largest difference 0.000052 fF
+   PASS check-clocks-recovered        scan_en/flop/ss latest 1115.1 ps, limit 1120 ps; scan_mode/ss 1094.0 ps, limit 1100 ps
+   PASS power-idle-final              idle target met: 1.2285 mW other than leakage against 2.1969 mW of leakage
+   PASS power-idle-recovered          idle target met: 1.2275 mW other than leakage against 2.1436 mW of leakage
+   PASS report-hold                   555 hold buffers, bound 925; SRAM write pins 88, bound 372; core_clk 26, bound 30
+   PASS trace-compare                 15 of 15 runs match 6f3b12b at every port and time step
+   18 passed, 0 failed                (91.6 minutes)
 
 The hold buffers of the recovered database are given by group in the table
 below, 1.1 and 1.2 from their release records and 1.3 from the call.
