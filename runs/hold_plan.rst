@@ -176,6 +176,30 @@ The own checks of the same call:
    PASS trace-compare                 15 of 15 runs match 6f3b12b at every port and time step
    18 passed, 0 failed                (91.6 minutes)
 
+The bounds of ``make report-hold`` were seen to fail once on a lower bound:
+with ``HOLD_MAX_CORE=20`` on R30's recovered database (21 buffers) it printed
+``FAIL  bound  register to register, core_clk: 21 hold buffers, bound 20``
+and exited 1. The ``scan_en`` limits of ``make check-clocks`` failed with
+``SCAN_LIMITS='scan_en/flop/ss 1240'`` on R32 (1,243.4 ps), and R35's
+recovered database failed the limits set from R33 on ``scan_mode`` (1,094.0
+ps against 1,030 ps) before they were set from R35.
+
+A draw of DRC windows with seed 5 on the recovered database of the call
+(run S38, ``signoff run --only drc --seed 5``) passed, 3 of 3 items, no
+violation on its 92 windows.
+
+The sign-off command was then run with ``--release`` on the recovered
+configuration in a clone of commit be68c30 (3fbd607 with S35's and S36's
+record), on the call's build (run S37):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS genzano_dve_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``bash .ci/run`` in a fresh clone of 3718281 with an empty ``HOME`` passed
+(run C11, ``8 passed, 0 failed``, 1,013 s).
+
 The hold buffers of the recovered database are given by group in the table
 below, 1.1 and 1.2 from their release records and 1.3 from the call.
 

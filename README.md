@@ -10,60 +10,161 @@ an alpha-beta velocity tracker. One record per sweep leaves on a 64-bit
 AXI4-Stream, and a 32-bit AHB-Lite slave carries configuration and profile
 read-back. The block is built with `LANES` = 2 Doppler lanes.
 
-![Routed layout of run R28](doc/images/genzano_dve_route.png)
+![Routed layout of run R36](doc/images/genzano_dve_route.png)
 
-Release 1.2 is **signed off**: one `make signoff` call in a fresh clone of
-commit 1fc6069, with the lock reference present and an empty `build/`, ended
-in SIGNOFF PASS on the final database of run R28 and on its
-leakage-recovered database (runs S29 and S30), and every own check of that
-call passed. `--release` then passed on the recovered configuration (run
-S32). Release 1.2 gates the clocks that ran free in idle, and its idle power
-other than leakage, 1.23 mW at TT, lies below the block's leakage of
-2.18 mW. The hand-off views are written from the recovered database.
-Release 1.1 is rebuilt from commit 6f3b12b and release 1.0 from commit
-c60a40e, as their sections say.
+Release 1.3 is **signed off**: one `make signoff` call in a fresh clone of
+commit 3fbd607, with the lock reference present and an empty `build/`, ended
+in SIGNOFF PASS on the final database of run R36 and on its
+leakage-recovered database (runs S35 and S36), and every own check of that
+call passed, the hold buffer bounds, the idle power of both databases and
+the read-back of the views included. `--release` then passed on the
+recovered configuration (run S37). Release 1.3 builds the clock tree to a
+skew plan, which brings the hold buffers of the recovered database from
+2,411 in release 1.2 to 555, under the 925 of release 1.1. Its clock tree
+takes 7.6% more power than 1.2's, over the 5% that the plan allowed
+(section "Open in release 1.3"). Release 1.2 is rebuilt from commit
+1fc6069, 1.1 from 6f3b12b and 1.0 from c60a40e, as their sections say.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the signed-off runs. Runs S29 and S30 are one `make signoff` call in a
-fresh clone of commit 1fc6069 with the lock reference present: S29 judged
-the final database of run R28, S30 its leakage-recovered database, and the
-own checks in the table ran in the same call (record runs/idle_clocking.rst).
+of the signed-off runs. Runs S35 and S36 are one `make signoff` call in a
+fresh clone of commit 3fbd607 with the lock reference present: S35 judged
+the final database of run R36, S36 its leakage-recovered database, and the
+own checks in the table ran in the same call (record runs/hold_plan.rst).
 runs/runs.csv gives the commit that each run was made from.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +23.8 ps final, +18.1 ps recovered (func, SS) | S29, S30 (1fc6069) | met |
-| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +18.3 ps at SS, +2.5 ps at FF final; +2.5 ps at FF recovered, at an SRAM write pin | S29, S30 (1fc6069) | met, estimate |
-| Fabric clock | 400 MHz, 75 ps | included in the slack above | S29 (1fc6069) | met |
-| Scan shift | 100 MHz | setup +4.50 ns at SS, hold +2.5 ps at FF | S29 (1fc6069) | met |
-| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S29 (1fc6069) | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S29 (1fc6069) | met |
-| Router report | clean | 0 markers, and 0 in sign-off's routing check | R28, S29 (1fc6069) | met |
-| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S29 (1fc6069), goals | met |
-| Static IR drop | 3% per rail | 1.16% on VSS, 0.85% on VDD | S29 (1fc6069) | met, estimate |
-| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S29, S30 (1fc6069) | met |
-| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S29 (1fc6069) | met |
-| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 3.9%, RVT 75.4% of 77,808 standard cells | S30 (1fc6069), Vt mix | met |
-| Size | about 82,000 placed instances and 16 SRAMs | 77,808 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S29 (1fc6069), Y1 | two lanes, nearest to the target by the sizing rule |
-| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | R28 (1fc6069), floorplan check | met |
-| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S29 (1fc6069) | met |
-| Scan | 16 balanced chains | 16 chains of 908 and 909 flops with 32 lockup latches, flushed on the recovered netlist | S30 (1fc6069), scan flush | met |
-| SRAM clock branch | 0 to 50 ps before the lane registers | 32.4 to 37.4 ps (SS), 22.7 to 27.0 ps (FF), behind the bank gates | S30 (1fc6069), clock check | met, estimate |
-| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S29 and S30 and on another draw of 92 (S31); LVS clean | S29, S30, S31 (1fc6069) | met |
-| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 96.7% and 90% | S29 (1fc6069) | met |
-| Equivalence | final netlist equal to the RTL | 6 of 6 items pass, 1,669 of 44,928 points by 20,000 random cycles, scan off | S29 (1fc6069) | met |
-| Power | reported | 105.1 mW on the workload at TT, 69.3 mW of it in the SRAMs (64 mW the IR estimate), leakage 2.15 mW; 104.9 mW and 2.12 mW after recovery; 1.23 mW besides 2.18 mW of leakage in idle | S29, S30, I3 (1fc6069) | estimate |
+| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +26.1 ps final, +17.4 ps recovered (func, SS) | S35, S36 (3fbd607) | met |
+| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +19.0 ps at SS, +1.4 ps at FF final; +1.4 ps at FF recovered, at an SRAM address pin | S35, S36 (3fbd607) | met, estimate |
+| Fabric clock | 400 MHz, 75 ps | included in the slack above | S35 (3fbd607) | met |
+| Scan shift | 100 MHz | setup +4.48 ns at SS, hold +1.4 ps at FF | S35 (3fbd607) | met |
+| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S35 (3fbd607) | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S35 (3fbd607) | met |
+| Router report | clean | 0 markers, and 0 in sign-off's routing check | R36, S35 (3fbd607) | met |
+| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S35 (3fbd607), goals | met |
+| Static IR drop | 3% per rail | 1.16% on VSS, 0.90% on VDD | S35 (3fbd607) | met, estimate |
+| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S35, S36 (3fbd607) | met |
+| Clock slew at TT | 60 ps | 32.4 ps worst of 14,568 clock pins | S35, S36 (3fbd607) | met |
+| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S35 (3fbd607) | met |
+| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 4.3%, RVT 73.7% of 76,041 standard cells | S36 (3fbd607), Vt mix | met |
+| Size | about 82,000 placed instances and 16 SRAMs | 76,041 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S35 (3fbd607), Y1 | two lanes, nearest to the target by the sizing rule |
+| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | R36 (3fbd607), floorplan check | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S35 (3fbd607) | met |
+| Scan | 16 balanced chains | 16 chains with 32 lockup latches, flushed on the recovered netlist | S36 (3fbd607), scan flush | met |
+| SRAM clock branch | 0 to 50 ps before the lane registers | 32.5 to 38.0 ps (SS), 23.1 to 27.2 ps (FF), behind the bank gates | S36 (3fbd607), clock check | met, estimate |
+| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S35 and S36 and on another draw of 92 (S38); LVS clean | S35, S36, S38 (3fbd607) | met |
+| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 96.7% and 90% | S35 (3fbd607) | met |
+| Equivalence | final netlist equal to the RTL | 6 of 6 items pass: every output, register, clock, reset and SRAM input proved, scan off | S35 (3fbd607) | met |
+| Power | reported | 105.7 mW on the workload at TT, 69.3 mW of it in the SRAMs (64 mW the IR estimate), leakage 2.16 mW; 105.4 mW after recovery; 1.229 mW besides 2.197 mW of leakage in idle (1.228 mW besides 2.144 mW recovered) | S35, S36, I4, I5 (3fbd607) | estimate |
 
 Figures marked as estimates rest on the typical-only SRAM views; the worst
-hold path of both configurations ends at an SRAM write pin, so the hold
+hold path of both configurations ends at an SRAM address pin, so the hold
 figure is one. The size target names about 82,000 instances, and `LANES` is
 the sizing parameter: two lanes are the value nearest to it (78,911
 instances at trial synthesis against 98,289 at three), and the flow of
-release 1.2 places 77,808 cells. Release 1.0 placed 82,609 with the same
+release 1.3 places 76,041 cells. Release 1.0 placed 82,609 with the same
 function, 6,808 of the difference hold and repair buffers that release 1.1
 took out.
+
+## Release 1.3
+
+Release 1.3 is commit 3fbd607, the commit of the signed-off `make signoff`
+call (runs S35 and S36, flow run R36). The commits after it change documents
+and run records, and the grouping of the power report (commit 210bcb1, which
+counts the delay and balance buffers with the clock tree and leaves every
+total as it was). It changes the flow only, on the frozen RTL of release
+1.2: the RTL, outline, pins, macros, budgets, margins, uncertainties and the
+locked testbenches are those of 1.2. Its reason is the hold buffers of
+release 1.2 (2,411 against 925 in 1.1), which its clock gates had brought
+back.
+
+What changed from 1.2 (record runs/hold_plan.rst, block specification
+section 9.7, integration notes sections 4.4, 6.3, 7.1 and 8):
+
+* The clock tree is built to a skew plan. The SRAM write data registers,
+  found as the registers that drive an SRAM data pin through buffers and
+  inverters, take a BUFx12f per clock leaf and a BUFx4f ahead of it, so that
+  they launch at least 41 ps after the SRAM pins capture at FF (49.3 ps in
+  R36). The committed and transmit stages of the configuration registers,
+  found by the registers behind their gates, are balanced to the shadow
+  stage plus 22 ps at FF, so that the crossing that shift mode times on one
+  edge needs no hold buffers on the global-route estimate. The scan segments
+  are walked in tree order after these buffers are in.
+* `make report-hold` fails above release 1.1's counts in all (925), at the
+  SRAM write pins (372) and between core_clk registers (30);
+  `make report-hold-paths` gives the clock arrivals behind the buffers and
+  `make report-clock-groups` the arrival of each sink group.
+* `make signoff` measures the idle power on the recovered database as well
+  as on the final one, with the target on both, and reads the hand-off views
+  back from the recovered database of the same call, every input pin's
+  capacitance included.
+* `make check-clocks` bounds the arrival of `scan_en` at the scan flops and
+  clock gates and of `scan_mode`, and gives the lead and hold that the test
+  program needs around the clock edges.
+
+The table below compares the releases. 1.2's figures are R28's (S29 final,
+S30 recovered, idle I3), 1.3's are R36's (S35 final, S36 recovered, idle I4
+final and I5 recovered). Hold buffers are counted by `make report-hold` on
+the recovered database, arrivals by `make report-clock-groups` on the
+recovered database against the free core_clk registers, leakage by corner
+comes from the Vt-mix note, and power from the sign-off runs (workload) and
+`make power-idle` (idle), in mW at TT.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Hold buffers, CSI pads included | 2,411 | 555 |
+| SI within a chain segment | 46 | 62 |
+| `scan_in` ports | 54 | 50 |
+| CSI inputs | 120 | 78 |
+| SRAM write pins | 1,666 | 88 |
+| Register to register, core_clk | 321 | 26 |
+| Register to register, hclk | 193 | 250 |
+| AHB inputs | 11 | 1 |
+| Arrival at FF, SRAM clock pins | -13.7 ps | -13.4 ps |
+| Arrival at FF, SRAM write data registers | +13.1 ps | +35.9 ps |
+| Arrival at FF, gated core_clk branches, mean by gate | -2.2 to +11.9 ps | -1.4 to +12.6 ps |
+| Arrival at FF, configuration committed and transmit sets | +17.7, +18.1 ps | +30.6, +30.2 ps |
+| Arrival at FF, shadow and active sets | +7.2, +5.6 ps | +7.9, +6.4 ps |
+| Arrival at FF, free hclk registers | +12.7 ps | +13.6 ps |
+| Arrival at SS, SRAM clock pins / write data registers | -32.8 / +5.4 ps | -32.0 / +49.9 ps |
+| Arrival at SS, gated core_clk branches, mean by gate | -3.7 to +4.5 ps | -2.3 to +5.4 ps |
+| Clock power at TT, final (workload) | 6.60 mW | 7.11 mW |
+| Workload total at TT, final / recovered | 105.1 / 104.9 mW | 105.7 / 105.4 mW |
+| Idle at TT, other than leakage, final / recovered | 1.228 mW / not measured | 1.229 / 1.228 mW |
+| Idle at TT, leakage, final / recovered | 2.184 mW / not measured | 2.197 / 2.144 mW |
+| Leakage at SS after recovery, cells + SRAMs | 0.401 + 2.062 mW | 0.412 + 2.062 mW |
+| Leakage at TT after recovery, cells + SRAMs | 0.049 + 2.062 mW | 0.050 + 2.062 mW |
+| Leakage at FF after recovery, cells + SRAMs | 0.030 + 2.062 mW | 0.031 + 2.062 mW |
+| Vt mix after recovery, SLVT / LVT / RVT | 3.9% / 20.6% / 75.4% | 4.3% / 22.0% / 73.7% |
+| Placed standard cells (sign-off) | 77,808 | 76,041 |
+| Standard-cell area (sign-off) | 11,854.2 um2 | 11,722 um2 |
+| Worst setup at SS, func, final / recovered | +23.8 / +18.1 ps | +26.1 / +17.4 ps |
+| Worst setup at SS, shift, final / recovered | +4.50 / +4.50 ns | +4.48 / +4.48 ns |
+| Worst hold at FF, func, final / recovered | +2.5 / +2.5 ps | +1.4 / +1.4 ps |
+| Worst hold at FF, shift, final / recovered | +2.5 / +2.5 ps | +1.4 / +1.4 ps |
+| Latest `scan_en` arrival at a scan flop, SS / FF | 1,239.9 / 596.5 ps | 1,115.1 / 551.2 ps |
+| Latest `scan_mode` arrival, SS / FF | 1,055.4 / 504.4 ps | 1,094.0 / 516.8 ps |
+
+The hold buffers fall by 1,856 against 1.2 and by 370 against 1.1, within
+each of the three bounds. The clock tree gains 84 buffers, a BUFx12f and a
+BUFx4f at each of the 42 leaves that hold write data registers, and its
+power rises by 0.51 mW (7.6%), over the 5% that the plan allowed for a delay
+at a branch root; the workload's power rises by 0.6 mW with it. The leakage
+of the cells at SS after recovery rises by 11 uW (2.7%) and the SLVT share
+by 0.4 points: the setup repair after the tree took a different course
+(36,806 cells resized against 22,874 in R28, from the same first violations),
+which the recovery did not undo. Setup at SS keeps its sign-off pass in
+both modes on both databases, 0.7 ps less than 1.2 on the recovered one.
+Hold at FF stays at an SRAM pin, now an address pin, at +1.4 ps.
+
+The sign-off command was then run with `--release`, which allows nothing
+open, on the recovered configuration in a clone of commit be68c30
+(3fbd607 with S35's and S36's record): SIGNOFF PASS, 30 passed, record 19 of 19 (run S37). A draw of DRC
+windows with seed 5 on the recovered database (run S38) found no violation on its 92 windows (45,672 markers lie in the 14 rules that stock blocks also break, as before). CI
+passed from a fresh clone of 3718281 with an empty `HOME` (run C11, 8
+passed in 1,013 s); the commits after it add documents and run records.
 
 ## Release 1.2
 
@@ -149,6 +250,35 @@ draw of DRC windows with seed 4 on the recovered database (run S31) found
 no violation. CI passed from a fresh clone of 650670d with an empty `HOME`
 (run C9, 8 passed in 1,224 s), and again from a fresh clone of 62ad71d, the
 last commit before this record (run C10, 8 passed in 1,073 s).
+
+Open, or not judged, in release 1.2 (several closed or changed in 1.3):
+
+* The sign-off command's DRC ran on a sample of 92 of the die's 459
+  windows in each run (S29, S30, and S31 with another seed). The other
+  windows were not checked. The SRAMs have no layout in the GDS, so the
+  SoC's DRC and LVS must cover them.
+* The SRAMs have typical views only, so every figure through them (SRAM
+  path slack, the worst hold path at the SRAM write pins, the SRAM clock
+  lead, power and IR drop) is an estimate.
+* The sign-off command's power check takes its activity from the locked
+  testbench only, so the idle power is the project's own measurement, on
+  one run of the idle testbench, on the final netlist. The recovered
+  database's idle power was not measured.
+* Hold buffers rose from 925 to 2,411, 1,666 of them at the SRAM write
+  pins; the write path's branch was not delayed against the SRAM pins. The
+  gated core branches arrive 4 to 10 ps after the free registers at FF.
+* Two control mutants (93, 105) and one other (5) survive in the sign-off
+  command's draw, besides one set aside and one proved equivalent. None
+  changes an output at two lanes, and the bench at four lanes kills the two
+  in the write queue (runs/mutant_survivors.rst).
+* The equivalence proof holds scan off, and the scan flush leaves out logic
+  that only feeds D pins. The port traces against release 1.1 are two-state
+  and start from zero.
+* The hand-off views were not read back on R28 (`make readback-views`), and
+  the latest `scan_en` arrival rose from 0.90 to 1.24 ns at SS, which no
+  check bounds (integration notes, section 6.3).
+* Five lockup latches keep their place away from their launching flop, as
+  in release 1.1.
 
 ## Release 1.1
 
@@ -249,22 +379,35 @@ Open, or not judged, in release 1.1 (several closed or changed in 1.2):
   the branches were not balanced by hand. Five lockup latches whose
   launching flop stayed keep their place 83 to 136 um from it.
 
-## Open in release 1.2
+## Open in release 1.3
 
+* The clock tree's power at TT rose from 6.60 to 7.11 mW (7.6%) with the
+  84 delay buffers of the write data registers, over the 5% allowed for a
+  delay at a branch root, and the workload's power from 105.1 to 105.7 mW
+  with it. A clone of the write path's gate for the write data registers,
+  with one delay at its root, would cost a few buffers instead; it was not
+  built.
+* The leakage of the standard cells at SS after recovery rose from 0.401 to
+  0.412 mW and the SLVT share from 3.9% to 4.3%, from a different course of
+  the setup repair after the tree; both stay far inside the SoC power
+  plan's limits, and the cause was not traced beyond the repair's log.
+* The hclk register to register hold buffers rose from 193 to 250, most on
+  the committed to transmit crossing of the configuration registers, whose
+  two stages now sit behind one more buffer each; moving the committed
+  stage on moved the misses to its own inputs (trial R31). That group has no
+  bound.
+* The gated read and sweep branches still arrive about 12 ps after the free
+  core_clk registers at FF, which costs about ten hold buffers between them.
 * The sign-off command's DRC ran on a sample of 92 of the die's 459
-  windows in each run (S29, S30, and S31 with another seed). The other
+  windows in each run (S35, S36, and S38 with another seed). The other
   windows were not checked. The SRAMs have no layout in the GDS, so the
   SoC's DRC and LVS must cover them.
 * The SRAMs have typical views only, so every figure through them (SRAM
-  path slack, the worst hold path at the SRAM write pins, the SRAM clock
-  lead, power and IR drop) is an estimate.
+  path slack, the worst hold path at the SRAM pins, the SRAM clock lead, the
+  write data lag, power and IR drop) is an estimate.
 * The sign-off command's power check takes its activity from the locked
   testbench only, so the idle power is the project's own measurement, on
-  one run of the idle testbench, on the final netlist. The recovered
-  database's idle power was not measured.
-* Hold buffers rose from 925 to 2,411, 1,666 of them at the SRAM write
-  pins; the write path's branch was not delayed against the SRAM pins. The
-  gated core branches arrive 4 to 10 ps after the free registers at FF.
+  one run of the idle testbench, on the final and the recovered netlist.
 * Two control mutants (93, 105) and one other (5) survive in the sign-off
   command's draw, besides one set aside and one proved equivalent. None
   changes an output at two lanes, and the bench at four lanes kills the two
@@ -272,31 +415,35 @@ Open, or not judged, in release 1.1 (several closed or changed in 1.2):
 * The equivalence proof holds scan off, and the scan flush leaves out logic
   that only feeds D pins. The port traces against release 1.1 are two-state
   and start from zero.
-* The hand-off views were not read back on R28 (`make readback-views`), and
-  the latest `scan_en` arrival rose from 0.90 to 1.24 ns at SS, which no
-  check bounds (integration notes, section 6.3).
+* The clock check bounds clock slew by the constraints' 200 ps at SS and FF
+  only; the 60 ps limit at TT is the sign-off command's, which S33 failed
+  before the write data delay got a BUFx12f at each leaf.
 * Five lockup latches keep their place away from their launching flop, as
   in release 1.1.
 
 ## Status
 
-RTL freeze was declared at commit e8f2de4 and lifted once, for the idle
-clocking of release 1.2, with the idle power record as its reason. It is
-declared again at commit 1fc6069. The outline stays at W 266.706 um by
-H 166.590 um with a notch of 120.042 um by 66.690 um (core 35,494 um2), as
-the block specification section 7.1 states and the locked die-area goal
-holds. signoff/pending holds no row.
+RTL freeze was declared at commit e8f2de4, lifted once for the idle clocking
+of release 1.2 and declared again at commit 1fc6069; release 1.3 changed the
+flow only. The outline stays at W 266.706 um by H 166.590 um with a notch of
+120.042 um by 66.690 um (core 35,494 um2), as the block specification
+section 7.1 states and the locked die-area goal holds. signoff/pending holds
+no row.
 
 Closed: the specification, review table, interlock models, reference model,
 RTL at full size, testbench at two to five lanes, the idle testbench,
 constraints of both modes, every flow stage from synthesis to GDS with a
 clean router report, the leakage recovery, the hand-off views with the
-Vt-mix note, the project's own checks, releases 1.0 (S14 to S17) and 1.1
-(S24 to S28), and for release 1.2 the idle power of both releases by group,
-the SRAM and core clock gates with their review rows, and one `make
-signoff` call that signs off the final and the recovered database (S29,
-S30), with `--release` passing on the recovered configuration (S32). The
-testbench and reference model are locked, and no locked file changed.
+Vt-mix note, the project's own checks, releases 1.0 (S14 to S17), 1.1 (S24
+to S28) and 1.2 (S29 to S32), and for release 1.3 the diagnosis of the hold
+buffers on R28, the skew plan in the block specification and the tree built
+to it, hold buffers under release 1.1's counts in all, at the SRAM write
+pins and between core_clk registers, and one `make signoff` call that signs
+off the final and the recovered database (S35, S36) with the hold bounds,
+the idle power of both databases, the read-back of the views and the
+`scan_en` and `scan_mode` limits among its own checks, with `--release`
+passing on the recovered configuration (S37). The testbenches and reference
+model are locked, and no locked file changed.
 
 ## Own checks
 
@@ -311,17 +458,19 @@ fails where a figure can't be read.
 | `make scan-flush` | shift through all 16 chains of the scan-inserted netlist, chain lengths and balance |
 | `make xcheck` | four-state simulation from X, every control output known after reset |
 | `make check-floorplan` | outline, utilization on the notched core, keep-outs, pin sides and CSI order, macros, chains, layers, no signal wire in the notch |
-| `make check-clocks` | insertion delay and skew of both clocks, SRAM clock lead against its window, slew at every clock-tree pin, at SS and FF and in both modes |
+| `make check-clocks` | insertion delay and skew of both clocks, SRAM clock lead against its window, slew at every clock-tree pin, at SS and FF and in both modes; latest arrival of `scan_en` at the scan flops and clock gates and of `scan_mode` against limits, and the lead and hold that the test program needs around the clock edges |
 | `make check-flow` | SDC matches, constrained endpoints, slack in both modes at SS and FF, placement, supplies, routed nets, every marker of the router's report |
 | `make vt-mix` | instance share of each Vt flavour |
 | `make equiv` | equivalence of the last netlist of the flow with the RTL |
 | `make bench-lanes` | the twelve bench runs at three, four and five lanes |
-| `make report-hold` | hold buffers by repair call (from the stage logs) and by endpoint group, with area and leakage at SS (a report, not a check) |
-| `make power-idle` | idle power by group at TT on the final netlist, from the idle testbench's window; with `IDLE_TARGET=1` (as in `make signoff`) fails unless the power other than leakage is below the leakage |
+| `make report-hold` | hold buffers by repair call (from the stage logs) and by endpoint group, with area and leakage at SS; fails above release 1.1's counts in all (925), at the SRAM write pins (372) and between core_clk registers (30), each bound a make variable |
+| `make report-hold-paths` | for sampled hold buffers of each group, the clock arrivals at the launching and capturing pins at FF, the hold requirement and the data delay with and without the buffers (a report) |
+| `make report-clock-groups` | clock arrival of each sink group against the free core_clk registers at SS and FF, extracted (a report) |
+| `make power-idle` | idle power by group at TT on a sign-off run's netlist (`POWER_RUN`, final by default), from the idle testbench's window; with `IDLE_TARGET=1` (as in `make signoff`, on the final and the recovered database) fails unless the power other than leakage is below the leakage |
 | `make power-workload` | the sign-off command's workload power grouped the same way (a report) |
 | `make report-gates` | setup at SS and hold at FF at every clock gate's enable, extracted (a report) |
 | `make trace-compare` | every port of the RTL against release 1.1 (6f3b12b) at every time step, over every run of the locked and idle testbenches; `make trace-compare-selftest` shows it failing on perturbed traces |
-| `make readback-views` | the hand-off LEF and Liberty views read back: pins, notch, obstructions, feed points on pins, port timing against the block (not in `make signoff` or CI) |
+| `make readback-views` | the hand-off LEF and Liberty views read back: pins, notch, obstructions, feed points on pins, port timing against the block, every input pin's capacitance against the extracted port net at SS and FF, and the block's least period and pulse width per clock; in `make signoff`, and `make readback-views-cases` shows it failing on damaged Liberty copies |
 
 ## Documents
 
