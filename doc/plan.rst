@@ -1042,8 +1042,9 @@ puts one BUFx12f per clock leaf between the leaf and them, so that their
 clock slew stays that of a leaf (at most 60 ps at TT), and then one BUFx4f
 at a time ahead of it, until the lag reaches 45 ps at FF on the placement
 estimate: the 41 ps above and the 3 ps by which the estimate reads the lag
-higher than extraction (trial R30). Two stages reach 52.8 ps there (trial
-R35). A further stage adds 11 ps and moves the scan chain's crossings from
+higher than extraction (trial R30), rounded up. Two stages reach 52.8 ps
+there, and the signed-off database R36 lags 49.3 ps at FF and 81.9 ps at SS
+on extracted wires, with at least 12.0 ps of hold at every data pin. A further stage adds 11 ps and moves the scan chain's crossings from
 the write queue into the write data registers into hold repair (R29).
 
 The configuration registers cross from hclk to ``core_clk`` between the
