@@ -198,7 +198,8 @@ record), on the call's build (run S37):
    SIGNOFF PASS genzano_dve_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``bash .ci/run`` in a fresh clone of 3718281 with an empty ``HOME`` passed
-(run C11, ``8 passed, 0 failed``, 1,013 s).
+(run C11, ``8 passed, 0 failed``, 1,013 s), and again in a fresh clone of
+e7a3bce, which adds documents and run records (run C12, 8 passed, 991 s).
 
 The hold buffers of the recovered database are given by group in the table
 below, 1.1 and 1.2 from their release records and 1.3 from the call.

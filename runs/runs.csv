@@ -97,3 +97,4 @@ I5,power_idle,,,,,,,3fbd607
 S37,signoff_release,17.4,0,1.4,0,0,11722,be68c30
 S38,signoff_drc,,,,,0,,3fbd607
 C11,ci,,,,,0,,3718281
+C12,ci,,,,,0,,e7a3bce

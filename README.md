@@ -164,7 +164,9 @@ open, on the recovered configuration in a clone of commit be68c30
 (3fbd607 with S35's and S36's record): SIGNOFF PASS, 30 passed, record 19 of 19 (run S37). A draw of DRC
 windows with seed 5 on the recovered database (run S38) found no violation on its 92 windows (45,672 markers lie in the 14 rules that stock blocks also break, as before). CI
 passed from a fresh clone of 3718281 with an empty `HOME` (run C11, 8
-passed in 1,013 s); the commits after it add documents and run records.
+passed in 1,013 s), and again from a fresh clone of e7a3bce, the commit of
+this section (run C12, 8 passed in 991 s); the commits after it add
+documents and run records.
 
 ## Release 1.2
 
