@@ -102,9 +102,10 @@ proc free_means {branches} {
   return $means
 }
 
-# A gate's clock pin moves to another net; the net it leaves is returned
-proc move_clock_pin {gate net} {
-  set clock_pin [[[ord::get_db_block] findInst $gate] findITerm CLK]
+# A gate's clock pin, or another input pin of a clock cell, moves to another
+# net; the net it leaves is returned
+proc move_clock_pin {gate net {pin CLK}} {
+  set clock_pin [[[ord::get_db_block] findInst $gate] findITerm $pin]
   set left [$clock_pin getNet]
   $clock_pin disconnect
   $clock_pin connect $net
@@ -113,8 +114,8 @@ proc move_clock_pin {gate net} {
 }
 
 # Input net of the buffer that drives a gate's clock pin
-proc net_above {gate} {
-  set driver [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
+proc net_above {gate {pin CLK}} {
+  set driver [[[[ord::get_db_block] findInst $gate] findITerm $pin] getNet]
   set driver [$driver getFirstOutput]
   if {$driver eq "NULL"} { return NULL }
   set buffer [$driver getInst]
@@ -123,13 +124,70 @@ proc net_above {gate} {
 }
 
 # A buffer that was put ahead of a gate and not kept goes again
-proc remove_balance_buffer {gate} {
-  set net [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
+proc remove_balance_buffer {gate {pin CLK}} {
+  set net [[[[ord::get_db_block] findInst $gate] findITerm $pin] getNet]
   set buffer [[$net getFirstOutput] getInst]
-  move_clock_pin $gate [net_above $gate]
+  move_clock_pin $gate [net_above $gate $pin] $pin
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $net
   estimate_parasitics -placement
+}
+
+# Mean arrival at FF of some registers with each of some buffer cells put
+# ahead of a clock cell's input pin in turn, as a dict of cell and arrival
+proc stage_arrivals {inst pin pins cells name} {
+  set arrivals {}
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins "$inst/$pin"] \
+      -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    dict set arrivals $cell [lindex [mean_arrival $pins ff] 1]
+    remove_balance_buffer $inst $pin
+  }
+  return $arrivals
+}
+
+# The registers behind a clock cell are delayed a stage at a time, by a
+# buffer ahead of its input pin, of the cell of the list that brings them
+# closest to a target arrival at FF. With the policy "least", the target is
+# a floor, read to the nearest ps: the stage is the earliest arrival that
+# reaches it, or the latest while none does. With the policy "near", it is
+# the nearest arrival, taken only while that is nearer than the registers
+# already are. Each stage's trials are logged.
+proc delay_pin {inst pin pins target policy cells name} {
+  set after [lindex [mean_arrival $pins ff] 1]
+  set floor [expr {$target - 0.5}]
+  set added 0
+  while {$added < 4} {
+    if {$policy eq "least" && $after >= $floor} break
+    if {$policy eq "near" && abs($after - $target) <= 2.0} break
+    set arrivals [stage_arrivals $inst $pin $pins $cells $name]
+    set best ""
+    dict for {cell arrival} $arrivals {
+      if {$best eq ""} {
+        set best $cell
+        continue
+      }
+      set current [dict get $arrivals $best]
+      if {$policy eq "least"} {
+        if {$current < $floor ? $arrival > $current : ($arrival >= $floor && $arrival < $current)} {
+          set best $cell
+        }
+      } elseif {abs($arrival - $target) < abs($current - $target)} {
+        set best $cell
+      }
+    }
+    puts "$inst/$pin: trials [join [lmap {cell arrival} $arrivals {format {%s %.1f} [regsub {_ASAP7.*} $cell {}] $arrival}] {, }]"
+    set arrival [dict get $arrivals $best]
+    if {$policy eq "near" && abs($arrival - $target) >= abs($after - $target)} break
+    insert_buffer -buffer_cell $best -load_pins [get_pins "$inst/$pin"] \
+      -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+    set after [lindex [mean_arrival $pins ff] 1]
+    incr added
+    puts [format "%s/%s: stage %d %s, ff mean %.1f ps against %.1f" $inst $pin $added $best $after $target]
+  }
+  return [list $after $added]
 }
 
 # Shift mode times the paths between core_clk and hclk registers on one edge,
@@ -140,9 +198,11 @@ proc remove_balance_buffer {gate} {
 # Moving a late gate up the tree was tried in trials R23 to R25; it shifted
 # the mean arrival of the core registers, which the port budgets count from,
 # and took up to 49 ps off the CSI inputs' hold at SS.
-# A gate listed in lags is balanced instead to another gate's branch plus a
-# lag in ps, as a dict of gate name and {reference lag}.
-proc balance_gates {skip limit buffer delayed {lags {}}} {
+# A gate listed in lags is delayed instead to another gate's branch plus a
+# lag in ps, with a policy of delay_pin, as a dict of gate name and
+# {reference lag policy}. These gates come after the others, in the dict's
+# order, and take their stages from the cells listed.
+proc balance_gates {skip limit buffer delayed {lags {}} {cells {}}} {
   set branches [gate_branches $skip]
   set means [free_means $branches]
   set latest [tcl::mathfunc::max {*}[dict values $means]]
@@ -163,12 +223,8 @@ proc balance_gates {skip limit buffer delayed {lags {}}} {
   }
   dict for {gate pins} $branches {
     lassign [mean_arrival $pins ff] clock before count
-    if {$clock eq "" || ![dict exists $means $clock]} continue
+    if {$clock eq "" || ![dict exists $means $clock] || [dict exists $lags $gate]} continue
     set target [dict get $means $clock]
-    if {[dict exists $lags $gate]} {
-      lassign [dict get $lags $gate] reference lag
-      set target [expr {[lindex [mean_arrival [dict get $branches $reference] ff] 1] + $lag}]
-    }
     set after $before
     set added 0
     while {$target - $after > $limit && $added < 8} {
@@ -183,6 +239,18 @@ proc balance_gates {skip limit buffer delayed {lags {}}} {
       set after $arrival
       incr added
     }
+    puts [format "gate %-50s %-8s %5d registers  ff mean %6.1f -> %6.1f ps against %6.1f  buffers %d" \
+      $gate $clock $count $before $after $target $added]
+  }
+
+  # Gates with a planned lag follow, in the order given, since one may
+  # refer to another
+  dict for {gate plan} $lags {
+    lassign $plan reference lag policy
+    set pins [dict get $branches $gate]
+    lassign [mean_arrival $pins ff] clock before count
+    set target [expr {[lindex [mean_arrival [dict get $branches $reference] ff] 1] + $lag}]
+    lassign [delay_pin $gate CLK $pins $target $policy $cells gate_balance] after added
     puts [format "gate %-50s %-8s %5d registers  ff mean %6.1f -> %6.1f ps against %6.1f  buffers %d" \
       $gate $clock $count $before $after $target $added]
   }

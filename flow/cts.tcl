@@ -39,7 +39,14 @@ if {[llength $sram_gates] != 16} {
   error "cts: found [llength $sram_gates] SRAM bank gates, the band holds 16"
 }
 
-clock_tree_synthesis -max_skew 25
+# The write data registers get a branch of their own, block specification,
+# clock structure
+split_write_data BUFx12f_ASAP7_75t_R
+
+# The tree builder would copy the branch's root buffer for a far cluster of
+# its registers, and the delay ahead of the root would then reach only part
+# of the branch (R38: two halves 45 ps apart at FF)
+clock_tree_synthesis -max_skew 25 -no_gate_clones
 
 # ------------------------------------------------------------------------------
 # SRAM branch
@@ -77,29 +84,83 @@ report_sram_clock
 
 # Extracted wires take 7 to 17 ps off the SS lead that placed wires give,
 # and 4 to 11 ps off the FF lead, so the branch is built early. Where it
-# comes out earlier still, a chain of buffers at the tap delays it until no
-# SRAM pin leads the lane input registers by over 60 ps at either corner, as
-# long as no lead falls below 25 ps. A BUFx12f takes the smallest step; in
-# trial R22 one BUFx4f took 35 ps off the SS lead and 16 ps off the FF lead.
-# Each ps of lead at FF is a ps of hold at the SRAM inputs, which need 50 ps.
-set step  10.0
-set trims 0
-set last  ""
-while {$trims < 16} {
+# comes out earlier still, buffers at the tap delay it until no SRAM pin
+# leads the lane input registers by over 56 ps at either corner, which
+# extraction brings to 49 ps or less, as long as no lead falls below 15 ps,
+# which extraction leaves at 4 ps or more. Each ps of lead at FF is a ps of
+# hold at the SRAM address and control pins, whose registers cannot launch
+# later (their D pins keep 20 to 40 ps of hold, R39), so each trim is the
+# cell of the list that meets the aim with the most lead left at FF: one
+# step of a BUFx12f takes about 20 ps off the SS lead and 11 ps off the FF
+# lead, and one of a BUFx4f 35 and 16 (trial R22). A trim whose output slew
+# at SS exceeds 45 ps is not taken, which keeps the branch within the clock
+# slew limit at TT.
+proc lead_span {} {
   set least 1e9
   set most  -1e9
   dict for {corner values} [sram_clock_lead] {
     set least [expr {min($least, [lindex $values 1])}]
     set most  [expr {max($most, [lindex $values 2])}]
   }
-  if {$last ne ""} { set step [expr {max(5.0, $last - $least)}] }
-  if {$most <= 60.0 || $least - $step < 25.0} break
-  set out_net [[$tap findITerm Y] getNet]
-  insert_buffer -net [$out_net getName] -buffer_cell BUFx12f_ASAP7_75t_R \
-    -location [list $tap_x $tap_y] \
-    -buffer_name sram_clock_trim -net_name sram_clock_trim
+  list $least $most
+}
+
+# The trim next to the tap, which the latest insert_buffer put there
+proc first_trim {tap} {
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { return [$iterm getInst] }
+  }
+  error "cts: the SRAM clock tap drives nothing"
+}
+
+proc remove_first_trim {tap} {
+  set trim  [first_trim $tap]
+  set above [[$tap findITerm Y] getNet]
+  set below [[$trim findITerm Y] getNet]
+  [$tap findITerm Y] disconnect
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $above
+  [$tap findITerm Y] connect $below
   estimate_parasitics -placement
-  set last $least
+}
+
+proc insert_trim {tap cell x y} {
+  insert_buffer -net [[[$tap findITerm Y] getNet] getName] -buffer_cell $cell \
+    -location [list $x $y] -buffer_name sram_clock_trim -net_name sram_clock_trim
+  estimate_parasitics -placement
+}
+
+set trim_cells [lmap size {12f 8 6f 4f} {string cat BUFx $size _ASAP7_75t_R}]
+set trims 0
+while {$trims < 4} {
+  lassign [lead_span] least most
+  if {$most <= 56.0} break
+  set trials {}
+  foreach cell $trim_cells {
+    insert_trim $tap $cell $tap_x $tap_y
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property [get_pins [[first_trim $tap] getName]/Y] slew_max_$edge]
+      if {$value ne "" && $value > $slew} { set slew $value }
+    }
+    lappend trials $cell {*}[lead_span] $slew
+    remove_first_trim $tap
+  }
+  puts "sram clock trim [expr {$trims + 1}]: trials (cell, least and most lead, slew) $trials"
+  set best ""
+  foreach {cell trial_least trial_most slew} $trials {
+    if {$trial_least < 15.0 || $slew > 45.0} continue
+    if {$best eq ""} {
+      set best [list $cell $trial_least $trial_most]
+      continue
+    }
+    lassign $best - best_least best_most
+    if {$best_most <= 56.0 ? ($trial_most <= 56.0 && $trial_least > $best_least) : $trial_most < $best_most} {
+      set best [list $cell $trial_least $trial_most]
+    }
+  }
+  if {$best eq ""} break
+  insert_trim $tap [lindex $best 0] $tap_x $tap_y
   incr trims
 }
 puts "sram clock trim: $trims buffers"
@@ -121,13 +182,20 @@ report_sram_clock
 # stage, which shift mode times on one edge. The two hclk stages before it
 # are balanced to the shadow stage plus a lag instead, derived in the block
 # specification, clock structure.
-set config_lag [list [gate_of {u_config_sync.shadow_q*}] $::env(CONFIG_HCLK_LAG)]
-balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R {hclk} \
-  [dict create [gate_of {u_config_sync.committed_q*}] $config_lag [gate_of {u_config_sync.transmit_q*}] $config_lag]
+# The transmit stage lags the shadow stage by at least the plan's figure, and
+# the committed stage, which launches into it, is balanced to it. A stage
+# ahead of a gate is the buffer of the list that comes closest, since one
+# size adds about 12 ps at FF and the plan's lag is a floor.
+set transmit_gate [gate_of {u_config_sync.transmit_q*}]
+set config_lags [dict create \
+  $transmit_gate [list [gate_of {u_config_sync.shadow_q*}] $::env(CONFIG_HCLK_LAG) least] \
+  [gate_of {u_config_sync.committed_q*}] [list $transmit_gate 0.0 near]]
+set stage_cells [lmap size {2 3 4f 6f 8 12f} {string cat BUFx $size _ASAP7_75t_R}]
+balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R {hclk} $config_lags $stage_cells
 
 # Write data registers after the SRAM pins, block specification, clock
 # structure
-delay_write_data $::env(WRITE_DATA_LAG) BUFx12f_ASAP7_75t_R BUFx4f_ASAP7_75t_R 4
+delay_write_data $::env(WRITE_DATA_LAG) $stage_cells
 report_sram_clock
 
 # Scan order follows the finished tree, so that neighbours on a chain share
@@ -137,7 +205,7 @@ source flow/restitch.tcl
 # Branch, bank gates and balance buffers kept out of timing repair
 foreach inst [$block getInsts] {
   if {[string match sram_clock_* [$inst getName]] || [string match *_sram_clock [$inst getName]]
-      || [string match *_balance* [$inst getName]] || [string match write_data_delay* [$inst getName]]} {
+      || [string match *_balance* [$inst getName]] || [string match write_data_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -116,6 +116,7 @@ proc tree_key {inst outward} {
 
 set moved     0
 set old_nets  {}
+set long_links {}
 set chain     0
 while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -176,6 +177,9 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
       $input disconnect
       $input connect [scan_output $previous]
       incr moved
+      if {$previous ne "port" && ![string match DLL* [[$previous getMaster] getName]]} {
+        lappend long_links $previous $input
+      }
       if {[string match DLL* [[$member getMaster] getName]]} {
         set clock [$member findITerm CLK]
         $clock disconnect
@@ -187,6 +191,23 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
   }
   incr chain
 }
+
+# A flop's scan output is also its functional output, so a link that the new
+# order makes long would slow the flop's functional paths by the wire's load.
+# Such a link gets a buffer beside the launching flop, which takes the wire.
+set scan_link_limit 25.0
+set links 0
+foreach {flop input} $long_links {
+  lassign [$flop getLocation] x0 y0
+  lassign [[$input getInst] getLocation] x1 y1
+  if {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron]) <= $scan_link_limit} continue
+  set pin "[[$input getInst] getName]/[[$input getMTerm] getName]"
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin] \
+    -location [list [expr {$x0 / double([$block getDbUnitsPerMicron])}] [expr {$y0 / double([$block getDbUnitsPerMicron])}]] \
+    -buffer_name scan_link -net_name scan_link
+  incr links
+}
+puts "restitch: $links links over $scan_link_limit um buffered at their launching flop"
 
 # Buffers and inverters left without a load on the old scan nets
 set removed 0

@@ -12,7 +12,7 @@ from collections import defaultdict
 SRAM_CELL = "fakeram_256x64"
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
-CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|sram_clock_|write_data_delay|\w*_balance)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|sram_clock_|write_data_|\w*_balance)")
 
 UNITS = {
     "u_ingest": "ingest",
