@@ -74,8 +74,10 @@ export RECOVER_SETUP_MARGIN = 15
 export RECOVER_HOLD_MARGIN  = 5
 # Output slew in ps that a swapped cell may reach, under the SDC's 200
 export RECOVER_SLEW_LIMIT   = 180
-# Rounds of swaps: target flavour and the least cell slack in ps to try it
-export RECOVER_STEPS        = {R 300} {R 200} {R 140} {R 100} {R 70} {R 50} {R 40} {R 30} {L 70} {L 50} {L 35} {L 25} {L 20}
+# Rounds of swaps: target flavour and the least cell slack in ps to try it.
+# An SLVT cell leaks several times an LVT one at SS, so the slack goes first
+# to SLVT to LVT swaps, and the LVT to RVT rounds take what is left
+export RECOVER_STEPS        = {L 70} {L 50} {L 35} {L 25} {L 20} {R 300} {R 200} {R 140} {R 100} {R 70} {R 50} {R 40} {R 30}
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -166,14 +166,25 @@ foreach step $::env(RECOVER_STEPS) {
     swap_to $name $target
   }
 
+  # A path that fails has several swapped cells on it as a rule, and taking
+  # back only some of them often mends it. So the failing cells are taken
+  # back half at a time, those on the worst paths first, for up to eight
+  # passes, and then all that still fail.
   set taken_back 0
+  set passes 0
   while {[dict size $chosen] > 0} {
     set failed {}
     dict for {name vt} $chosen {
       lassign [cell_timing $name] setup hold slew
-      if {$setup < $setup_floor || $hold < $hold_floor || $slew > $slew_limit} { lappend failed $name }
+      if {$setup < $setup_floor || $hold < $hold_floor || $slew > $slew_limit} {
+        lappend failed [list $name [expr {min($setup - $setup_floor, $hold - $hold_floor)}]]
+      }
     }
     if {![llength $failed]} break
+    set failed [lmap entry [lsort -real -index 1 $failed] {lindex $entry 0}]
+    if {[incr passes] <= 8 && [llength $failed] > 1} {
+      set failed [lrange $failed 0 [expr {([llength $failed] - 1) / 2}]]
+    }
     foreach name $failed {
       swap_to $name [dict get $chosen $name]
       dict unset chosen $name
