@@ -17,15 +17,15 @@ set lead_most   50.0
 # Latest arrival in ps of scan_en at the scan flops and at the clock gates,
 # and of scan_mode at the pins it reaches, from a change at the pin. These
 # are the figures that the integration notes give the test program: release
-# 1.3 on its final and recovered database, rounded up to 10 ps. SCAN_LIMITS
-# overrides any of them, as pairs of item and limit.
+# 1.3.1 on its final and recovered database (R41), rounded up to 10 ps.
+# SCAN_LIMITS overrides any of them, as pairs of item and limit.
 set scan_limits {
-  scan_en/flop/ss   1120
-  scan_en/flop/ff    560
-  scan_en/gate/ss   1060
-  scan_en/gate/ff    530
-  scan_mode/ss      1100
-  scan_mode/ff       520
+  scan_en/flop/ss   1210
+  scan_en/flop/ff    590
+  scan_en/gate/ss   1150
+  scan_en/gate/ff    560
+  scan_mode/ss      1050
+  scan_mode/ff       500
 }
 
 set items {registers}
