@@ -98,3 +98,14 @@ S37,signoff_release,17.4,0,1.4,0,0,11722,be68c30
 S38,signoff_drc,,,,,0,,3fbd607
 C11,ci,,,,,0,,3718281
 C12,ci,,,,,0,,e7a3bce
+R37,recover,14.5,0,6.9,,,,0ca0bb8+
+R38,recover,15.1,0,5.7,,,,0ca0bb8+
+R39,recover,15.1,0,5.3,,,,0ca0bb8+
+R40,recover,15.0,0,5.2,,,,3a5abfd
+R41,recover,14.6,0,5.2,,,,edef5b7
+S39,signoff_partial,17.4,0,2.9,,,11713,fc3e2ae
+R42,final,37.9,0,2.9,0,0,11713,fc3e2ae
+S40,signoff,37.9,0,2.9,0,0,11713,fc3e2ae
+S41,signoff,17.4,0,2.9,0,0,11713,fc3e2ae
+I6,power_idle,,,,,,,fc3e2ae
+I7,power_idle,,,,,,,fc3e2ae
