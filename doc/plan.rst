@@ -730,14 +730,22 @@ lane input registers.
 The branch arrives at every SRAM clock pin 0 to 50 ps before the mean arrival
 at the lane input registers, at SS and at FF. The SRAMs launch the read path,
 so an early SRAM clock adds to its slack and to the hold slack into the SRAM
-pins. The 50 ps bound limits what the setup into the SRAM pins loses. A chain
-of trim buffers at the tap is added after the first tree until no lead at
-the placement estimate is over 60 ps, as long as no lead falls under 25 ps.
-The branch of 60 um buffers is longer in wire than the register tree, so its
-lead at FF is smaller than at SS (18 to 22 ps against 42 to 46 ps on the
-routed trial R21, 24 to 27 ps against 33 to 39 ps in release 1.1), and each
-ps of FF lead is a ps of hold at the SRAM inputs. The project's clock-arrival
-script checks the window on the routed database at SS and FF.
+pins. The 50 ps bound limits what the setup into the SRAM pins loses. Trim
+buffers at the tap are added after the first tree until no lead at the
+placement estimate is over 56 ps, since extraction takes at least 7 ps off
+the SS lead, as long as no lead falls under 15 ps, since extraction takes at
+most 11 ps off the FF lead. The branch of 60 um buffers is longer in wire
+than the register tree, so its lead at FF is smaller than at SS (18 to 22 ps
+against 42 to 46 ps on the routed trial R21, 24 to 27 ps against 33 to 39 ps
+in release 1.1), and each ps of FF lead is a ps of hold at the SRAM inputs.
+The address and control registers cannot launch later to make up for a
+smaller lead, because their D pins keep only 20 to 40 ps of hold (R39). Each
+trim is therefore the cell of a list (BUFx12f, BUFx8, BUFx6f, BUFx4f) that
+meets the aim with the most FF lead left, and a cell whose output slew at SS
+exceeds 45 ps is not taken. In trial R39 two BUFx12f trims left 13.4 to
+17.3 ps of FF lead and 373 hold buffers at the SRAM pins; in R40 one BUFx6f
+left 24.3 to 26.7 ps and 117 buffers. The project's clock-arrival script
+checks the window on the routed database at SS and FF.
 
 9.4 Clock gates
 ---------------
@@ -794,7 +802,12 @@ location at placement, and once the trees are built and balanced, with the
 delay buffers of section 9.7 in place, each segment between lockup latches
 is walked again in the order of the tree (subtree by subtree, leaf by
 leaf). Each chain keeps its flops, its first and last flop and its
-lockup latches. A latch whose launching flop changes moves beside the new
+lockup latches. Where the new order joins a flop to one over 25 um away, a
+BUFx2 beside the launching flop takes the link's wire, because the flop's
+only output also drives its functional paths. With the write data branch
+of section 9.7, 58 links came out over 100 um, and one of them put 294 ps of
+clock-to-output on a lane path at SS (trial R38). In R40, 175 links have
+such a buffer. A latch whose launching flop changes moves beside the new
 one and takes its leaf. A latch whose launching flop stays keeps its place
 and clock (5 of the 32 in release 1.1).
 
@@ -1037,15 +1050,26 @@ so the register must arrive at 199 ps or later to keep the tree's margin of
 8 ps: 41 ps after the SRAM pins. The lag is bounded from above by the hold
 into the registers' D pins from the write queue, which had at least 40 ps
 at the lag of release 1.2 (25 ps), and is far from the setup into the SRAM
-pins (263 ps of slack at SS). The flow finds the registers by query and
-puts one BUFx12f per clock leaf between the leaf and them, so that their
-clock slew stays that of a leaf (at most 60 ps at TT), and then one BUFx4f
-at a time ahead of it, until the lag reaches 45 ps at FF on the placement
+pins (263 ps of slack at SS). The flow finds the registers by query and,
+before the tree is built, moves their clock pins from the write path's gate
+to a net of their own, driven by one BUFx12f at their centroid. The tree
+builder builds the branch below that buffer as it builds a gate's branch,
+and is barred from copying gates: in trial R38 it copied the root buffer for
+half of the registers, which the delay then missed, and the two halves
+arrived 45 ps apart at FF. Once the trees are built, buffers go ahead of the
+root one at a time until the mean lag at FF reaches 45 ps on the placement
 estimate: the 41 ps above and the 3 ps by which the estimate reads the lag
-higher than extraction (trial R30), rounded up. Two stages reach 52.8 ps
-there, and the signed-off database R36 lags 49.3 ps at FF and 81.9 ps at SS
-on extracted wires, with at least 12.0 ps of hold at every data pin. A further stage adds 11 ps and moves the scan chain's crossings from
-the write queue into the write data registers into hold repair (R29).
+higher than extraction (trial R30), rounded up. Each stage is the cell of a
+list (BUFx2, BUFx3, BUFx4f, BUFx6f, BUFx8, BUFx12f) that reaches the target
+with the least delay, or the slowest one while none reaches it; a stage adds
+5 to 15 ps there. Release 1.3 (R36) gave the registers a BUFx12f and a
+BUFx4f on each of their 42 clock leaves instead, and these 84 buffers raised
+the clock tree's power at TT by 7.6%; the branch costs its root and its
+stages. In R41 two stages reach 50.5 ps on the placement estimate, and the
+recovered database lags 49.2 ps at FF and 91.3 ps at SS on extracted wires
+(``make report-clock-groups``), with at least 15.8 ps of hold at every
+data pin. A further 11 ps moved the scan chain's crossings from the write
+queue into the write data registers into hold repair (R29).
 
 The configuration registers cross from hclk to ``core_clk`` between the
 transmit and the shadow stage. Functional mode bounds that crossing by one
@@ -1055,11 +1079,16 @@ uncertainty, the tree's 8 ps margin and about 20 ps of derate and pin
 difference between the two clocks, the transmit stage must arrive about as
 late as the shadow stage after extraction. The global-route estimate read
 this crossing up to 10 ps worse than extraction (release 1.2: 279 buffers at
-global route, 4 needed on extracted wires), so the committed and transmit
-stages, found by the registers behind their gates, are balanced to the
-shadow stage plus 22 ps at FF on the placement estimate. The committed stage
-moves with the transmit stage, because it launches into it. Delaying it
+global route, 4 needed on extracted wires), so the transmit stage, found by
+the registers behind its gate, is delayed to at least the shadow stage plus
+22 ps at FF on the placement estimate. The committed stage moves with the
+transmit stage, to its arrival, because it launches into it. Delaying it
 another 11 ps moved 240 hold ends to the staging to committed paths (R31).
+Each stage ahead of either gate is the cell of the list above that comes
+closest: one BUFx4f adds about 12 ps there, and a balance to within 4 ps
+left the transmit stage only 17.8 ps after the shadow stage on the
+placement estimate of trial R37, and 13.8 ps after extraction, which cost
+207 hold buffers on the crossing at global route.
 
 10 Budgets
 ==========
@@ -1190,6 +1219,18 @@ more than three times the largest difference measured, so no swap can bring
 a path near zero at sign-off. The margin was 30 ps while the stage read port paths before
 extraction. The hold margin stays at 5 ps, or at the worst hold slack
 before recovery where that is lower.
+
+The swaps go in rounds, each of which moves every cell above a slack
+threshold at once and then takes back those whose paths fall under the
+margin. An SLVT cell leaks several times an LVT one at SS, so the SLVT to
+LVT rounds (thresholds 70 down to 20 ps) come before the rounds to RVT (300
+down to 30 ps), which take the slack that is left. A failing path usually
+has several swapped cells on it, so the failing cells are taken back half at
+a time, those on the worst paths first, for up to eight passes, and then all
+that still fail. From the final database of R40, the standard cells leak
+0.384 mW at SS after recovery this way (R41), against 0.425 mW with the
+rounds to RVT first and every failing cell taken back at once (release 1.2:
+0.401 mW).
 
 10.6 Hold repair margins
 ------------------------
