@@ -17,16 +17,17 @@ resets and scan pins are on the bottom edge. The block runs one sweep after
 each hop of sounding packets and then idles, with every group of registers
 that carries data behind a closed clock gate (section 7.1).
 
-The figures below are those of release 1.3, database R36 (commit 3fbd607).
-Run S35 of the sign-off command checks its final database, and run S36 its
-leakage-recovered database. Recovery swaps threshold flavours only, so
-cells, places and wires are the same in both. The hand-off views are
+The figures below are those of release 1.3.1, database R42 (commit
+fc3e2ae). Run S40 of the sign-off command checks its final database, and
+run S41 its leakage-recovered database. Recovery swaps threshold flavours
+only, so cells, places and wires are the same in both. The hand-off views are
 written from the recovered database and read back in the same call.
-Figures marked R36 were read or measured on that database in the
+Figures marked R42 were read or measured on that database in the
 signed-off ``make signoff`` call. Figures marked R18 are those of release
 1.1 (commit 6f3b12b) and were not measured again: the outline, pins, macros,
 grid and feed point script are the same, and the feed points were not run
-on R36. Release 1.2 was database R28 of commit 1fc6069.
+on R42. Release 1.3 was database R36 of commit 3fbd607, and release 1.2
+database R28 of commit 1fc6069.
 Release 1.0 was database R13 of commit c60a40e, and its figures stand in
 these notes as of commit 20cdcd8.
 
@@ -163,20 +164,20 @@ asserted at power-on. The release needs no timing relation to either clock.
 
 The insertion delays of the register trees are given in the table below,
 from the clock pin to every register clock pin, the lockup latches included
-(R36, clock check on the final database, with equal figures on the
+(R42, clock check on the final database, with equal figures on the
 recovered database). Each arrival is taken midway between early and late,
 so the figures can differ by a few picoseconds from the Liberty models.
-Of the core_clk registers 13,304 sit behind clock gates, and of the hclk
+Of the core_clk registers 13,302 sit behind clock gates, and of the hclk
 registers 865. The latest core_clk registers are the SRAM write data
 registers, which are clocked late on purpose (section 4.4).
 
 ========== ====== ========= ========== ========== ========== =========
 Clock      Corner Registers Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========= ========== ========== ========== =========
-core_clk   SS     13,535    311.0      328.6      379.2      68.2
-core_clk   FF     13,535    166.9      182.4      209.9      43.0
-hclk       SS     1,033     321.1      348.9      355.9      34.8
-hclk       FF     1,033     181.8      195.0      202.0      20.1
+core_clk   SS     13,535    307.8      331.3      386.1      78.2
+core_clk   FF     13,535    167.7      181.6      208.5      40.8
+hclk       SS     1,033     322.5      348.9      357.4      34.9
+hclk       FF     1,033     183.0      195.3      202.6      19.6
 ========== ====== ========= ========== ========== ========== =========
 
 The SoC balances ``core_clk`` at the block's pin against the channel
@@ -190,14 +191,14 @@ The 16 SRAMs are clocked from a branch of their own, tapped from
 ``core_clk`` next to its pin and ending at a clock gate beside each macro,
 which passes an edge only when the bank is read or written. The pins behind
 the gates must be reached 0 to 50 ps before the mean arrival at the 64 lane
-input registers. The figures are given in the table below (R36, same clock
+input registers. The figures are given in the table below (R42, same clock
 check on the final and the recovered database).
 
 ====== ====================== ====================== ==================
 Corner SRAM clock pins (ps)   Lane input mean (ps)   Lead (ps)
 ====== ====================== ====================== ==================
-SS     287.9 to 293.4         326.0                  32.5 to 38.0
-FF     154.7 to 158.9         181.9                  23.1 to 27.2
+SS     289.5 to 292.8         330.8                  38.0 to 41.3
+FF     155.1 to 157.5         181.8                  24.3 to 26.7
 ====== ====================== ====================== ==================
 
 The branch and the lead lie inside the block and need nothing from the SoC.
@@ -207,29 +208,29 @@ They rest on the typical-only SRAM view and are estimates.
 -------------------------------
 
 The clock tree is built to the skew plan of the block specification,
-section 9.7. The arrival of each group of sinks against the mean of the 231
-free ``core_clk`` registers (322.1 ps at SS, 170.1 ps at FF) is given in the
-table below (R36, ``make report-clock-groups`` on the recovered database,
+section 9.7. The arrival of each group of sinks against the mean of the 233
+free ``core_clk`` registers (323.7 ps at SS, 171.3 ps at FF) is given in the
+table below (R42, ``make report-clock-groups`` on the recovered database,
 extracted). These arrivals lie inside the block. They are given because the
 hold figures of the views rest on them.
 
 =========================================== ===== ============ ============
 Group                                       Sinks SS mean (ps) FF mean (ps)
 =========================================== ===== ============ ============
-Free ``core_clk`` registers                 231   0.0          0.0
-SRAM clock pins                             16    -32.0        -13.4
-SRAM write data registers                   1,024 +49.9        +35.9
-Behind the CSI input gate                   139   -0.4         +1.6
-Behind the ratio pipeline gate              1,210 +0.6         +5.6
-Behind the write path gate, other           336   +2.4         +10.2
-Behind the read scheduler gate              1,074 +5.4         +12.6
-Behind the sweep gate                       7,536 +3.0         +12.1
-Behind the result data gate                 129   -2.3         -1.4
-Behind the read-back buffer gate            1,280 +3.6         +8.4
-Shadow and active configuration sets        576   +4.2, +5.1   +7.9, +6.4
-Free hclk registers                         168   +3.1         +13.6
-hclk staging set                            288   +32.7        +20.5
-hclk committed set and set in flight        577   +28.6, +33.2 +30.6, +30.2
+Free ``core_clk`` registers                 233   0.0          0.0
+SRAM clock pins                             16    -32.4        -15.1
+SRAM write data registers                   1,024 +58.9        +34.1
+Behind the CSI input gate                   142   +0.9         +3.8
+Behind the ratio pipeline gate              1,204 +5.2         +6.6
+Behind the write path gate, other           336   +7.3         +5.0
+Behind the read scheduler gate              1,075 +7.6         +9.6
+Behind the sweep gate                       7,536 +2.1         +9.2
+Behind the result data gate                 129   +1.0         +5.7
+Behind the read-back buffer gate            1,280 +5.6         +8.6
+Shadow and active configuration sets        576   +4.9, +4.1   +7.3, +5.3
+Free hclk registers                         168   +2.6         +13.3
+hclk staging set                            288   +31.4        +19.7
+hclk committed set and set in flight        577   +24.5, +33.1 +28.5, +30.2
 =========================================== ===== ============ ============
 
 5 Port timing budgets
@@ -334,17 +335,17 @@ gives both pins a zero input delay on ``core_clk``. An arrival is therefore
 the delay from a change at the pin, driven by the BUFx2 of the port budgets,
 counted from the instant of the clock edge at the clock pins, with extracted
 parasitics and 5% OCV. The latest arrivals are given in the table below
-with the check's limits in parentheses (R36, recovered database; on the
+with the check's limits in parentheses (R42, recovered database; on the
 final database ``scan_en`` is equal within 0.1 ps and ``scan_mode`` arrives
-by up to 75 ps earlier, since the recovery swaps cells on its paths). The check fails where an arrival exceeds
+by up to 59 ps earlier, since the recovery swaps cells on its paths). The check fails where an arrival exceeds
 its limit or can't be measured.
 
 ====== ================== ================== ================== ================
 Corner ``scan_en`` at a   ``scan_en`` at a   ``scan_mode`` (ps) Earliest
        scan flop (ps)     clock gate (ps)                       ``scan_en`` (ps)
 ====== ================== ================== ================== ================
-SS     1,115.1 (1,120)    1,057.7 (1,060)    1,094.0 (1,100)    75.5
-FF     551.2 (560)        526.0 (530)        516.8 (520)        38.1
+SS     1,203.9 (1,210)    1,147.7 (1,150)    1,041.7 (1,050)    75.8
+FF     584.3 (590)        559.3 (560)        492.7 (500)        38.2
 ====== ================== ================== ================== ================
 
 ``scan_en`` reaches 14,532 scan flops, the 28 clock gates and the data pin
@@ -365,25 +366,25 @@ mode come on top).
 Change                                  Clock    SS lead   SS hold   FF lead   FF hold
                                                  (ps)      (ps)      (ps)      (ps)
 ======================================= ======== ========= ========= ========= =========
-``scan_en`` falls (shift to capture)    core_clk 896.6     289.6     448.6     160.6
-``scan_en`` falls (shift to capture)    hclk     643.8     313.1     313.5     182.0
-``scan_en`` rises (capture to shift)    core_clk 966.0     258.1     458.5     148.4
-``scan_en`` rises (capture to shift)    hclk     649.1     285.5     318.4     170.8
-``scan_mode``, either edge              core_clk 396.3     216.6     192.0     120.7
-``scan_mode``, either edge              hclk     831.0     269.1     365.1     155.6
+``scan_en`` falls (shift to capture)    core_clk 977.7     292.5     481.3     162.9
+``scan_en`` falls (shift to capture)    hclk     652.5     314.7     311.9     183.4
+``scan_en`` rises (capture to shift)    core_clk 1,052.7   261.6     493.1     150.6
+``scan_en`` rises (capture to shift)    hclk     648.1     287.0     314.3     171.9
+``scan_mode``, either edge              core_clk 376.8     209.7     191.0     123.2
+``scan_mode``, either edge              hclk     775.2     271.2     338.2     157.1
 ======================================= ======== ========= ========= ========= =========
 
 The ``core_clk`` leads are set by the clock gates of the SRAM banks, whose
 test enable needs up to 123 ps of setup at SS, and the hclk leads by the
 gate of the committed configuration set. Each figure is the larger of the
 final and the recovered database. At SS the last shift edge and the first
-capture edge of ``core_clk`` must be at least 1.19 ns apart, which is 1.60
+capture edge of ``core_clk`` must be at least 1.27 ns apart, which is 1.71
 functional periods, so ``scan_en`` can't change between a shift edge and a
 capture edge one functional period later. A change at the falling edge of
-the 10 ns shift clocks meets every figure, with 3.96 ns to spare before the
+the 10 ns shift clocks meets every figure, with 3.87 ns to spare before the
 next edge (75 ps of uncertainty included) and 4.68 ns after the last. In
-release 1.2 the latest arrival at a scan flop was 1.24 ns and in release
-1.1 0.90 ns.
+release 1.3 the latest arrival at a scan flop was 1.12 ns, in release 1.2
+1.24 ns and in release 1.1 0.90 ns.
 
 7 Power
 =======
@@ -394,9 +395,9 @@ release 1.2 the latest arrival at a scan flop was 1.24 ns and in release
 The block has one always-on supply on the nets VDD and VSS, with no power
 switch, isolation or retention. Its power at TT is given in the table below,
 on the testbench's workload run, which streams packets at full rate (the
-sign-off command's power check, runs S35 and S36), and in idle (the
-project's ``make power-idle`` on R36's final and recovered netlists, runs I4
-and I5, over 20.5 us of the idle testbench with every port idle and both
+sign-off command's power check, runs S40 and S41), and in idle (the
+project's ``make power-idle`` on R42's final and recovered netlists, runs I6
+and I7, over 20.5 us of the idle testbench with every port idle and both
 clocks running). Each figure includes 16 x 4 mW for the SRAMs where marked,
 the estimate that the IR analysis takes, and the SRAMs' own Liberty power
 everywhere.
@@ -406,55 +407,57 @@ Figure                            Workload     Workload     Idle         Idle
                                   final (mW)   recovered    final (mW)   recovered
                                                (mW)                      (mW)
 ================================= ============ ============ ============ ============
-Total with the IR estimate        105.7        105.4        67.4         67.4
-Total without it                  41.7         41.4         3.43         3.37
+Total with the IR estimate        105.4        105.0        67.5         67.4
+Total without it                  41.4         41.0         3.45         3.37
 SRAM clock pins                   3.16         3.16         0            0
-Clock tree and gates              7.11         7.11         0.77         0.77
+Clock tree and gates              6.73         6.73         0.78         0.78
 Registers                         18.32        18.29        0.46         0.46
-Combinational logic               10.89        10.69        0.00         0.00
-Leakage                           2.16         2.12         2.20         2.14
+Combinational logic               10.97        10.67        0.00         0.00
+Leakage                           2.17         2.11         2.21         2.14
 ================================= ============ ============ ============ ============
 
-The clock tree's figure counts the 84 delay buffers of the write data
-registers (block specification, section 9.7), which take 0.9 mW of it on
-the workload and nothing in idle, where the write path's gate is closed.
+The clock tree's figure counts the root buffer of the write data registers'
+branch and the two buffers ahead of it (block specification, section 9.7),
+which take 0.02 mW of it on the workload and nothing in idle, where the
+write path's gate is closed. Release 1.3's 84 delay buffers on the branch's
+leaves took 0.9 mW.
 
 In idle, core_clk still runs from its pin through the top of the register
-tree to the 28 clock gates, all closed, and at the 231 of its 13,535
-flops that stay on the free clock (R36, clock check): the CSI ready logic, packet framing and slot-valid bits, the write
+tree to the 28 clock gates, all closed, and at the 233 of its 13,535
+flops that stay on the free clock (R42, clock check): the CSI ready logic, packet framing and slot-valid bits, the write
 queue's occupancy, the SRAM and read strobes, the sweep start and read
 round control, the result stream's valid and ``record_done``, the gate
 enable registers and the reset and crossing synchronizers. Each of them has
 its next state set by a port, the hclk domain or a unit that changes while
 its own group idles (block specification, section 9.6). hclk runs at the
 168 of its 1,033 flops that no gate stops, the AHB-Lite slave and the
-crossings, whenever the host drives it. The 1.23 mW other than leakage is
-below the block's leakage of 2.20 mW at TT on the final database and of
+crossings, whenever the host drives it. The 1.24 mW other than leakage is
+below the block's leakage of 2.21 mW at TT on the final database and of
 2.14 mW on the recovered one, and ``make signoff`` holds that target on
 both. Release 1.1 took 68.9 mW in the same window (58.1 mW of it at the
 SRAM clock pins), as measured by the same script on its final netlist.
 
 The leakage of the recovered database at each corner is given in the table
-below (R36, Vt-mix note of the hand-off).
+below (R42, Vt-mix note of the hand-off).
 
 ====== ================== ============ ============ ===========================
 Corner Conditions         Total (mW)   SRAMs (mW)   Run
 ====== ================== ============ ============ ===========================
-SS     0.63 V, 100 C      2.48         2.06         R36
-TT     0.70 V, 25 C       2.11         2.06         R36 (2.12 in S36)
-FF     0.77 V, 0 C        2.09         2.06         R36
+SS     0.63 V, 100 C      2.45         2.06         R42
+TT     0.70 V, 25 C       2.11         2.06         R42 (2.11 in S41)
+FF     0.77 V, 0 C        2.09         2.06         R42
 ====== ================== ============ ============ ===========================
 
 The SRAMs have only a typical view, so their 2.06 mW is the same at every
 corner and every power figure here is an estimate. The recovered database
-holds 4.3% SLVT, 22.0% LVT and 73.7% RVT of its 76,041 standard cells
-(R36, Vt-mix note), a count without the 16 SRAMs, within the SoC power
+holds 3.8% SLVT, 19.6% LVT and 76.6% RVT of its 76,068 standard cells
+(R42, Vt-mix note), a count without the 16 SRAMs, within the SoC power
 plan's SLVT at most 25% and RVT at least 35%.
 
 7.2 IR drop
 -----------
 
-The static IR drop is 1.16% of 0.7 V on the worst rail (runs S35 and S36),
+The static IR drop is 1.19% of 0.7 V on the worst rail (runs S40 and S41),
 against the block's limit of 3% on VDD and on VSS each. It is computed with
 4 mW for each SRAM, an estimate, and with only the feed points of section
 7.3 as ideal sources. That 3% is the block's share of the chip's allowance.
@@ -466,9 +469,9 @@ power plan must hold the sum.
 
 The block's grid ends in vertical M9 straps 1.6 um wide. The drop of
 section 7.2 holds only if the SoC grid lands on every strap at the points
-given in the table below (R18 and the sign-off configuration of runs S35
-and S36, 134 points on VDD and 123 on VSS; the grid and feed point script
-are unchanged in R36). The points lie at most 20 um
+given in the table below (R18 and the sign-off configuration of runs S40
+and S41, 134 points on VDD and 123 on VSS; the grid and feed point script
+are unchanged in R42). The points lie at most 20 um
 apart along each strap, with half a spacing left at each end of a strap
 piece.
 
@@ -513,8 +516,8 @@ only lowers the drop.
 ================
 
 The views handed off are listed in the table below. ``make handoff`` writes
-them into ``build/handoff`` from the recovered database of run R36, which
-run S36 signs off.
+them into ``build/handoff`` from the recovered database of run R42, which
+run S41 signs off.
 
 ============ ============================= ========================================== ======================================
 View         File                          Content                                    Use in the SoC
@@ -539,12 +542,12 @@ Vt-mix note  ``genzano_dve_vt_mix.rst``    final shares of SLVT, LVT and RVT    
                                            instances, written by ``make handoff``
 ============ ============================= ========================================== ======================================
 
-``make signoff`` reads the views back after S36 (``make readback-views``).
+``make signoff`` reads the views back after S41 (``make readback-views``).
 Besides the pins, notch, obstructions, feed points and port timing, it
 compares every input pin's capacitance in the SS and FF Liberty views with
 the block's port net at the same corner, wire and loads from the view's own
 SPEF: all 213 input pins agree within 0.0001 fF at both corners, against a
-tolerance of 0.01 fF. The sign-off run's extraction reads up to 0.38 fF more
+tolerance of 0.01 fF. The sign-off run's extraction reads up to 0.44 fF more
 on one long input net (``hwdata[26]``).
 
 The Liberty views carry a minimum period and pulse width for both clock
@@ -558,10 +561,10 @@ pulse widths are at the block's clock pin, after the distortion of the tree.
 Corner Clock    Least period View period  Least pulse  Least pulse  View pulse     View pulse
                 (ps)         (ps)         high (ps)    low (ps)     high (ps)      low (ps)
 ====== ======== ============ ============ ============ ============ ============== ==============
-SS     core_clk 721.6        725.6        112.4        152.0        129.6 to 132.3 170.8 to 176.4
-SS     hclk     1,245.3      1,266.7      57.4         99.7         84.8 to 87.6   131.9 to 138.0
-FF     core_clk 413.0        414.1        52.5         70.9         59.4 to 65.6   79.9 to 90.8
-FF     hclk     626.2        635.4        34.3         42.3         45.1 to 51.2   59.9 to 71.0
+SS     core_clk 723.6        726.1        117.6        150.6        136.9 to 139.3 169.7 to 175.3
+SS     hclk     1,198.7      1,220.0      57.4         99.8         85.0 to 87.8   132.0 to 138.0
+FF     core_clk 417.9        420.5        52.9         69.7         60.1 to 66.3   79.2 to 90.2
+FF     hclk     607.1        615.8        34.3         42.0         45.2 to 51.3   59.6 to 70.8
 ====== ======== ============ ============ ============ ============ ============== ==============
 
 The views' figures lie on the safe side of the block's. The SRAMs have no
@@ -631,7 +634,7 @@ The views and the figures above leave out or estimate the items below.
   and markers in the rules that stock blocks also break were not judged.
   ASAP7 has no LVS deck, so LVS traced metal and vias to the cell pins and
   extracted no devices.
-  The router's own report of R36 is clean.
+  The router's own report of R42 is clean.
 * The Liberty models cover the functional mode only. ``scan_en`` and
   ``scan_mode`` have no arcs, and the shift mode has no model (section 6.3).
   The models carry no power or leakage data, and the figures of section 7.1
