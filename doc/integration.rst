@@ -628,8 +628,8 @@ The views and the figures above leave out or estimate the items below.
 * The GDS holds no SRAM layout. The sign-off's DRC and LVS took the SRAMs as
   black boxes at their LEF pins, and the SoC merges their layout.
 * The sign-off's DRC ran on a sample of 92 of the die's 459 windows in each
-  of runs S35 and S36, and on another draw of 92 on the recovered database
-  (run S38, seed 5). Release 1.1's three draws covered at least 182
+  of runs S40 and S41, and on another draw of 92 on the recovered database
+  (run S43, seed 6). Release 1.1's three draws covered at least 182
   distinct windows of R18. The other windows were not checked,
   and markers in the rules that stock blocks also break were not judged.
   ASAP7 has no LVS deck, so LVS traced metal and vias to the cell pins and
