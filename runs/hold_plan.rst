@@ -229,4 +229,6 @@ view. The clock tree's power on the workload at TT rose from 6.60 mW (S29)
 to 7.11 mW (S35), 7.6%, with the 84 delay buffers, over the 5% allowed for
 a delay at a branch root. A clone of the write path's gate with one delay
 at its root, which would cost a few buffers, was not tried. The leakage of the cells at SS rose by 2.7% from a
-different course of the setup repair, which was not traced further.
+different course of the setup repair, which was not traced further. Both
+were taken up in release 1.3.1 (record "Clock power and leakage of the skew
+plan, release 1.3.1").

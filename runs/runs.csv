@@ -109,3 +109,5 @@ S40,signoff,37.9,0,2.9,0,0,11713,fc3e2ae
 S41,signoff,17.4,0,2.9,0,0,11713,fc3e2ae
 I6,power_idle,,,,,,,fc3e2ae
 I7,power_idle,,,,,,,fc3e2ae
+S42,signoff_release,17.4,0,2.9,0,0,11713,2a3156f
+S43,signoff_drc,,,,,0,,fc3e2ae
