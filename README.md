@@ -10,77 +10,181 @@ an alpha-beta velocity tracker. One record per sweep leaves on a 64-bit
 AXI4-Stream, and a 32-bit AHB-Lite slave carries configuration and profile
 read-back. The block is built with `LANES` = 2 Doppler lanes.
 
-![Routed layout of run R36](doc/images/genzano_dve_route.png)
+![Routed layout of run R42](doc/images/genzano_dve_route.png)
 
-Release 1.3 is **signed off**: one `make signoff` call in a fresh clone of
-commit 3fbd607, with the lock reference present and an empty `build/`, ended
-in SIGNOFF PASS on the final database of run R36 and on its
-leakage-recovered database (runs S35 and S36), and every own check of that
+Release 1.3.1 is **signed off**: one `make signoff` call in a fresh clone
+of commit fc3e2ae, with the lock reference present and an empty `build/`,
+ended in SIGNOFF PASS on the final database of run R42 and on its
+leakage-recovered database (runs S40 and S41), and every own check of that
 call passed, the hold buffer bounds, the idle power of both databases and
 the read-back of the views included. `--release` then passed on the
-recovered configuration (run S37). Release 1.3 builds the clock tree to a
-skew plan, which brings the hold buffers of the recovered database from
-2,411 in release 1.2 to 555, under the 925 of release 1.1. Its clock tree
-takes 7.6% more power than 1.2's, over the 5% that the plan allowed
-(section "Open in release 1.3"). Release 1.2 is rebuilt from commit
-1fc6069, 1.1 from 6f3b12b and 1.0 from c60a40e, as their sections say.
+recovered configuration (run S42). Release 1.3.1 keeps release 1.3's skew
+plan and hold buffers under release 1.1's counts (658 against 925), and
+brings the clock tree's power back to 2.0% over release 1.2's and the
+leakage of the recovered cells under 1.2's. The workload's power stays
+0.29 mW over 1.2's on the final database and 0.13 mW on the recovered one
+(section "Open in release 1.3.1"). Release 1.3 is rebuilt from commit
+3fbd607, 1.2 from 1fc6069, 1.1 from 6f3b12b and 1.0 from c60a40e, as their
+sections say.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the signed-off runs. Runs S35 and S36 are one `make signoff` call in a
-fresh clone of commit 3fbd607 with the lock reference present: S35 judged
-the final database of run R36, S36 its leakage-recovered database, and the
-own checks in the table ran in the same call (record runs/hold_plan.rst).
+of the signed-off runs. Runs S40 and S41 are one `make signoff` call in a
+fresh clone of commit fc3e2ae with the lock reference present: S40 judged
+the final database of run R42, S41 its leakage-recovered database, and the
+own checks in the table ran in the same call (record "Clock power and leakage of the skew plan, release 1.3.1").
 runs/runs.csv gives the commit that each run was made from.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +26.1 ps final, +17.4 ps recovered (func, SS) | S35, S36 (3fbd607) | met |
-| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +19.0 ps at SS, +1.4 ps at FF final; +1.4 ps at FF recovered, at an SRAM address pin | S35, S36 (3fbd607) | met, estimate |
-| Fabric clock | 400 MHz, 75 ps | included in the slack above | S35 (3fbd607) | met |
-| Scan shift | 100 MHz | setup +4.48 ns at SS, hold +1.4 ps at FF | S35 (3fbd607) | met |
-| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S35 (3fbd607) | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S35 (3fbd607) | met |
-| Router report | clean | 0 markers, and 0 in sign-off's routing check | R36, S35 (3fbd607) | met |
-| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S35 (3fbd607), goals | met |
-| Static IR drop | 3% per rail | 1.16% on VSS, 0.90% on VDD | S35 (3fbd607) | met, estimate |
-| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S35, S36 (3fbd607) | met |
-| Clock slew at TT | 60 ps | 32.4 ps worst of 14,568 clock pins | S35, S36 (3fbd607) | met |
-| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S35 (3fbd607) | met |
-| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 4.3%, RVT 73.7% of 76,041 standard cells | S36 (3fbd607), Vt mix | met |
-| Size | about 82,000 placed instances and 16 SRAMs | 76,041 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S35 (3fbd607), Y1 | two lanes, nearest to the target by the sizing rule |
-| Utilization | 63% starting figure | 62.9% at the floorplan over the notched core | R36 (3fbd607), floorplan check | met |
-| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S35 (3fbd607) | met |
-| Scan | 16 balanced chains | 16 chains with 32 lockup latches, flushed on the recovered netlist | S36 (3fbd607), scan flush | met |
-| SRAM clock branch | 0 to 50 ps before the lane registers | 32.5 to 38.0 ps (SS), 23.1 to 27.2 ps (FF), behind the bank gates | S36 (3fbd607), clock check | met, estimate |
-| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S35 and S36 and on another draw of 92 (S38); LVS clean | S35, S36, S38 (3fbd607) | met |
-| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 96.7% and 90% | S35 (3fbd607) | met |
-| Equivalence | final netlist equal to the RTL | 6 of 6 items pass: every output, register, clock, reset and SRAM input proved, scan off | S35 (3fbd607) | met |
-| Power | reported | 105.7 mW on the workload at TT, 69.3 mW of it in the SRAMs (64 mW the IR estimate), leakage 2.16 mW; 105.4 mW after recovery; 1.229 mW besides 2.197 mW of leakage in idle (1.228 mW besides 2.144 mW recovered) | S35, S36, I4, I5 (3fbd607) | estimate |
+| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +37.9 ps final, +17.4 ps recovered (func, SS) | S40, S41 (fc3e2ae) | met |
+| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +15.0 ps at SS, +2.9 ps at FF final; +2.9 ps at FF recovered, at an SRAM address pin | S40, S41 (fc3e2ae) | met, estimate |
+| Fabric clock | 400 MHz, 75 ps | included in the slack above | S40 (fc3e2ae) | met |
+| Scan shift | 100 MHz | setup +4.50 ns at SS, hold +2.9 ps at FF | S40 (fc3e2ae) | met |
+| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S40 (fc3e2ae) | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S40 (fc3e2ae) | met |
+| Router report | clean | 0 markers, and 0 in sign-off's routing check | R42, S40 (fc3e2ae) | met |
+| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S40 (fc3e2ae), goals | met |
+| Static IR drop | 3% per rail | 1.19% on VSS, 1.03% on VDD | S40 (fc3e2ae) | met, estimate |
+| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S40, S41 (fc3e2ae) | met |
+| Clock slew at TT | 60 ps | 32.6 ps worst of 14,568 clock pins | S40, S41 (fc3e2ae) | met |
+| Clock-domain crossings | every crossing with a scheme | 8 of 8 items pass | S40 (fc3e2ae) | met |
+| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 3.8%, RVT 76.6% of 76,068 standard cells | S41 (fc3e2ae), Vt mix | met |
+| Size | about 82,000 placed instances and 16 SRAMs | 76,068 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S40 (fc3e2ae), Y1 | two lanes, nearest to the target by the sizing rule |
+| Utilization | 63% starting figure | 63.1% at the floorplan over the notched core | R42 (fc3e2ae), floorplan check | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes) | S40 (fc3e2ae) | met |
+| Scan | 16 balanced chains | 16 chains with 32 lockup latches, flushed on the recovered netlist | S41 (fc3e2ae), scan flush | met |
+| SRAM clock branch | 0 to 50 ps before the lane registers | 38.0 to 41.3 ps (SS), 24.3 to 26.7 ps (FF), behind the bank gates | S41 (fc3e2ae), clock check | met, estimate |
+| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S40 and S41 and on another draw of 92 (S43); LVS clean | S40, S41, S43 (fc3e2ae) | met |
+| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.6%, branches 94.5%, mutants 96.7% and 90% | S40 (fc3e2ae) | met |
+| Equivalence | final netlist equal to the RTL | 6 of 6 items pass: every output, register, clock, reset and SRAM input proved, scan off | S40 (fc3e2ae) | met |
+| Power | reported | 105.4 mW on the workload at TT, 69.3 mW of it in the SRAMs (64 mW the IR estimate), leakage 2.17 mW; 105.0 mW after recovery; 1.238 mW besides 2.215 mW of leakage in idle (1.236 mW besides 2.138 mW recovered) | S40, S41, I6, I7 (fc3e2ae) | estimate |
 
 Figures marked as estimates rest on the typical-only SRAM views; the worst
 hold path of both configurations ends at an SRAM address pin, so the hold
 figure is one. The size target names about 82,000 instances, and `LANES` is
 the sizing parameter: two lanes are the value nearest to it (78,911
 instances at trial synthesis against 98,289 at three), and the flow of
-release 1.3 places 76,041 cells. Release 1.0 placed 82,609 with the same
+release 1.3.1 places 76,068 cells. Release 1.0 placed 82,609 with the same
 function, 6,808 of the difference hold and repair buffers that release 1.1
 took out.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit fc3e2ae, the commit of the signed-off `make
+signoff` call (runs S40 and S41, flow run R42). It changes the flow only, on
+the frozen RTL of releases 1.2 and 1.3: the RTL, outline, pins, macros,
+budgets, margins, uncertainties and the locked testbenches are unchanged.
+Its reason is the three figures that release 1.3 left worse than 1.2: the
+clock tree's power on the workload (7.6% over 1.2's, against the 5% allowed
+for a delay at a branch root), the workload's power, and the leakage of the
+standard cells at SS after recovery.
+
+What changed from 1.3 (record "Clock power and leakage of the skew plan, release 1.3.1", block specification
+sections 9.3, 9.5, 9.7 and 10.5):
+
+* The SRAM write data registers take their clock from a branch of their
+  own: before the tree is built, one buffer at their centroid takes their
+  clock pins off the write path's gate, the tree builder builds the branch
+  below it with no copies of gates, and buffers ahead of its root delay the
+  whole branch to the plan's lag. This replaces release 1.3's 84 delay
+  buffers on the clock leaves.
+* Each delay stage ahead of a gate or of the write data root, and each trim
+  of the SRAM clock branch, is the buffer of a list that comes closest to
+  its aim. The transmit configuration stage lags the shadow stage by at
+  least the plan's 22 ps, the committed stage follows it, and the SRAM
+  branch keeps as much lead at FF as the 50 ps bound at SS allows.
+* A scan link that the tree-order restitch makes longer than 25 um gets a
+  buffer beside its launching flop, which keeps the link's wire off the
+  flop's functional paths.
+* The leakage recovery spends slack on SLVT to LVT swaps before LVT to RVT
+  ones, and takes failing swaps back half at a time.
+* `make check-clocks` bounds `scan_en` and `scan_mode` by release 1.3.1's
+  figures.
+
+The table below compares the releases. 1.2's figures are R28's (S29 final,
+S30 recovered, idle I3), 1.3's R36's (S35, S36, I4, I5) and 1.3.1's R42's
+(S40 final, S41 recovered, idle I6 final and I7 recovered). Hold buffers are
+counted by `make report-hold` on the recovered database, arrivals by `make
+report-clock-groups` on the recovered database against the free core_clk
+registers, leakage by corner comes from the Vt-mix note, and power from the
+sign-off runs (workload) and `make power-idle` (idle), in mW at TT.
+
+| Figure | Release 1.2 | Release 1.3 | Release 1.3.1 |
+|---|---|---|---|
+| Hold buffers, CSI pads included | 2,411 | 555 | 658 |
+| SI within a chain segment | 46 | 62 | 45 |
+| `scan_in` ports | 54 | 50 | 48 |
+| CSI inputs | 120 | 78 | 175 |
+| SRAM write pins | 1,666 | 88 | 117 |
+| Register to register, core_clk | 321 | 26 | 22 |
+| Register to register, hclk | 193 | 250 | 247 |
+| AHB inputs | 11 | 1 | 4 |
+| Arrival at FF, SRAM clock pins | -13.7 ps | -13.4 ps | -15.1 ps |
+| Arrival at FF, SRAM write data registers | +13.1 ps | +35.9 ps | +34.1 ps |
+| Arrival at FF, gated core_clk branches, mean by gate | -2.2 to +11.9 ps | -1.4 to +12.6 ps | +3.8 to +9.6 ps |
+| Arrival at FF, configuration committed and transmit sets | +17.7, +18.1 ps | +30.6, +30.2 ps | +28.5, +30.2 ps |
+| Arrival at FF, shadow and active sets | +7.2, +5.6 ps | +7.9, +6.4 ps | +7.3, +5.3 ps |
+| Arrival at FF, free hclk registers | +12.7 ps | +13.6 ps | +13.3 ps |
+| Arrival at SS, SRAM clock pins / write data registers | -32.8 / +5.4 ps | -32.0 / +49.9 ps | -32.4 / +58.9 ps |
+| Arrival at SS, gated core_clk branches, mean by gate | -3.7 to +4.5 ps | -2.3 to +5.4 ps | +0.9 to +7.6 ps |
+| Clock power at TT, final (workload) | 6.60 mW | 7.11 mW | 6.73 mW |
+| Workload total at TT, final / recovered | 105.1 / 104.9 mW | 105.7 / 105.4 mW | 105.4 / 105.0 mW |
+| Idle at TT, other than leakage, final / recovered | 1.228 mW / not measured | 1.229 / 1.228 mW | 1.238 / 1.236 mW |
+| Idle at TT, leakage, final / recovered | 2.184 mW / not measured | 2.197 / 2.144 mW | 2.215 / 2.138 mW |
+| Leakage at SS after recovery, cells + SRAMs | 0.401 + 2.062 mW | 0.412 + 2.062 mW | 0.384 + 2.062 mW |
+| Leakage at TT after recovery, cells + SRAMs | 0.049 + 2.062 mW | 0.050 + 2.062 mW | 0.046 + 2.062 mW |
+| Leakage at FF after recovery, cells + SRAMs | 0.030 + 2.062 mW | 0.031 + 2.062 mW | 0.029 + 2.062 mW |
+| Vt mix after recovery, SLVT / LVT / RVT | 3.9% / 20.6% / 75.4% | 4.3% / 22.0% / 73.7% | 3.8% / 19.6% / 76.6% |
+| Placed standard cells (sign-off) | 77,808 | 76,041 | 76,068 |
+| Standard-cell area (sign-off) | 11,854.2 um2 | 11,722 um2 | 11,713.3 um2 |
+| Worst setup at SS, func, final / recovered | +23.8 / +18.1 ps | +26.1 / +17.4 ps | +37.9 / +17.4 ps |
+| Worst setup at SS, shift, final / recovered | +4.50 / +4.50 ns | +4.48 / +4.48 ns | +4.50 / +4.50 ns |
+| Worst hold at FF, func, final / recovered | +2.5 / +2.5 ps | +1.4 / +1.4 ps | +2.9 / +2.9 ps |
+| Worst hold at FF, shift, final / recovered | +2.5 / +2.5 ps | +1.4 / +1.4 ps | +2.9 / +2.9 ps |
+| Latest `scan_en` arrival at a scan flop, SS / FF | 1,239.9 / 596.5 ps | 1,115.1 / 551.2 ps | 1,203.9 / 584.3 ps |
+| Latest `scan_mode` arrival, SS / FF | 1,055.4 / 504.4 ps | 1,094.0 / 516.8 ps | 1,041.7 / 492.7 ps |
+
+The hold buffers stay within release 1.1's counts in all three bounds (658,
+117 and 22 against 925, 372 and 30), 103 more than in 1.3: the CSI inputs
+took 175 against 78, which was not traced, and the SRAM pins 117 against 88,
+with the address registers' branch 3.5 ps closer behind the SRAM pins at FF
+(20.1 against 23.6 ps). The clock tree's power on the workload is 2.0% over
+1.2's (6.73 against 6.60 mW), within the 5% allowed for a delay at a branch
+root: the write data branch's root and its two delay buffers take 0.02 mW
+of it, against 0.9 mW for 1.3's 84 buffers. The standard cells of the
+recovered database leak less than 1.2's at every corner (0.384 against 0.401
+mW at SS), and the SLVT share falls to 3.8%. The workload's power on the
+recovered database is 0.13 mW over 1.2's, the clock tree's rise; every other
+group is within 0.003 mW of 1.2's or under it. On the final database it is
+0.29 mW over: the clock tree's 0.13 mW, and 0.12 mW of combinational power
+and 0.02 mW of leakage from the larger SLVT share before recovery (12.2%
+against 8.4%), which the setup repairs after the tree and at global route
+left (section "Open in release 1.3.1"). Setup at SS keeps its sign-off pass
+in both modes on both databases, and the worst hold at FF, at an SRAM
+address pin, rises from +1.4 to +2.9 ps.
+
+The sign-off command was then run with `--release`, which allows nothing
+open, on the recovered configuration in a clone of commit 2a3156f (fc3e2ae
+with S40's and S41's record), on the call's build: SIGNOFF PASS, 30 passed,
+record 19 of 19 (run S42). A draw of DRC windows with seed 6 on the
+recovered database (run S43) found no violation on its 92 windows (48,406
+markers lie in the 14 rules that stock blocks also break, as before).
 
 ## Release 1.3
 
 Release 1.3 is commit 3fbd607, the commit of the signed-off `make signoff`
-call (runs S35 and S36, flow run R36). The commits after it change documents
-and run records, and the grouping of the power report (commit 210bcb1, which
-counts the delay and balance buffers with the clock tree and leaves every
-total as it was). It changes the flow only, on the frozen RTL of release
-1.2: the RTL, outline, pins, macros, budgets, margins, uncertainties and the
-locked testbenches are those of 1.2. Its reason is the hold buffers of
-release 1.2 (2,411 against 925 in 1.1), which its clock gates had brought
-back.
+call (runs S35 and S36, flow run R36), which release 1.3.1 supersedes. The
+commits after it change documents and run records, and the grouping of the
+power report (commit 210bcb1, which counts the delay and balance buffers
+with the clock tree and leaves every total as it was). It changes the flow
+only, on the frozen RTL of release 1.2: the RTL, outline, pins, macros,
+budgets, margins, uncertainties and the locked testbenches are those of 1.2.
+Its reason is the hold buffers of release 1.2 (2,411 against 925 in 1.1),
+which its clock gates had brought back.
 
-What changed from 1.2 (record runs/hold_plan.rst, block specification
+What changed from 1.2 (record "Hold buffers and the skew plan, release 1.3", block specification
 section 9.7, integration notes sections 4.4, 6.3, 7.1 and 8):
 
 * The clock tree is built to a skew plan. The SRAM write data registers,
@@ -178,7 +282,7 @@ which the SRAMs' Liberty view charges on every edge. RTL freeze was lifted
 for this change and is declared again at commit 1fc6069. The outline, pins,
 macros, budgets and the locked testbench are those of release 1.1.
 
-What changed from 1.1 (record runs/idle_clocking.rst, block specification
+What changed from 1.1 (record "Runs I1 to I3, R19 to R28: idle power and the clocks gated in idle", block specification
 sections 9.3, 9.4 and 9.6, review rows DR-10 to DR-12):
 
 * Each SRAM has a clock gate at its pin, enabled by the bank's registered
@@ -242,7 +346,7 @@ pins, because a bank now takes an edge only when it is read or written. The
 hold buffers rise by 1,486: the SRAM input registers now sit behind the
 write path's gate, whose branch reaches them at about the time the bank
 gates reach the SRAM pins at FF, so nearly every SRAM write pin takes one
-or two buffers (runs/idle_clocking.rst, section 7). No new group of hold
+or two buffers (record "Runs I1 to I3, R19 to R28: idle power and the clocks gated in idle", section 7). No new group of hold
 buffers appears.
 
 The sign-off command was then run with `--release`, which allows nothing
@@ -272,7 +376,7 @@ Open, or not judged, in release 1.2 (several closed or changed in 1.3):
 * Two control mutants (93, 105) and one other (5) survive in the sign-off
   command's draw, besides one set aside and one proved equivalent. None
   changes an output at two lanes, and the bench at four lanes kills the two
-  in the write queue (runs/mutant_survivors.rst).
+  in the write queue (record "Mutant survivors of the sign-off").
 * The equivalence proof holds scan off, and the scan flush leaves out logic
   that only feeds D pins. The port traces against release 1.1 are two-state
   and start from zero.
@@ -290,7 +394,7 @@ outline, pins, macros, budgets, uncertainties, derates and the testbench are
 those of release 1.0. It is rebuilt from its own commit: `git checkout
 6f3b12b`, an empty `build/`, and `make signoff`.
 
-What changed from 1.0 (record runs/hold_repair.rst):
+What changed from 1.0 (record "Runs R14 to R16: hold repair by call and by group"):
 
 * Each hold repair runs only where an end misses its margin, and keeps
   nothing in hand beyond it. On R13 the route stage's two calls had
@@ -304,7 +408,7 @@ What changed from 1.0 (record runs/hold_repair.rst):
 * The hold margins by stage (8, 8 and 5 ps) are derived in the block specification,
   section 10.6. The recovery runs two more rounds of each flavour and keeps
   the buffer trees of `scan_en` and `scan_mode`, whose slew it can't see
-  under case analysis (run S21 failed on that, runs/signoff_r17.rst).
+  under case analysis (run S21 failed on that, record "Runs S20 to S28: sign-off of release 1.1").
 
 The table below compares the releases. 1.0's figures are R13's (S14 final,
 S15 recovered), 1.1's are R18's (S24 final, S25 recovered). Hold buffers
@@ -342,7 +446,7 @@ margin. The worst hold path of both configurations is an SRAM write pin at
 +2.3 ps, an estimate on the SRAM's typical view. The standard cells leak 4%
 less at SS. Recovery still stops at its 15 ps setup floor on the ratio unit
 and the FFT and window multipliers, which only an RTL change would move
-(runs/hold_repair.rst, section 6).
+(record "Runs R14 to R16: hold repair by call and by group", section 6).
 
 The sign-off command was then run with `--release`, which allows nothing
 open, on the recovered configuration in a clone of commit de3247e (6f3b12b
@@ -351,12 +455,12 @@ with S24's and S25's record): SIGNOFF PASS, 30 passed, record 19 of 19
 and S28, seeds 2 and 3) found no violation, and the three draws together
 checked at least 182 distinct windows of the die's 459. CI passed from a
 fresh clone of de3247e with an empty `HOME` (run C8, 8 passed in 1,059 s).
-The record is runs/signoff_r17.rst.
+The record is "Runs S20 to S28: sign-off of release 1.1".
 
 ## Release 1.0
 
 Release 1.0 is commit c60a40e, signed off by runs S14 and S15 and released
-with `--release` in runs S16 and S17 (record runs/signoff_r13.rst). It is
+with `--release` in runs S16 and S17 (record "Runs S11 to S17: sign-off of run R13"). It is
 rebuilt from its own commit: `git checkout c60a40e`, an empty `build/`,
 and `make signoff`, which rebuilds synthesis, the flow, the recovery and the
 hand-off views of that release and signs them off.
@@ -370,7 +474,7 @@ Open, or not judged, in release 1.1 (several closed or changed in 1.2):
 * The SRAMs have typical views only, so every figure through them (SRAM
   path slack, the SRAM clock lead, power and IR drop) is an estimate.
 * Two control mutants survive in the sign-off command's draw. Neither
-  changes an output at two lanes (runs/mutant_survivors.rst).
+  changes an output at two lanes (record "Mutant survivors of the sign-off").
 * The equivalence proof holds scan off and leaves the scan outputs out, and
   the scan flush leaves out logic that only feeds D pins.
 * The views were checked in orientation R0 only, and the read-back compares
@@ -381,27 +485,30 @@ Open, or not judged, in release 1.1 (several closed or changed in 1.2):
   the branches were not balanced by hand. Five lockup latches whose
   launching flop stayed keep their place 83 to 136 um from it.
 
-## Open in release 1.3
+## Open in release 1.3.1
 
-* The clock tree's power at TT rose from 6.60 to 7.11 mW (7.6%) with the
-  84 delay buffers of the write data registers, over the 5% allowed for a
-  delay at a branch root, and the workload's power from 105.1 to 105.7 mW
-  with it. A clone of the write path's gate for the write data registers,
-  with one delay at its root, would cost a few buffers instead; it was not
-  built.
-* The leakage of the standard cells at SS after recovery rose from 0.401 to
-  0.412 mW and the SLVT share from 3.9% to 4.3%, from a different course of
-  the setup repair after the tree; both stay far inside the SoC power
-  plan's limits, and the cause was not traced beyond the repair's log.
-* The hclk register to register hold buffers rose from 193 to 250, most on
-  the committed to transmit crossing of the configuration registers, whose
-  two stages now sit behind one more buffer each; moving the committed
-  stage on moved the misses to its own inputs (trial R31). That group has no
-  bound.
-* The gated read and sweep branches still arrive about 12 ps after the free
-  core_clk registers at FF, which costs about ten hold buffers between them.
+* The workload's power at TT is 105.4 mW on the final database and 105.0 mW
+  on the recovered one, 0.29 and 0.13 mW over release 1.2's 105.1 and
+  104.9 mW. On the recovered database the rise is the clock tree's (6.73
+  against 6.60 mW, within the 5% allowed for a delay at a branch root). On
+  the final database 0.12 mW of combinational power and 0.02 mW of leakage
+  come on top, from an SLVT share of 12.2% before recovery (1.2: 8.4%): the
+  setup repair after the tree swapped 21,884 cells to a faster flavour, and
+  the repair at global route 6,459 more, in a pass that sizes all cells
+  together before detailed routing (its worst slack was 14.0 ps against its
+  margin of 10 ps; R36's 19.0 ps did not start that pass), which left
+  +37.9 ps at SS. The recovery takes this back; the final database keeps it.
+* The CSI input hold buffers rose from 78 to 175 against release 1.3; the
+  cause was not traced. The group has no bound, and the total of 658 is
+  under release 1.1's 925.
+* The hclk register to register hold buffers stand at 247 (1.2: 193), most
+  on the committed to transmit crossing of the configuration registers;
+  moving the committed stage on moved the misses to its own inputs (trial
+  R31). That group has no bound.
+* The gated read and sweep branches arrive 9 to 10 ps after the free
+  core_clk registers at FF.
 * The sign-off command's DRC ran on a sample of 92 of the die's 459
-  windows in each run (S35, S36, and S38 with another seed). The other
+  windows in each run (S40, S41, and S43 with another seed). The other
   windows were not checked. The SRAMs have no layout in the GDS, so the
   SoC's DRC and LVS must cover them.
 * The SRAMs have typical views only, so every figure through them (SRAM
@@ -413,21 +520,27 @@ Open, or not judged, in release 1.1 (several closed or changed in 1.2):
 * Two control mutants (93, 105) and one other (5) survive in the sign-off
   command's draw, besides one set aside and one proved equivalent. None
   changes an output at two lanes, and the bench at four lanes kills the two
-  in the write queue (runs/mutant_survivors.rst).
+  in the write queue (record "Mutant survivors of the sign-off").
 * The equivalence proof holds scan off, and the scan flush leaves out logic
   that only feeds D pins. The port traces against release 1.1 are two-state
   and start from zero.
 * The clock check bounds clock slew by the constraints' 200 ps at SS and FF
-  only; the 60 ps limit at TT is the sign-off command's, which S33 failed
-  before the write data delay got a BUFx12f at each leaf.
+  only; the 60 ps limit at TT is the sign-off command's (32.6 ps at the
+  register clock pins in S40 and S41). A probe run by hand with the TT
+  libraries read 55.7 ps at the input of a leaf buffer of the sweep branch
+  (R41); it is not committed.
+* The trials were compared by two more scripts run by hand and not
+  committed: the clock group's power at TT with default activity, and the
+  leakage of the standard cells at SS summed cell by cell
+  (record "Clock power and leakage of the skew plan, release 1.3.1", section 1).
 * Five lockup latches keep their place away from their launching flop, as
   in release 1.1.
 
 ## Status
 
 RTL freeze was declared at commit e8f2de4, lifted once for the idle clocking
-of release 1.2 and declared again at commit 1fc6069; release 1.3 changed the
-flow only. The outline stays at W 266.706 um by H 166.590 um with a notch of
+of release 1.2 and declared again at commit 1fc6069; releases 1.3 and 1.3.1
+changed the flow only. The outline stays at W 266.706 um by H 166.590 um with a notch of
 120.042 um by 66.690 um (core 35,494 um2), as the block specification
 section 7.1 states and the locked die-area goal holds. signoff/pending holds
 no row.
@@ -444,8 +557,13 @@ pins and between core_clk registers, and one `make signoff` call that signs
 off the final and the recovered database (S35, S36) with the hold bounds,
 the idle power of both databases, the read-back of the views and the
 `scan_en` and `scan_mode` limits among its own checks, with `--release`
-passing on the recovered configuration (S37). The testbenches and reference
-model are locked, and no locked file changed.
+passing on the recovered configuration (S37), and for release 1.3.1 the
+write data registers on a branch of their own with one delay at its root,
+the clock tree's power within 5% of release 1.2's, the leakage and Vt mix of
+the recovered database under 1.2's, and one `make signoff` call that signs
+off both databases with every own check passing (S40, S41), with
+`--release` passing on the recovered configuration (S42). The testbenches
+and reference model are locked, and no locked file changed.
 
 ## Own checks
 
