@@ -182,6 +182,11 @@ A draw of DRC windows with seed 6 on the recovered database of the call
 violation on its 92 windows (48,406 markers in the 14 rules that stock
 blocks also break).
 
+``bash .ci/run`` in a fresh clone of 4880fe0 with an empty ``HOME`` passed
+(run C13, ``8 passed, 0 failed``, 1,363 s), and again in a fresh clone of
+8fdd79a, which adds the README's release 1.3.1 section and this record (run
+C14, 8 passed, 1,556 s).
+
 5 Not run, and not checked
 ==========================
 

@@ -111,3 +111,5 @@ I6,power_idle,,,,,,,fc3e2ae
 I7,power_idle,,,,,,,fc3e2ae
 S42,signoff_release,17.4,0,2.9,0,0,11713,2a3156f
 S43,signoff_drc,,,,,0,,fc3e2ae
+C13,ci,,,,,0,,4880fe0
+C14,ci,,,,,0,,8fdd79a

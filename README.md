@@ -170,7 +170,11 @@ open, on the recovered configuration in a clone of commit 2a3156f (fc3e2ae
 with S40's and S41's record), on the call's build: SIGNOFF PASS, 30 passed,
 record 19 of 19 (run S42). A draw of DRC windows with seed 6 on the
 recovered database (run S43) found no violation on its 92 windows (48,406
-markers lie in the 14 rules that stock blocks also break, as before).
+markers lie in the 14 rules that stock blocks also break, as before). CI
+passed from a fresh clone of 4880fe0 with an empty `HOME` (run C13, 8
+passed in 1,363 s), and again from a fresh clone of 8fdd79a, the commit of
+this section (run C14, 8 passed in 1,556 s); the commits after it add run
+records.
 
 ## Release 1.3
 
