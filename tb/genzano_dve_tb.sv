@@ -1842,6 +1842,8 @@ module genzano_dve_tb;
     dve_result   racing;
     logic [31:0] data;
     int          status;
+    int          low_edges;
+    string       what;
     settings = random_config(4'b0011);
     program_config(settings, "hclk reset");
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
@@ -1980,11 +1982,103 @@ module genzano_dve_tb;
     staging.beta  = 16'h0F1E;
     check_staging("GAINS written after another slave's transfer");
     scan_hclk_reset();
+
+    // Bus master outside the reset
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) begin
+        what = "hresetn fell in a read's wait state, the next transfer held";
+      end else begin
+        what = "transfers presented while hresetn was low";
+      end
+      master_across_hclk_reset(pass == 0, low_edges);
+      if (low_edges != 0) begin
+        fail($sformatf("hreadyout low or hresp ERROR after %0d hclk edges during hresetn low (%s)", low_edges, what));
+      end
+      check_staging({"after an hclk reset (", what, ")"});
+      reg_expect(ADDR_IRQ_ENABLE, 0, 32'h1, {"IRQ_ENABLE after an hclk reset (", what, ")"});
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    queue_hop(1, STYLE_DOPPLER);
+    drain(12000);
+    core_cycles(100);
+    check_readback("after hclk resets with the bus master running", 1);
+    release_copy();
     hready_mode = 0;
     expected_records = records_checked;
     if (records_checked < 5) begin
       fail("hclk reset test saw fewer than 5 records");
     end
+  endtask
+
+  // Bus master outside the hclk reset
+  // One transfer in its data phase when hresetn falls, or none, and the address
+  // phases after it presented back to back, as a master that is not reset does.
+  // Counts the hclk edges during the reset after which hreadyout is low.
+  task automatic master_across_hclk_reset(bit fall_in_read, output int low_edges);
+    int  stage;
+    int  waits;
+    low_edges = 0;
+    ahb_take();
+    hready_mode = 0;
+    if (!fall_in_read) begin
+      hresetn = 1'b0;
+      hclk_cycles(4);
+    end
+
+    // Read of ID and a GAINS write back to back, the write first in the reset
+    @(negedge hclk);
+    hsel   = 1'b1;
+    haddr  = fall_in_read ? ADDR_ID : ADDR_GAINS;
+    htrans = 2'b10;
+    hwrite = !fall_in_read;
+    hsize  = 3'd2;
+    @(negedge hclk);
+    if (ahb_seen_ready !== 1'b1) begin
+      fail("hready low at the first address phase");
+    end
+    ahb_dut_phase = 1;
+    hwdata        = fall_in_read ? 32'($urandom()) : 32'h1234_5678;
+    haddr         = fall_in_read ? ADDR_GAINS : ADDR_ID;
+    hwrite        = fall_in_read;
+    if (fall_in_read) begin
+      #0.5;
+      hresetn = 1'b0;
+    end
+
+    // The reset lasts its minimum and 100 hclk cycles more
+    stage = 0;
+    waits = 0;
+    /* verilator unroll_disable */
+    for (int cycle = 0; cycle < 108; cycle++) begin
+      @(negedge hclk);
+      if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        low_edges++;
+      end
+      if (ahb_seen_ready === 1'b1 && stage < 2) begin
+        stage++;
+        hwdata = (fall_in_read && stage == 1) ? 32'h1234_5678 : 32'($urandom());
+        if (stage == 2) begin
+          ahb_dut_phase = 0;
+        end
+        drive_idle();
+      end
+    end
+    #0.2;
+    hresetn = 1'b1;
+    while (stage < 2 && waits < AHB_WAIT_LIMIT) begin
+      @(negedge hclk);
+      waits++;
+      if (ahb_seen_ready === 1'b1) begin
+        stage++;
+        hwdata = (fall_in_read && stage == 1) ? 32'h1234_5678 : 32'($urandom());
+        drive_idle();
+      end
+    end
+    ahb_dut_phase = 0;
+    drive_idle();
+    ahb_lock = 0;
+    hclk_cycles(4);
   endtask
 
   // Both resets at their minimum length
