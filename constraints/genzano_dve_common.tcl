@@ -14,7 +14,6 @@ set ahb_inputs   [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] h
 set ahb_outputs  [get_ports {hrdata[*] hreadyout hresp irq}]
 set scan_inputs  [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set reset_inputs [get_ports {core_rst_n hresetn}]
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

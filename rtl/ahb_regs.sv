@@ -7,6 +7,7 @@ module ahb_regs #(
 ) (
   input  logic         hclk,
   input  logic         rst_n,
+  input  logic         rst_pin_n,
   input  logic         scan_en,
 
   // The slave ignores the byte offset, BUSY transfers, burst and protection
@@ -70,26 +71,34 @@ module ahb_regs #(
   // --------------------------------------------------------------------------
 
   logic       bus_request;
-  logic       bus_request_q;
   logic       phase_next;
   logic       phase_valid_q;
   logic       phase_write_q;
   logic       phase_word_ok_q;
   logic [9:0] phase_word_q;
+  logic       early_wait_q;
 
   assign bus_request = hsel & htrans[1];
+  assign phase_next  = hready ? bus_request : phase_valid_q;
 
-  // These flops have no reset, so an address phase in the first cycle after
-  // hresetn rises is recorded while the synchronized reset is still low. The
-  // access is then held with hreadyout low through the second reset edge, and
-  // the bus_request_q term ends that hold during a long reset, which keeps the
-  // loop through hready free of X in a four-state simulation.
-  assign phase_next = hready ? bus_request
-                             : (phase_valid_q & (rst_n | bus_request_q));
+  // The valid flag and the early wait are cleared by the hresetn pin itself,
+  // so that nothing is recorded while the pin is low. From the first edge
+  // after the pin rises they take address phases. The synchronized reset
+  // stays low through the second edge, and early_wait_q holds an access taken
+  // at either edge with hreadyout low until the first edge after the internal
+  // release. The pin's release is timed against hclk at these two flops
+  // (interface, section 8.3).
+  always_ff @(posedge hclk or negedge rst_pin_n) begin
+    if (!rst_pin_n) begin
+      phase_valid_q <= 1'b0;
+      early_wait_q  <= 1'b0;
+    end else begin
+      phase_valid_q <= phase_next;
+      early_wait_q  <= ~rst_n & phase_next;
+    end
+  end
 
   always_ff @(posedge hclk) begin
-    bus_request_q <= bus_request;
-    phase_valid_q <= phase_next;
     if (hready) begin
       phase_write_q   <= hwrite;
       phase_word_ok_q <= (hsize == 3'd2);
@@ -109,6 +118,7 @@ module ahb_regs #(
 
   phase_state_t state_q;
   logic         hreadyout_q;
+  logic         ready;
   logic         hresp_q;
   logic [31:0]  hrdata_q;
   logic [7:0]   high_q;
@@ -126,13 +136,16 @@ module ahb_regs #(
 
   // Reads and errors wait one cycle and are decoded from the address flops.
   // Writes complete without a wait state and take hwdata at the closing edge.
-  assign start        = phase_valid_q & ~hreadyout_q & (state_q == PHASE_IDLE);
-  assign write_strobe = rst_n & phase_valid_q & phase_write_q & phase_word_ok_q & hreadyout_q;
+  // An access recorded before the internal release waits behind early_wait_q
+  // and starts at the first edge after the release.
+  assign ready        = hreadyout_q & ~early_wait_q;
+  assign start        = phase_valid_q & ~ready & (state_q == PHASE_IDLE);
+  assign write_strobe = rst_n & phase_valid_q & phase_write_q & phase_word_ok_q & ready;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       state_q         <= PHASE_IDLE;
-      hreadyout_q     <= ~phase_next;
+      hreadyout_q     <= 1'b1;
       hresp_q         <= 1'b0;
       hrdata_q        <= 32'd0;
       high_q          <= 8'd0;
@@ -146,14 +159,17 @@ module ahb_regs #(
             hresp_q     <= 1'b0;
           end else if (start) begin
             if (!phase_word_ok_q) begin
-              hresp_q <= 1'b1;
-              state_q <= PHASE_ERROR;
+              hreadyout_q <= 1'b0;
+              hresp_q     <= 1'b1;
+              state_q     <= PHASE_ERROR;
             end else if (phase_write_q) begin
               hreadyout_q <= 1'b1;
             end else if (profile_low_word && !core_running) begin
-              hresp_q <= 1'b1;
-              state_q <= PHASE_ERROR;
+              hreadyout_q <= 1'b0;
+              hresp_q     <= 1'b1;
+              state_q     <= PHASE_ERROR;
             end else if (profile_low_word) begin
+              hreadyout_q     <= 1'b0;
               profile_start_q <= 1'b1;
               state_q         <= PHASE_PROFILE;
             end else begin
@@ -184,7 +200,7 @@ module ahb_regs #(
     end
   end
 
-  assign hreadyout     = hreadyout_q;
+  assign hreadyout     = ready;
   assign hresp         = hresp_q;
   assign hrdata        = hrdata_q;
   assign profile_start = profile_start_q;

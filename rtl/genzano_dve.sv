@@ -394,6 +394,7 @@ module genzano_dve #(
   ) u_regs (
     .hclk             (hclk),
     .rst_n            (hclk_rst_sync_n),
+    .rst_pin_n        (hresetn),
     .scan_en          (scan_en),
     .hsel             (hsel),
     .haddr            (haddr),

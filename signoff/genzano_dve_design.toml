@@ -50,7 +50,18 @@ reason = "only word accesses are supported, hburst and hprot are ignored, and SE
 # Crossings
 # ------------------------------------------------------------------------------
 
-# Functional mode only: the shift mode holds both reset pins inactive
+# Functional mode only: the shift mode holds both reset pins inactive. The
+# hresetn pin also clears the AHB slave's address-phase valid and early-wait
+# flops, whose release the functional SDC times against hclk in the AHB
+# inputs' window (interface, section 8.3); test=hclk_reset runs transfers
+# across both edges of the pin.
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_regs.phase_valid_q*", "u_regs.early_wait_q*"]
+modes  = ["func"]
+reason = "released in the AHB inputs' window after an hclk edge, timed by recovery and removal checks at these two flops"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "hresetn"]
