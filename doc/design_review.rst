@@ -95,10 +95,12 @@ SR-4    An hclk reset swallows the core's            high     No change. The req
         configuration request, so no sweep starts             whenever the hclk domain is out of reset,    ``test=both_resets``
         again.                                                and the hclk domain sends its committed set
                                                               once after its own reset.
-SR-5    An AHB access just after ``hresetn`` rises   medium   No change. Flops that the internal reset     ``test=hclk_reset``
-        is lost but completes with OKAY.                      does not clear record the address phase,
-                                                              which is held with ``hreadyout`` low and
-                                                              performed after the release.
+SR-5    An AHB access just after ``hresetn`` rises   medium   No change. Flops that the ``hresetn`` pin    ``test=hclk_reset``
+        is lost but completes with OKAY.                      clears record the address phase from the
+                                                              first edge after its rise, which is held
+                                                              with ``hreadyout`` low and performed after
+                                                              the release. The pin rises in the AHB
+                                                              inputs' window after an ``hclk`` edge.
 SR-6    A skipped profile copy still raises          medium   No change. The event is sent only when the   ``test=readback``
         sweep-done and announces a profile that is            profile was copied.
         not in the buffer.

@@ -149,15 +149,22 @@ Pin                        Provide              Notes
                                                 Uncertainty 75 ps (setup) and 8 ps (hold).
 ``core_rst_n``             active low           asserted asynchronously, released inside through a
                                                 synchronizer
-``hresetn``                active low           asserted asynchronously, released inside through a
-                                                synchronizer
+``hresetn``                active low           asserted asynchronously, released in the AHB
+                                                inputs' window after an ``hclk`` edge, and inside
+                                                through a synchronizer
 ``scan_en``, ``scan_mode`` 0 in functional mode 1 and 1 in shift mode (section 6)
 ========================== ==================== ====================================================
 
 Each reset must stay low for at least 8 cycles of ``core_clk`` and 8 cycles
 of ``hclk`` with both clocks running, which is 20 ns at the nominal
 frequencies. Either reset can be asserted alone at any time, and both must be
-asserted at power-on. The release needs no timing relation to either clock.
+asserted at power-on. The fall of either pin, and the release of
+``core_rst_n``, need no timing relation to either clock. ``hresetn`` rises no
+earlier than a rising edge of ``hclk`` at the pin and settles by 1.25 ns after
+it, the window of the other AHB inputs (section 5), because the AHB slave
+takes an address phase at the first edge after the rise (interface, section
+8.3). The block's sign-off times that release at the four flops that the pin
+clears.
 
 4.2 Insertion delay and skew
 ----------------------------
@@ -253,8 +260,11 @@ other ports, func core_clk     0 to 400 ps  0 to 400 ps  BUFx2_ASAP7_75t_R 10 fF
 every port, shift shift clocks 0 to 4.0 ns  0 to 4.0 ns  BUFx2_ASAP7_75t_R 10 fF
 ================= ============ ============ ============ ================= =====
 
-``hresetn`` falls under ``h*`` and ``core_rst_n`` under the other ports. Both
-reset pins drive only the first stage of their synchronizer. ``scan_en`` and
+``hresetn`` falls under ``h*`` and ``core_rst_n`` under the other ports. Each
+reset pin clears both flops of its synchronizer asynchronously, and with
+``scan_mode`` at 1 it drives the domain's reset directly. ``hresetn`` also
+clears the AHB slave's address-phase valid and early-wait flops, and its
+release is timed against ``hclk`` at these four flops (section 4.1). ``scan_en`` and
 ``scan_mode`` are held constant in both modes, so they are not timed
 (section 6.3). Every input of the block feeds one register level through at most a few
 gates, and every output comes from a register.

@@ -316,10 +316,11 @@ and pitch if the outline changes at RTL freeze.
 8.1 Reset requirements
 ----------------------
 
-``core_rst_n`` resets the core domain and ``hresetn`` the hclk domain. Each
-is asserted asynchronously and released through a two-flop synchronizer in its
-own domain. A reset must stay low for at least 8 cycles of ``core_clk`` and 8
-cycles of ``hclk`` with both clocks running, which is 20 ns at the nominal
+``core_rst_n`` resets the core domain and ``hresetn`` the hclk domain. Each is
+asserted asynchronously and released through a two-flop synchronizer in its
+own domain, and ``hresetn`` rises in a window after an edge of ``hclk``
+(section 8.3). A reset must stay low for at least 8 cycles of ``core_clk`` and
+8 cycles of ``hclk`` with both clocks running, which is 20 ns at the nominal
 frequencies. Either reset can be asserted alone at any time. When both are
 asserted, they can be released in either order. Both must be asserted at
 power-on.
@@ -345,10 +346,12 @@ Ports           ``core_rst_n`` low               ``hresetn`` low
 ``irq``         low once SWEEP_DONE is cleared   low
 =============== ================================ ==============================
 
-A sink must discard a record that a core reset cuts short. During a core
-reset every register access other than a PROFILE_LO read completes normally,
-STATUS.CORE_RESET reads 1, and a commit stays pending until the core's
-release.
+While ``hresetn`` is low the slave answers every transfer with a zero-wait
+OKAY from the first edge after the fall, and no transfer taken then has any
+effect. A sink must discard a record that a core reset cuts short. During a
+core reset every register access other than a PROFILE_LO read completes
+normally, STATUS.CORE_RESET reads 1, and a commit stays pending until the
+core's release.
 
 8.3 After the release
 ---------------------
@@ -367,10 +370,14 @@ After a core reset the block behaves as listed below.
 
 After an hclk reset the block behaves as listed below.
 
-* An address phase taken in a cycle after ``hresetn`` rises and before the
-  internal release (two cycles) is recorded, its data phase is held with
-  ``hreadyout`` low, and the access is performed after the release. It then
-  completes with its normal response.
+* ``hresetn`` rises in the AHB inputs' window: no earlier than a rising edge
+  of ``hclk`` at the pin, and settled by 1.25 ns after it (integration notes,
+  section 5). The next edge is the first after the rise. Its fall needs no
+  relation to ``hclk``.
+* An address phase taken at the first or the second edge after the rise,
+  before the internal release, is recorded, its data phase is held with
+  ``hreadyout`` low, and the access starts at the third edge, the first after
+  the release. It then completes with its normal response.
 * Every register holds its reset value, and the committed set holds the
   reset values of GAINS and STREAM_MASK0 to 7. The hclk domain sends that set
   to the core once. Sweeps that start before it arrives use the previous

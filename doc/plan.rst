@@ -386,8 +386,9 @@ hclk       2.5 ns   75 ps setup,    AHB-Lite slave, registers, interrupt
 
 Each domain has an active-low reset, ``core_rst_n`` and ``hresetn``, asserted
 asynchronously and released through a reset synchronizer in its own domain.
-Only the synchronizer flops reset asynchronously. Control flops reset
-synchronously and datapath flops have no reset. Each reset must stay low for
+Only the synchronizer flops and two flops of the AHB slave reset
+asynchronously. Control flops reset synchronously and datapath flops have no
+reset. Each reset must stay low for
 at least 8 cycles of core_clk and 8 cycles of hclk (20 ns), which clears every
 pipeline and handshake that it owns.
 
@@ -412,10 +413,15 @@ Toggle receivers reload their reference from the synchronized toggle at
 their own reset release and while the far side is in reset, so no event is
 raised by a reset.
 
-An AHB address phase in the cycles after ``hresetn`` rises and before the
-internal release is recorded even though the internal reset is still active. The data phase is
-held with ``hreadyout`` low and the access is performed after the internal
-release. No port accepts a transfer while the logic behind it is in reset.
+The AHB slave's address-phase valid flag and its early wait are cleared by
+the ``hresetn`` pin itself, so while the pin is low no address phase is
+recorded and the slave answers with a zero-wait OKAY. The pin rises in the AHB
+inputs' window after an ``hclk`` edge, and its release is timed against
+``hclk`` at the four flops that it clears. An address phase at the first or
+the second edge after the rise is recorded while the internal reset is still
+active, its data phase is held with ``hreadyout`` low, and the access is
+performed from the first edge after the internal release. No port accepts a
+transfer while the logic behind it is in reset.
 
 5.3 Modes
 ---------
