@@ -473,10 +473,10 @@ def show_time(moment, timescale):
     return f"{moment * factor:.3f} ns"
 
 
-def compare_traces(reference, current, ports):
-    """None when every port matches at every time step, else the first difference."""
+def first_difference(reference, current, ports):
+    """None when every port matches at every time step, else (moment, message) of the first difference."""
     if reference["timescale"] != current["timescale"]:
-        return f"timescale {reference['timescale']} against {current['timescale']}"
+        return 0, f"timescale {reference['timescale']} against {current['timescale']}"
     first = None
     for name, width in ports:
         ref_times, ref_values = reference["ports"][name]
@@ -491,16 +491,62 @@ def compare_traces(reference, current, ports):
         moment = min(candidates)
         if first is None or moment < first[0]:
             first = (moment, name, width)
-    if first is not None:
+    end = min(reference["end"], current["end"])
+    if first is not None and first[0] <= end:
         moment, name, width = first
         ref_value = value_at(*reference["ports"][name], moment)
         cur_value = value_at(*current["ports"][name], moment)
-        return (f"first difference at {show_time(moment, reference['timescale'])}, port {name}: "
-                f"reference {show_value(ref_value, width)}, current {show_value(cur_value, width)}")
+        return moment, (f"first difference at {show_time(moment, reference['timescale'])}, port {name}: "
+                        f"reference {show_value(ref_value, width)}, current {show_value(cur_value, width)}")
     if reference["end"] != current["end"]:
-        return (f"trace ends at {show_time(reference['end'], reference['timescale'])} in the reference, "
-                f"{show_time(current['end'], current['timescale'])} in the current")
+        return end, (f"trace ends at {show_time(reference['end'], reference['timescale'])} in the reference, "
+                     f"{show_time(current['end'], current['timescale'])} in the current")
     return None
+
+
+def compare_traces(reference, current, ports):
+    """None when every port matches at every time step, else the first difference."""
+    difference = first_difference(reference, current, ports)
+    return difference[1] if difference else None
+
+
+def parse_listed(texts):
+    """Runs listed as 'NAME=OUTPUT:RESET', each allowed to differ first at OUTPUT while RESET is low."""
+    listed = {}
+    for text in [item for entry in texts for item in entry.split(",") if item.strip()]:
+        match = re.fullmatch(r"(.+)=([A-Za-z_][A-Za-z0-9_]*):([A-Za-z_][A-Za-z0-9_]*)", text.strip())
+        if not match:
+            raise CheckError(f"--differs {text!r} is not NAME=OUTPUT:RESET")
+        listed[match.group(1).strip()] = (match.group(2), match.group(3))
+    return listed
+
+
+def listed_verdict(reference, current, ports, outputs, output, reset):
+    """(passed, message) of a listed run: equal up to a first difference at which the reset is low in
+    both traces, and the only output that differs is the named one, low in the reference and high in
+    the current trace. Inputs may differ with it, where the bench answers the output."""
+    for name in (output, reset):
+        if name not in current["ports"] or name not in reference["ports"]:
+            raise CheckError(f"listed port {name} is not a port of the dut")
+    difference = first_difference(reference, current, ports)
+    if difference is None:
+        return False, f"listed to differ at {output} while {reset} is low, but the traces are equal"
+    moment, message = difference
+    timescale = current["timescale"]
+    if moment > min(reference["end"], current["end"]) or moment == 0 and "timescale" in message:
+        return False, f"{message}, not a difference at {output}"
+    differing = [name for name, _ in ports if name in outputs
+                 and value_at(*reference["ports"][name], moment) != value_at(*current["ports"][name], moment)]
+    resets = (value_at(*reference["ports"][reset], moment), value_at(*current["ports"][reset], moment))
+    values = (value_at(*reference["ports"][output], moment), value_at(*current["ports"][output], moment))
+    if differing != [output]:
+        return False, f"{message}; outputs that differ: {', '.join(differing) or 'none'}, not {output} alone"
+    if resets != ("0", "0"):
+        return False, f"{message}; {reset} is {resets[0]} and {resets[1]} there, not low in both"
+    if values != ("0", "1"):
+        return False, f"{message}; {output} is not low in the reference and high in the current trace"
+    return True, (f"equal up to {show_time(moment, timescale)}, where {output} is high in the current trace "
+                  f"and low in the reference while {reset} is low; not compared after it")
 
 
 def count_changes(trace):
@@ -526,6 +572,7 @@ def run_pair(job):
     result = {"name": job["name"], "ok": False, "message": "", "ports": len(job["ports"]), "changes": 0,
               "seconds": {}}
     traces = {}
+    reference_failure = None
     for side in ("reference", "current"):
         directory = Path(job["dir"]) / side
         directory.mkdir(parents=True, exist_ok=True)
@@ -533,7 +580,10 @@ def run_pair(job):
         log = directory / f"{job['stem']}.log"
         failure, seconds = simulate(job["binary"][side], job["plusargs"], job["period"], vcd, log)
         result["seconds"][side] = seconds
-        if failure:
+        # A listed run may fail on the reference RTL, where it differs; its trace is still compared
+        if failure and side == "reference" and job["listed"] and vcd.is_file():
+            reference_failure = failure
+        elif failure:
             result["message"] = f"{side} simulation failed: {failure}, see {log}"
             return result
         traces[side] = vcd
@@ -547,6 +597,20 @@ def run_pair(job):
         return result
     result["seconds"]["compare"] = time.time() - start
     result["changes"] = count_changes(reference)
+    if job["listed"]:
+        output, reset = job["listed"]
+        try:
+            passed, message = listed_verdict(reference, current, job["ports"], job["outputs"], output, reset)
+        except CheckError as error:
+            result["message"] = str(error)
+            return result
+        if reference_failure:
+            message += f"; the reference simulation failed: {reference_failure}"
+        result["message"] = message
+        result["ok"] = passed
+        result["listed"] = True
+        result["traces"] = {side: str(path) for side, path in traces.items()}
+        return result
     difference = compare_traces(reference, current, job["ports"])
     if difference:
         result["message"] = difference
@@ -564,8 +628,8 @@ def summary_line(result):
     timing = "  ".join(f"{side} {seconds[side]:.1f} s" for side in ("reference", "current", "compare")
                        if side in seconds)
     line = f"{verdict}  {result['name']:<40} ports {result['ports']:>3}  changes {result['changes']:>9}  {timing}"
-    if not result["ok"]:
-        line += f"\n      {result['message']}"
+    if not result["ok"] or result.get("listed"):
+        line += f"\n      {'listed: ' if result.get('listed') else ''}{result['message']}"
     return line
 
 
@@ -663,7 +727,31 @@ def self_test(result, job, out_dir):
             print(f"caught  {what}\n        FAIL  {job['name']}  {message}")
         else:
             print(f"missed  {what}: {message or 'comparison passed'}")
-    return caught, len(cases)
+
+    # A listed run fails when its first difference is at another output, at the
+    # listed output while the reset is high, or when its traces are equal
+    listed_cases = [(f"listed run whose first difference is at {name}", value_copy, "not hreadyout alone")]
+    ready_times = current["ports"]["hreadyout"][0] if "hreadyout" in current["ports"] else []
+    ready_moments = [time for time in ready_times[1:]
+                     if value_at(*current["ports"]["hresetn"], time) == "1"] if "hresetn" in current["ports"] else []
+    if name != "hreadyout" and ready_moments:
+        ready_moment = ready_moments[len(ready_moments) // 2]
+        ready_copy = out_dir / "perturbed_hreadyout.vcd"
+        perturb_value(current_vcd, ready_copy, dut["hreadyout"][0], ready_moment)
+        listed_cases.append(("listed run that differs at hreadyout while hresetn is high", ready_copy,
+                             "not low in both"))
+    else:
+        raise CheckError("no change of hreadyout while hresetn is high to perturb")
+    listed_cases.append(("listed run with equal traces", current_vcd, "traces are equal"))
+    for what, copy, expected in listed_cases:
+        trace = read_trace(copy, job["bench_top"], job["ports"])
+        passed, message = listed_verdict(reference, trace, job["ports"], job["outputs"], "hreadyout", "hresetn")
+        if not passed and expected in message:
+            caught += 1
+            print(f"caught  {what}\n        FAIL  {job['name']}  {message}")
+        else:
+            print(f"missed  {what}: {message}")
+    return caught, len(cases) + len(listed_cases)
 
 
 # ----------------------------------------------------------------------------
@@ -689,7 +777,10 @@ def main():
     parser.add_argument("--out", default="build/trace")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--differs", action="append", default=[],
+                        help="NAME=OUTPUT:RESET[,...], runs whose first difference may be OUTPUT high while RESET is low")
     arguments = parser.parse_args()
+    listed = parse_listed(arguments.differs)
     jobs = max(1, min(arguments.jobs, 4))
     out_dir = (ROOT / arguments.out).resolve()
     out_dir.mkdir(parents=True, exist_ok=True)
@@ -764,7 +855,11 @@ def main():
                 "period": period, "ports": ports, "outputs": outputs,
                 "dir": str(out_dir / "runs" / entry["top"]), "stem": file_stem(plusargs),
                 "binary": {side: binaries[(entry["top"], side)] for side in ("reference", "current")},
+                "listed": None if arguments.self_test else listed.get(run_name(entry["top"], plusargs)),
             })
+    unknown = sorted(set(listed) - {job["name"] for job in run_jobs})
+    if unknown and not arguments.self_test:
+        raise CheckError(f"--differs names no run: {', '.join(unknown)}")
     run_start = time.time()
     with concurrent.futures.ProcessPoolExecutor(max_workers=jobs) as pool:
         results = list(pool.map(run_pair, run_jobs))
@@ -788,8 +883,12 @@ def main():
     passed = sum(result["ok"] for result in results)
     changes = sum(result["changes"] for result in results)
     verdict = "PASS" if passed == len(results) else "FAIL"
-    print(f"TRACE {verdict}  {passed} of {len(results)} runs match {commit[:7]} at every port and time step, "
-          f"{len(ports)} ports, {changes} value changes compared "
+    listed_runs = [result for result in results if result.get("listed")]
+    listed_text = (f"; {sum(result['ok'] for result in listed_runs)} of {len(listed_runs)} listed runs equal up "
+                   "to a first difference at an output in reset, and not compared after it" if listed_runs else "")
+    plain = [result for result in results if not result.get("listed")]
+    print(f"TRACE {verdict}  {sum(result['ok'] for result in plain)} of {len(plain)} runs match {commit[:7]} "
+          f"at every port and time step{listed_text}, {len(ports)} ports, {changes} value changes compared "
           f"(builds {build_seconds:.0f} s, runs {run_seconds:.0f} s)")
     return 0 if verdict == "PASS" else 1
 
