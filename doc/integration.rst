@@ -166,6 +166,16 @@ takes an address phase at the first edge after the rise (interface, section
 8.3). The block's sign-off times that release at the four flops that the pin
 clears.
 
+Each clock can run at any frequency up to its rated one, in any ratio to the
+other, with one limit. Sweep-done and overrun events cross to hclk as
+toggles, and two events of one kind come at least ceil(256/LANES) x 32
+core_clk cycles apart (4,096 at the two lanes built), one sweep's reading.
+hclk must give at least four cycles in that time, so its frequency must be at
+least 1/1,024 of core_clk's, 1.32 MHz with core_clk at 1.35 GHz; below it an
+event can be lost. The other crossings are handshakes and reset states that
+wait for the far side at any ratio. The minimum reset length counts cycles
+of both clocks at the frequencies used.
+
 4.2 Insertion delay and skew
 ----------------------------
 

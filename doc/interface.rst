@@ -88,7 +88,9 @@ in the cases below.
 * The core domain is in reset (section 8).
 * The overwrite interlock holds the next beat. A beat for tone group g is
   accepted only when every running or pending sweep has read tone group g in
-  all 32 slots.
+  all 32 slots. ``csi_tready`` then rises at the second ``core_clk`` edge
+  after the one at which the last such sweep requests the last of those
+  reads, and a held beat is transferred at the edge after that (case C1).
 
 A sweep is pending from the transfer of its hop-end beat until it starts
 reading. While it is pending no beat is accepted, because it has read no tone
@@ -176,7 +178,7 @@ OKAY     PROFILE_LO read while the core is out  returns the bin and latches its
 OKAY     read of an unmapped address, one wait  returns zero
          state
 OKAY     write to an unmapped address or to a   none
-         read-only register
+         read-only register, no wait state
 ERROR    ``hsize`` other than 2                 none
 ERROR    PROFILE_LO read during a core reset,   none, the latch is unchanged
          or cut short by one
@@ -241,8 +243,13 @@ and falls up to three hclk cycles after the core's internal release.
 Writes to GAINS and STREAM_MASK0 to 7 change only the staging set, and reads
 return it. A write to COMMIT with bit 0 set copies the staging set into the
 committed set and sets COMMIT_BUSY, and the committed set is then moved to the
-core in one transfer.
-COMMIT_BUSY clears when the core has taken the set. A write to COMMIT while
+core in one transfer. COMMIT_BUSY clears when the core has taken the set.
+While the core is out of reset it clears within 6 ``hclk`` cycles and 5
+``core_clk`` cycles of the edge that completes the COMMIT write, and within 16
+``hclk`` cycles and 15 ``core_clk`` cycles when the write meets another
+transfer to the core in flight (case C7). Each crossing counts its wire, at
+most 740.7 ps, as one cycle of the receiving clock and its synchronizer as up
+to three edges, and the edge after them acts. A write to COMMIT while
 COMMIT_BUSY is set is ignored, so software must wait for COMMIT_BUSY to clear
 before committing again.
 
@@ -266,8 +273,12 @@ until a set has arrived.
 When a sweep's profile is complete, the core copies it into the read-back
 buffer unless an earlier copy is still held. A copy sets SWEEP_DONE. A skipped
 copy increments OVERRUN and leaves SWEEP_DONE unchanged, so SWEEP_DONE never
-announces a profile that was not copied. Writing 1 to SWEEP_DONE while it is
-set clears it and releases the buffer for the next copy.
+announces a profile that was not copied. SWEEP_DONE is set, or OVERRUN counts,
+within 7 ``hclk`` cycles of the ``core_clk`` edge at which the profile is
+complete: one cycle for the crossing's wire, three edges of the toggle's
+synchronizer, the edge detector's two flops and the register. Writing 1 to
+SWEEP_DONE while it is set clears it and releases the buffer for the next
+copy.
 
 Software reads a consistent profile by waiting for SWEEP_DONE, reading the
 bins it needs, and then writing 1 to SWEEP_DONE. While SWEEP_DONE is set the
@@ -327,7 +338,8 @@ power-on.
 
 The port states below take effect at the first edge of the domain's clock
 after the reset pin falls. A transfer completed at that edge is discarded with
-the rest of the domain's state.
+the rest of the domain's state. A record whose last beat is transferred at
+that edge is complete.
 
 8.2 Port states during a reset
 ------------------------------
@@ -359,14 +371,17 @@ core's release.
 After a core reset the block behaves as listed below.
 
 * ``csi_tready`` stays low for at least the first two ``core_clk`` cycles
-  after ``core_rst_n`` rises. A beat offered in the first cycle is held by the
-  source and then accepted as tone group 0 of a packet in slot 0.
+  after ``core_rst_n`` rises, and rises at the third or fourth ``core_clk``
+  edge after the rise unless the interlock holds it: two synchronizer stages
+  and the ready flop, and one edge more when the rise meets the first stage's
+  recovery window. A beat offered in the first cycle is held by the source
+  and then accepted as tone group 0 of a packet in slot 0.
 * The core requests the configuration, and the hclk domain sends the committed
   set. Beats and hop ends are accepted before it arrives, but the first sweep
   waits for it.
 * The first record has sweep number 0 and initializes the tracker.
-* PROFILE_LO reads return OKAY once STATUS.CORE_RESET reads 0, and return zero
-  until the first copy.
+* PROFILE_LO reads return OKAY once STATUS.CORE_RESET reads 0, until
+  ``core_rst_n`` falls again, and return zero until the first copy.
 
 After an hclk reset the block behaves as listed below.
 
@@ -433,8 +448,11 @@ C12   W1C of SWEEP_DONE and a new    The event wins. SWEEP_DONE is set afterward
       sweep-done event in one cycle  and no release is sent.
 C13   write to OVERRUN and an        The write clears first, and the overrun is
       overrun event in one cycle     counted after it, so OVERRUN reads 1.
-C14   AHB access during a core       PROFILE_LO reads end with ERROR, at once or
-      reset                          when the reset cuts the wait states short.
+C14   AHB access during a core       PROFILE_LO reads end with ERROR within 10
+      reset                          ``hclk`` cycles of the later of the address
+                                     phase and the fall of ``core_rst_n``,
+                                     whether the reset came first or cuts the
+                                     wait states short.
                                      A read whose bin had returned before the
                                      reset completes with OKAY. Every other access
                                      completes normally.

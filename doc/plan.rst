@@ -399,7 +399,10 @@ domain alone is legal at any time and has the effects below.
   record and read-back buffer return to their reset state, and
   ``csi_tready`` and ``res_tvalid`` are low. An AHB access to a core-side
   resource (a PROFILE_LO read) during a core reset, or one cut short by it,
-  completes at once with ERROR. STATUS.CORE_RESET reads 1, and SWEEP_DONE is
+  ends with ERROR within 10 hclk cycles of the later of its address phase and
+  the fall of core_rst_n: the fall reaches the reset-state synchronizer within
+  the reset's 5.93 ns bound (under three hclk cycles), which takes up to three
+  edges, and the read's error then takes four. STATUS.CORE_RESET reads 1, and SWEEP_DONE is
   cleared because the core no longer holds a copy. After the release
   the core requests the configuration and receives the committed set.
   No sweep-done event is raised by the reset.
@@ -1165,29 +1168,34 @@ trial R35).
 
 The fill counts the cycles of a sweep beyond its ceil(256/LANES) x 32 reading
 cycles, from the hop's last accepted beat to the last accepted beat of its
-record with ``res_tready`` high. Its allocation is given in the table below.
+record with ``res_tready`` high. Its steps are given in the table below, in
+cycles at LANES = 4 (runs F1 to F4, record "Sweep fill by step"). Only the
+combiner's adder tree depends on the lane count: it takes 4 cycles at
+LANES = 2, 5 at LANES = 3 and 4, and 6 at LANES = 5.
 
 =================================================== ======
 Step                                                Cycles
 =================================================== ======
-last beat's second word written (pairs 2 and 3)     20
-sweep start and first read request                  2
-SRAM read and bank mux to the lane inputs           3
-window                                              2
-FFT tail (delay lines 31, 3 stages in each of 5)    46
+last beat's ratios and both words written           18
+sweep start and first read request                  1
+SRAM read and bank mux to the lane inputs           6
+window                                              4
+FFT, five stages of 20, 12, 9, 4 and 3 registers    48
 power                                               2
-combiner sum and accumulation                       3
-peak search over 32 bins and neighbours             34
-divider, 15 quotient bits and rounding              17
-tracker                                             4
-record, four beats from the output register         5
-Total, planned at LANES = 4                         138
+combiner sum and accumulation                       5
+peak search over 32 bins and neighbours             38
+divider, 15 quotient bits and rounding              19
+tracker                                             14
+record, four beats from the output register         4
+Total at LANES = 4                                  159
 =================================================== ======
 
-The sign-off goal counts the fill against 8,192/LANES, which adds the idle
-lanes of the last round at LANES = 3 (21 cycles) and LANES = 5 (26 cycles).
-The worst fill is then 164 cycles against 256. The workload run measures it:
-158 cycles at the two lanes built.
+One sweep of a full window with the result sink always ready takes 4,254
+cycles at LANES = 2 (158 beyond its reading cycles), 2,911 at LANES = 3
+(159), 2,207 at LANES = 4 (159) and 1,824 at LANES = 5 (160). The sign-off
+goal counts the fill against 8,192/LANES, which adds the idle lanes of the
+last round at LANES = 3 (21.3 cycles) and LANES = 5 (25.6 cycles). The worst
+fill is then 186 cycles, at LANES = 5, against 256.
 
 10.5 Leakage recovery margin
 ----------------------------

@@ -113,3 +113,7 @@ S42,signoff_release,17.4,0,2.9,0,0,11713,2a3156f
 S43,signoff_drc,,,,,0,,fc3e2ae
 C13,ci,,,,,0,,4880fe0
 C14,ci,,,,,0,,8fdd79a
+F1,bench_probe,,,,,,,4910ebb+
+F2,bench_probe,,,,,,,4910ebb+
+F3,bench_probe,,,,,,,4910ebb+
+F4,bench_probe,,,,,,,4910ebb+
