@@ -45,6 +45,11 @@ foreach port {core_rst_n hresetn} {
   }
 }
 
+# scan_en gets a buffer tree by location before the repair, which would
+# otherwise chain its loads
+source flow/scan_tree.tcl
+build_scan_tree scan_en {{BUFx4f_ASAP7_75t_R 20} {BUFx8_ASAP7_75t_R 12} {BUFx12f_ASAP7_75t_R 10}}
+
 # ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
