@@ -117,3 +117,5 @@ F1,bench_probe,,,,,,,4910ebb+
 F2,bench_probe,,,,,,,4910ebb+
 F3,bench_probe,,,,,,,4910ebb+
 F4,bench_probe,,,,,,,4910ebb+
+R43,final,16.8,0,5.6,0,0,,4910ebb
+R44,final,21.4,0,6.0,0,0,,e0b7e41
