@@ -61,6 +61,67 @@ set_propagated_clock [all_clocks]
 puts "routed, before the ECO"
 report_corner_slack
 report_sram_clock
+
+# The SRAM branch's trim was chosen on placed wires (cts.tcl), which
+# extraction can move by a few ps more than the tree step allows for. Where
+# the extracted lead leaves the 0 to 50 ps window of the block specification
+# (section 9.3) at either corner, the trim takes the cell of the list that
+# brings every lead inside it with the most lead left at FF, as long as its
+# output slew at SS stays within 45 ps. The trim's nets are routed again
+# below, as every resized cell's are.
+proc lead_inside {lead} {
+  dict for {corner values} $lead {
+    if {[lindex $values 1] < 0.0 || [lindex $values 2] > 50.0} { return 0 }
+  }
+  return 1
+}
+
+proc trim_sram_lead {sizes} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set trims [lsort [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] sram_clock_trim*]]
+  if {[lead_inside [sram_clock_lead]]} {
+    puts "sram clock trim: lead inside the window, [llength $trims] trims kept"
+    return
+  }
+  if {[llength $trims] == 0} {
+    puts "sram clock trim: lead outside the window and no trim to resize"
+    return
+  }
+  set trim [$block findInst [lindex $trims 0]]
+  set original [$trim getMaster]
+  $trim setDoNotTouch 0
+  set best ""
+  set trials {}
+  foreach size $sizes {
+    set master [$db findMaster BUFx${size}_ASAP7_75t_R]
+    if {$master eq "NULL"} { error "eco: no cell BUFx$size" }
+    $trim swapMaster $master
+    set slew 0.0
+    foreach edge {rise fall} {
+      set value [get_property [get_pins [$trim getName]/Y] slew_max_$edge]
+      if {$value ne "" && $value > $slew} { set slew $value }
+    }
+    set lead [sram_clock_lead]
+    set ff_least [lindex [dict get $lead ff] 1]
+    lappend trials [format "BUFx%s %.1f..%.1f/%.1f..%.1f/%.1f" $size {*}[lrange [dict get $lead ss] 1 2] \
+      {*}[lrange [dict get $lead ff] 1 2] $slew]
+    if {[lead_inside $lead] && $slew <= 45.0 && ($best eq "" || $ff_least > [lindex $best 1])} {
+      set best [list $master $ff_least]
+    }
+  }
+  puts "sram clock trim [$trim getName]: trials (cell, SS lead, FF lead, slew) [join $trials {, }]"
+  if {$best eq ""} {
+    $trim swapMaster $original
+    puts "sram clock trim: no cell of the list brings the lead inside the window, [$original getName] kept"
+  } else {
+    $trim swapMaster [lindex $best 0]
+    puts "sram clock trim: [$original getName] resized to [[lindex $best 0] getName]"
+  }
+  $trim setDoNotTouch 1
+  report_sram_clock
+}
+trim_sram_lead {12f 10 8 6f 5 4f 4 3}
 set setup_worst [expr {min([corner_slack ss max], [corner_slack ff max])}]
 
 # Slew on the scan_en tree is judged at sign-off, but the case analysis that
