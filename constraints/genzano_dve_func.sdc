@@ -52,25 +52,18 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # ------------------------------------------------------------------------------
 
 # Both resets assert asynchronously at any time, so the assertion has no
-# clock. core_rst_n releases through its reset_sync with no timing relation to
-# core_clk: it must reach the synchronizer flops within one core_clk period,
-# and through their clear arcs the core domain's synchronous resets within 8
-# core_clk periods, since a reset is held for at least 8 cycles of each clock.
+# clock, and the timer does not time it through the flops' clear arcs.
+# core_rst_n releases through its reset_sync with no timing relation to
+# core_clk, and must reach the synchronizer flops within one core_clk period.
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.stage*/RESETN}]
-set_max_delay 5925.6 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
 # hresetn also clears the AHB slave's address-phase valid and early-wait
 # flops, which take an address phase at the first hclk edge after its rise, so
 # it rises in the AHB inputs' window after an hclk edge (interface, section
-# 8.3), with the input delays set below. Its release is timed against hclk at
-# the four flops that it clears, its synchronizer's two included. Only its
-# fall, the assertion, passes their clear arcs, and it comes at any time: it
-# reaches the hclk domain's synchronous resets within 8 core_clk periods of
-# the window's end, and has no hold check.
-set hclk_reset_clears [get_pins {u_hclk_reset_sync.stage*/QN u_regs.phase_valid_q*/QN u_regs.early_wait_q*/QN}]
-set_max_delay 5925.6 -ignore_clock_latency -fall_from [get_ports hresetn] -through $hclk_reset_clears
-set_false_path -hold -fall_from [get_ports hresetn] -through $hclk_reset_clears
+# 8.3), with the input delays set below. Its release is timed against hclk by
+# recovery and removal checks at the four flops that it clears, its
+# synchronizer's two included.
 
 # ------------------------------------------------------------------------------
 # CSI stream (core_clk)
