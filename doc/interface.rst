@@ -448,7 +448,7 @@ C12   W1C of SWEEP_DONE and a new    The event wins. SWEEP_DONE is set afterward
       sweep-done event in one cycle  and no release is sent.
 C13   write to OVERRUN and an        The write clears first, and the overrun is
       overrun event in one cycle     counted after it, so OVERRUN reads 1.
-C14   AHB access during a core       PROFILE_LO reads end with ERROR within 10
+C14   AHB access during a core       PROFILE_LO reads end with ERROR within 8
       reset                          ``hclk`` cycles of the later of the address
                                      phase and the fall of ``core_rst_n``,
                                      whether the reset came first or cuts the

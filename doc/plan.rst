@@ -399,10 +399,11 @@ domain alone is legal at any time and has the effects below.
   record and read-back buffer return to their reset state, and
   ``csi_tready`` and ``res_tvalid`` are low. An AHB access to a core-side
   resource (a PROFILE_LO read) during a core reset, or one cut short by it,
-  ends with ERROR within 10 hclk cycles of the later of its address phase and
+  ends with ERROR within 8 hclk cycles of the later of its address phase and
   the fall of core_rst_n: the fall reaches the reset-state synchronizer within
-  the reset's 5.93 ns bound (under three hclk cycles), which takes up to three
-  edges, and the read's error then takes four. STATUS.CORE_RESET reads 1, and SWEEP_DONE is
+  one hclk cycle (740.7 ps from the pin to the core's synchronizer flops,
+  their clear arc, and the crossing's 740.7 ps from there), the synchronizer
+  takes up to three edges, and the read's error then takes four. STATUS.CORE_RESET reads 1, and SWEEP_DONE is
   cleared because the core no longer holds a copy. After the release
   the core requests the configuration and receives the committed set.
   No sweep-done event is raised by the reset.
@@ -741,20 +742,29 @@ at the lane input registers, at SS and at FF. The SRAMs launch the read path,
 so an early SRAM clock adds to its slack and to the hold slack into the SRAM
 pins. The 50 ps bound limits what the setup into the SRAM pins loses. Trim
 buffers at the tap are added after the first tree until no lead at the
-placement estimate is over 56 ps, since extraction takes at least 7 ps off
+placement estimate is over 56 ps, since extraction has taken 6 to 17 ps off
 the SS lead, as long as no lead falls under 15 ps, since extraction takes at
-most 11 ps off the FF lead. The branch of 60 um buffers is longer in wire
-than the register tree, so its lead at FF is smaller than at SS (18 to 22 ps
+most 11 ps off the FF lead. The branch of 60 um buffers is longer in wire than
+the register tree, so its lead at FF is smaller than at SS (18 to 22 ps
 against 42 to 46 ps on the routed trial R21, 24 to 27 ps against 33 to 39 ps
 in release 1.1), and each ps of FF lead is a ps of hold at the SRAM inputs.
-The address and control registers cannot launch later to make up for a
-smaller lead, because their D pins keep only 20 to 40 ps of hold (R39). Each
-trim is therefore the cell of a list (BUFx12f, BUFx8, BUFx6f, BUFx4f) that
-meets the aim with the most FF lead left, and a cell whose output slew at SS
-exceeds 45 ps is not taken. In trial R39 two BUFx12f trims left 13.4 to
-17.3 ps of FF lead and 373 hold buffers at the SRAM pins; in R40 one BUFx6f
-left 24.3 to 26.7 ps and 117 buffers. The project's clock-arrival script
-checks the window on the routed database at SS and FF.
+The address and control registers cannot launch later to make up for a smaller
+lead, because their D pins keep only 20 to 40 ps of hold (R39). Each trim is
+therefore the cell of a list (BUFx12f, BUFx8, BUFx6f, BUFx4f) that meets the
+aim with the most FF lead left, and a cell whose output slew at SS exceeds 45
+ps is not taken. In trial R39 two BUFx12f trims left 13.4 to 17.3 ps of FF
+lead and 373 hold buffers at the SRAM pins; in R40 one BUFx6f left 24.3 to
+26.7 ps and 117 buffers. Extraction can still take less off than the aim
+needs: in run R44 it took 6.1 ps off the SS lead of a BUFx8 trim (56.6 ps at
+the placement estimate) and left one pin at 50.5 ps. The ECO stage therefore
+reads the lead on the extracted routed database, and where it leaves the
+window at either corner it tries each buffer of a longer list (BUFx12f,
+BUFx10, BUFx8, BUFx6f, BUFx5, BUFx4f, BUFx4, BUFx3) at the trim, keeps the one
+that brings every lead inside the window with the most FF lead and an output
+slew within 45 ps at SS, and routes its nets again. In run R45 that took the
+trim from BUFx8 to BUFx4f, 45.4 to 49.0 ps of lead at SS and 26.7 to 29.8 ps
+at FF. The project's clock-arrival script checks the window on the routed
+database at SS and FF.
 
 9.4 Clock gates
 ---------------
@@ -797,10 +807,15 @@ through the same trees, with every gate open. The two trees are not balanced
 against each other, so a lockup latch at each change of domain on a chain
 takes up their skew. A chain that holds hclk flops has them in its middle,
 with a lockup latch on each side, and starts and ends on core_clk flops. The
-scan ports are timed against core_clk in both modes, so an hclk flop next to
-a scan port would sit on a crossing path whose bound the core_clk latency
-alone uses up. The SRAMs are not on the chains. ``scan_en`` reaches
-every scan flop and gate through its own buffer tree.
+scan ports are timed against core_clk in both modes, so an hclk flop next to a
+scan port would sit on a crossing path whose bound the core_clk latency alone
+uses up. The SRAMs are not on the chains. ``scan_en`` reaches every scan flop
+and gate through its own buffer tree, built by location after placement: the
+loads are halved along the wider side into groups of at most 20 under a
+BUFx4f, these buffers into groups of at most 12 under a BUFx8, and those into
+groups of at most 10 under a BUFx12f, which the port drives (1,168 buffers for
+14,559 loads in run R45). Left to the repairs, the net became a chain of up to
+33 buffers and inverters (run R43).
 
 Neighbours on a chain hold in shift mode only by the launching flop's
 clock-to-output, about 37 ps at FF against 6 to 8 ps of hold time and 8 ps
