@@ -45,6 +45,21 @@ foreach port {core_rst_n hresetn} {
   }
 }
 
+# buffer_ports also leaves an input alone where timing-driven placement has
+# already put a buffer on it, and such a buffer carries no mark of a port
+# buffer: the setup repair after the tree took the one of csi_tvalid out
+# (run R46). Each input's lone buffer other than buffer_ports' own is
+# therefore kept; the clocks' trees and the test pins' own buffering are left
+# to their steps.
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in {core_clk hclk scan_en scan_mode}} continue
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] != 1} continue
+  set cell [get_cells -of_objects $loads]
+  if {[string match input* [get_full_name $cell]]} continue
+  if {[string match BUF* [get_property $cell ref_name]]} { set_dont_touch $cell }
+}
+
 # scan_en gets a buffer tree by location before the repair, which would
 # otherwise chain its loads
 source flow/scan_tree.tcl

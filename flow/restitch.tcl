@@ -166,6 +166,22 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
     lappend order {*}$tail
   }
 
+  # A synchronizer's first stage must feed only its second stage, and a
+  # lockup latch's D pin, unlike a scan flop's SI, is not held off by the
+  # scan enable, so such a stage never launches into a latch: it trades
+  # places with the flop before it (run R46 ended a segment on one)
+  for {set index 1} {$index < [llength $order] - 1} {incr index} {
+    set flop [lindex $order $index]
+    set next [lindex $order [expr {$index + 1}]]
+    if {[string match *stage1_q* [$flop getName]] && [string match DLL* [[$next getMaster] getName]]} {
+      set earlier [lindex $order [expr {$index - 1}]]
+      if {[string match DLL* [[$earlier getMaster] getName]]} {
+        error "restitch: [$flop getName] stands alone between two lockup latches"
+      }
+      set order [lreplace $order [expr {$index - 1}] $index $flop $earlier]
+    }
+  }
+
   # Stitch in the new order, the buffers of unchanged links kept. A lockup
   # latch takes the clock leaf of the flop that now launches into it and
   # stands beside that flop, so that the two share the leaf's wire as well.
