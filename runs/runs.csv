@@ -121,3 +121,4 @@ R43,final,16.8,0,5.6,0,0,,4910ebb
 R44,final,21.4,0,6.0,0,0,,e0b7e41
 R45,final,21.4,0,7.2,0,0,,ebc70fa
 R46,final,25.0,0,5.9,0,0,,df69117
+R47,final,6.1,0,5.4,0,0,,417bbf5
