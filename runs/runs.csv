@@ -122,3 +122,11 @@ R44,final,21.4,0,6.0,0,0,,e0b7e41
 R45,final,21.4,0,7.2,0,0,,ebc70fa
 R46,final,25.0,0,5.9,0,0,,df69117
 R47,final,6.1,0,5.4,0,0,,417bbf5
+S44,signoff_partial,17.7,0,4.9,,,,4910ebb
+S45,signoff_final,,,,,,,8b35707
+S46,signoff_final,,,,,,,88d856c
+S47,signoff_partial,,,,,,,c6eb6cf
+S48,signoff_final,7.7,0,4.1,0,0,11693,c6eb6cf
+S49,signoff_recovered,9.7,0,4.0,0,0,11693,c6eb6cf
+I8,power_idle,,,,,,,c6eb6cf
+I9,power_idle,,,,,,,c6eb6cf
