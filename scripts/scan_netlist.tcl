@@ -92,16 +92,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr on_chain $length
 }
 
-# Every scan flop lies on a chain, and the only other flops are the reset
-# synchronizers, whose asynchronous reset has no scan twin
+# Every scan flop lies on a chain, and the only other flops are those that a
+# reset pin clears asynchronously, which have no scan twin: the reset
+# synchronizers and the AHB slave's address-phase valid and early-wait flops
+set unscanned {*_reset_sync.* u_regs.phase_valid_q* u_regs.early_wait_q*}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     incr scan_flops
-  } elseif {[regexp {^(DFF|SDF|DHL|ASYNC)} $master] && ![string match *_reset_sync.* [$inst getName]]} {
-    puts "flop [$inst getName] ($master) is neither a scan flop nor a reset synchronizer"
-    incr faults
+  } elseif {[regexp {^(DFF|SDF|DHL|ASYNC)} $master]} {
+    set listed 0
+    foreach pattern $unscanned {
+      if {[string match $pattern [$inst getName]]} { set listed 1 }
+    }
+    if {!$listed} {
+      puts "flop [$inst getName] ($master) is neither a scan flop nor one that a reset pin clears"
+      incr faults
+    }
   }
 }
 if {$on_chain != $scan_flops} {
