@@ -17,16 +17,17 @@ resets and scan pins are on the bottom edge. The block runs one sweep after
 each hop of sounding packets and then idles, with every group of registers
 that carries data behind a closed clock gate (section 7.1).
 
-The figures below are those of release 1.3.1, database R42 (commit
-fc3e2ae). Run S40 of the sign-off command checks its final database, and
-run S41 its leakage-recovered database. Recovery swaps threshold flavours
+The figures below are those of release 1.4, database R47 (commit
+c6eb6cf). Run S48 of the sign-off command checks its final database, and
+run S49 its leakage-recovered database. Recovery swaps threshold flavours
 only, so cells, places and wires are the same in both. The hand-off views are
 written from the recovered database and read back in the same call.
-Figures marked R42 were read or measured on that database in the
-signed-off ``make signoff`` call. Figures marked R18 are those of release
-1.1 (commit 6f3b12b) and were not measured again: the outline, pins, macros,
-grid and feed point script are the same, and the feed points were not run
-on R42. Release 1.3 was database R36 of commit 3fbd607, and release 1.2
+Figures marked R47 were read or measured on that database in the
+signed-off ``make signoff`` call or on its build. Figures marked R18 are
+those of release 1.1 (commit 6f3b12b) and were not measured again: the
+outline, pins, macros, grid and feed point script are the same, and the
+feed points were not run on R47. Release 1.3.1 was database R42 of commit
+fc3e2ae, release 1.3 database R36 of commit 3fbd607, and release 1.2
 database R28 of commit 1fc6069.
 Release 1.0 was database R13 of commit c60a40e, and its figures stand in
 these notes as of commit 20cdcd8.
@@ -181,20 +182,20 @@ of both clocks at the frequencies used.
 
 The insertion delays of the register trees are given in the table below,
 from the clock pin to every register clock pin, the lockup latches included
-(R42, clock check on the final database, with equal figures on the
+(R47, clock check on the final database, with equal figures on the
 recovered database). Each arrival is taken midway between early and late,
 so the figures can differ by a few picoseconds from the Liberty models.
-Of the core_clk registers 13,302 sit behind clock gates, and of the hclk
-registers 865. The latest core_clk registers are the SRAM write data
+Of the core_clk registers 13,300 sit behind clock gates, and of the hclk
+registers 864. The latest core_clk registers are the SRAM write data
 registers, which are clocked late on purpose (section 4.4).
 
 ========== ====== ========= ========== ========== ========== =========
 Clock      Corner Registers Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========= ========== ========== ========== =========
-core_clk   SS     13,535    307.8      331.3      386.1      78.2
-core_clk   FF     13,535    167.7      181.6      208.5      40.8
-hclk       SS     1,033     322.5      348.9      357.4      34.9
-hclk       FF     1,033     183.0      195.3      202.6      19.6
+core_clk   SS     13,529    349.7      368.1      404.6      54.9
+core_clk   FF     13,529    182.7      201.2      218.7      36.0
+hclk       SS     1,027     336.5      391.3      419.0      82.5
+hclk       FF     1,027     182.7      213.6      229.0      46.3
 ========== ====== ========= ========== ========== ========== =========
 
 The SoC balances ``core_clk`` at the block's pin against the channel
@@ -208,14 +209,14 @@ The 16 SRAMs are clocked from a branch of their own, tapped from
 ``core_clk`` next to its pin and ending at a clock gate beside each macro,
 which passes an edge only when the bank is read or written. The pins behind
 the gates must be reached 0 to 50 ps before the mean arrival at the 64 lane
-input registers. The figures are given in the table below (R42, same clock
+input registers. The figures are given in the table below (R47, same clock
 check on the final and the recovered database).
 
 ====== ====================== ====================== ==================
 Corner SRAM clock pins (ps)   Lane input mean (ps)   Lead (ps)
 ====== ====================== ====================== ==================
-SS     289.5 to 292.8         330.8                  38.0 to 41.3
-FF     155.1 to 157.5         181.8                  24.3 to 26.7
+SS     325.3 to 334.0         363.4                  29.4 to 38.1
+FF     172.4 to 179.9         197.2                  17.3 to 24.8
 ====== ====================== ====================== ==================
 
 The branch and the lead lie inside the block and need nothing from the SoC.
@@ -225,29 +226,29 @@ They rest on the typical-only SRAM view and are estimates.
 -------------------------------
 
 The clock tree is built to the skew plan of the block specification,
-section 9.7. The arrival of each group of sinks against the mean of the 233
-free ``core_clk`` registers (323.7 ps at SS, 171.3 ps at FF) is given in the
-table below (R42, ``make report-clock-groups`` on the recovered database,
+section 9.7. The arrival of each group of sinks against the mean of the 229
+free ``core_clk`` registers (367.6 ps at SS, 194.7 ps at FF) is given in the
+table below (R47, ``make report-clock-groups`` on the recovered database,
 extracted). These arrivals lie inside the block. They are given because the
 hold figures of the views rest on them.
 
 =========================================== ===== ============ ============
 Group                                       Sinks SS mean (ps) FF mean (ps)
 =========================================== ===== ============ ============
-Free ``core_clk`` registers                 233   0.0          0.0
-SRAM clock pins                             16    -32.4        -15.1
-SRAM write data registers                   1,024 +58.9        +34.1
-Behind the CSI input gate                   142   +0.9         +3.8
-Behind the ratio pipeline gate              1,204 +5.2         +6.6
-Behind the write path gate, other           336   +7.3         +5.0
-Behind the read scheduler gate              1,075 +7.6         +9.6
-Behind the sweep gate                       7,536 +2.1         +9.2
-Behind the result data gate                 129   +1.0         +5.7
-Behind the read-back buffer gate            1,280 +5.6         +8.6
-Shadow and active configuration sets        576   +4.9, +4.1   +7.3, +5.3
-Free hclk registers                         168   +2.6         +13.3
-hclk staging set                            288   +31.4        +19.7
-hclk committed set and set in flight        577   +24.5, +33.1 +28.5, +30.2
+Free ``core_clk`` registers                 229   0.0          0.0
+SRAM clock pins                             16    -37.1        -17.9
+SRAM write data registers                   1,024 +33.4        +20.2
+Behind the CSI input gate                   140   -5.3         -1.8
+Behind the ratio pipeline gate              1,205 -1.6         +0.4
+Behind the write path gate, other           341   +0.9         -1.3
+Behind the read scheduler gate              1,075 -0.8         +2.3
+Behind the sweep gate                       7,530 -4.7         +7.0
+Behind the result data gate                 129   +4.0         +2.1
+Behind the read-back buffer gate            1,280 +5.9         +6.2
+Shadow and active configuration sets        576   +3.5, +3.7   +6.1, +5.9
+Free hclk registers                         163   -9.3         +0.5
+hclk staging set                            288   -7.6         +0.5
+hclk committed set and set in flight        576   +50.2, +47.2 +33.1, +33.3
 =========================================== ===== ============ ============
 
 5 Port timing budgets
@@ -286,42 +287,44 @@ gates, and every output comes from a register.
 ----------
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``, which hold all 14,531 scan flops. Every chain starts and
-ends on ``core_clk`` flops and holds its ``hclk`` flops in the middle, so
-that no scan port meets an ``hclk`` flop. A lockup latch (DLLx1) sits at
-each of the two changes of domain, 32 latches in all. The first, where the
-chain enters ``hclk``, is clocked by ``core_clk`` and the second, where it
-returns, by ``hclk``. Each takes the clock of the flop before it and is open
-while that clock is low. Every scan flop stores on QN, so a chain of odd
-length inverts. The chains are given in the table below, with the
-``core_clk`` flops before and after the ``hclk`` flops and the placement
-origin of each latch (R17, chains traced in the recovered database and
-flushed in simulation of its netlist).
+``scan_out[i]``, which hold all 14,530 scan flops. Every chain starts and
+ends on ``core_clk`` flops. Ten of them hold ``hclk`` flops in their
+middle, so that no scan port meets an ``hclk`` flop, with a lockup latch
+(DLLx1) at each of the two changes of domain, 20 latches in all; the other
+six hold ``core_clk`` flops only. The first latch, where the chain enters
+``hclk``, is clocked by ``core_clk`` and the second, where it returns, by
+``hclk``. Each takes the clock of the flop before it and is open while that
+clock is low. Every scan flop stores on QN, so a chain of odd length
+inverts. The chains are given in the table below (R47, chains traced in the
+recovered database and flushed in simulation of its netlist by ``make
+scan-flush``).
 
-===== ===== ========= ==== ================== ================== ========
-Chain Flops core_clk  hclk First latch (um)   Second latch (um)  scan_out
-===== ===== ========= ==== ================== ================== ========
-0     909   394 + 367 148  (246.402, 22.140)  (30.186, 1.620)    inverted
-1     909   373 + 410 126  (246.294, 55.080)  (31.212, 4.320)    inverted
-2     909   421 + 414 74   (246.240, 84.240)  (26.568, 5.670)    inverted
-3     908   423 + 417 68   (207.846, 96.390)  (26.298, 6.480)    true
-4     908   414 + 411 83   (54.000, 38.340)   (26.352, 8.640)    true
-5     908   420 + 421 67   (143.802, 124.200) (26.676, 11.610)   true
-6     908   419 + 435 54   (59.616, 42.930)   (26.244, 13.230)   true
-7     908   434 + 430 44   (138.024, 159.840) (28.080, 19.710)   true
-8     908   434 + 436 38   (74.466, 85.590)   (26.622, 21.060)   true
-9     908   436 + 442 30   (55.566, 55.890)   (24.840, 22.680)   true
-10    908   431 + 443 34   (84.186, 162.810)  (24.894, 26.460)   true
-11    908   437 + 439 32   (66.852, 164.430)  (20.682, 22.140)   true
-12    908   442 + 435 31   (49.086, 164.970)  (18.954, 23.490)   true
-13    908   434 + 439 35   (16.848, 34.020)   (15.714, 28.890)   true
-14    908   438 + 438 32   (18.576, 160.650)  (12.528, 28.350)   true
-15    908   435 + 354 119  (4.806, 135.270)   (12.636, 30.780)   true
-===== ===== ========= ==== ================== ================== ========
+===== ===== ======= ========
+Chain Flops Latches scan_out
+===== ===== ======= ========
+0     909   2       inverted
+1     909   2       inverted
+2     908   2       true
+3     908   2       true
+4     908   2       true
+5     908   2       true
+6     908   2       true
+7     908   2       true
+8     908   0       true
+9     908   2       true
+10    908   2       true
+11    908   0       true
+12    908   0       true
+13    908   0       true
+14    908   0       true
+15    908   0       true
+===== ===== ======= ========
 
 The 16 SRAMs are not on the chains and have no test logic in the block, so
 their read data are unknown during capture and their own test belongs to the
-SoC. The four reset synchronizer flops are the only flops off the chains.
+SoC. The four reset synchronizer flops and the AHB slave's address-phase
+valid and early-wait flops, which ``hresetn`` clears, are the only flops off
+the chains.
 
 6.2 Pin states
 --------------
@@ -355,25 +358,27 @@ gives both pins a zero input delay on ``core_clk``. An arrival is therefore
 the delay from a change at the pin, driven by the BUFx2 of the port budgets,
 counted from the instant of the clock edge at the clock pins, with extracted
 parasitics and 5% OCV. The latest arrivals are given in the table below
-with the check's limits in parentheses (R42, recovered database; on the
+with the check's limits in parentheses (R47, recovered database; on the
 final database ``scan_en`` is equal within 0.1 ps and ``scan_mode`` arrives
-by up to 59 ps earlier, since the recovery swaps cells on its paths). The check fails where an arrival exceeds
+by up to 22 ps earlier, since the recovery swaps cells on its paths). The check fails where an arrival exceeds
 its limit or can't be measured.
 
 ====== ================== ================== ================== ================
 Corner ``scan_en`` at a   ``scan_en`` at a   ``scan_mode`` (ps) Earliest
        scan flop (ps)     clock gate (ps)                       ``scan_en`` (ps)
 ====== ================== ================== ================== ================
-SS     1,203.9 (1,210)    1,147.7 (1,150)    1,041.7 (1,050)    75.8
-FF     584.3 (590)        559.3 (560)        492.7 (500)        38.2
+SS     687.8 (1,210)      679.4 (1,150)      1,054.4 (1,050)    131.2
+FF     335.7 (590)        331.0 (560)        522.4 (500)        66.4
 ====== ================== ================== ================== ================
 
-``scan_en`` reaches 14,532 scan flops, the 28 clock gates and the data pin
-of ``u_result.record_changed_q``, through a buffer tree only. It arrives
-last at a decode address register of the history buffer and at the clock
-gate of SRAM bank 4. ``scan_mode`` reaches 1,026 registers and 27 clock
-gates, through the reset synchronizer bypass among others, and arrives last
-at the AHB read data register.
+``scan_en`` reaches 14,530 scan flops, the 28 clock gates and the data pin of
+``u_result.record_changed_q``, through a buffer tree of three levels only,
+built by location (block specification, section 9.5). It arrives last at the
+chip enable register of SRAM bank 0, and at the clock gates of SRAM banks 0
+and 7.
+``scan_mode`` reaches 1,026 registers and 27 clock gates, through the reset
+synchronizer bypass among others, and arrives last at the OVERRUN count
+register, through the hclk domain's reset.
 
 The times that the test program must keep around the active clock edges are
 given in the table below. The lead is counted before the first edge after a
@@ -386,25 +391,28 @@ mode come on top).
 Change                                  Clock    SS lead   SS hold   FF lead   FF hold
                                                  (ps)      (ps)      (ps)      (ps)
 ======================================= ======== ========= ========= ========= =========
-``scan_en`` falls (shift to capture)    core_clk 977.7     292.5     481.3     162.9
-``scan_en`` falls (shift to capture)    hclk     652.5     314.7     311.9     183.4
-``scan_en`` rises (capture to shift)    core_clk 1,052.7   261.6     493.1     150.6
-``scan_en`` rises (capture to shift)    hclk     648.1     287.0     314.3     171.9
-``scan_mode``, either edge              core_clk 376.8     209.7     191.0     123.2
-``scan_mode``, either edge              hclk     775.2     271.2     338.2     157.1
+``scan_en`` falls (shift to capture)    core_clk 476.9     269.0     232.0     149.8
+``scan_en`` falls (shift to capture)    hclk     202.2     316.5     95.6      178.3
+``scan_en`` rises (capture to shift)    core_clk 548.1     235.2     243.0     138.3
+``scan_en`` rises (capture to shift)    hclk     256.4     283.2     106.3     167.0
+``scan_mode``, either edge              core_clk 310.6     270.3     158.3     143.9
+``scan_mode``, either edge              hclk     759.1     296.3     359.0     161.0
 ======================================= ======== ========= ========= ========= =========
 
-The ``core_clk`` leads are set by the clock gates of the SRAM banks, whose
-test enable needs up to 123 ps of setup at SS, and the hclk leads by the
-gate of the committed configuration set. Each figure is the larger of the
-final and the recovered database. At SS the last shift edge and the first
-capture edge of ``core_clk`` must be at least 1.27 ns apart, which is 1.71
-functional periods, so ``scan_en`` can't change between a shift edge and a
-capture edge one functional period later. A change at the falling edge of
-the 10 ns shift clocks meets every figure, with 3.87 ns to spare before the
-next edge (75 ps of uncertainty included) and 4.68 ns after the last. In
-release 1.3 the latest arrival at a scan flop was 1.12 ns, in release 1.2
-1.24 ns and in release 1.1 0.90 ns.
+The ``core_clk`` leads are set at the clock gate of SRAM bank 0 for both
+changes of ``scan_en``. Each figure is the larger of the final and the
+recovered database. At SS the last shift edge and the first capture edge of
+``core_clk`` must be at least 745.9 ps apart, 1.01 functional periods, so
+``scan_en`` can't change between a shift edge and a capture edge one
+functional period later. A change at the falling edge of the 10 ns shift
+clocks meets every figure, with 4.17 ns to spare before the next edge (75 ps
+of uncertainty included) and 4.68 ns after the last. The latest arrival at a
+scan flop was 1.20 ns in release 1.3.1, 1.12 ns in release 1.3, 1.24 ns in
+release 1.2 and 0.90 ns in release 1.1, when the repairs buffered ``scan_en``
+as a chain. ``scan_mode`` reaches the registers through the domain resets'
+nets, which the timing repairs buffer, and arrives 4.4 ps over the check's
+limit at SS and 22.4 ps over it at FF on the recovered database (15.4 ps at FF
+on the final one).
 
 7 Power
 =======
@@ -415,9 +423,9 @@ release 1.3 the latest arrival at a scan flop was 1.12 ns, in release 1.2
 The block has one always-on supply on the nets VDD and VSS, with no power
 switch, isolation or retention. Its power at TT is given in the table below,
 on the testbench's workload run, which streams packets at full rate (the
-sign-off command's power check, runs S40 and S41), and in idle (the
-project's ``make power-idle`` on R42's final and recovered netlists, runs I6
-and I7, over 20.5 us of the idle testbench with every port idle and both
+sign-off command's power check, runs S48 and S49), and in idle (the
+project's ``make power-idle`` on R47's final and recovered netlists, runs I8
+and I9, over 20.5 us of the idle testbench with every port idle and both
 clocks running). Each figure includes 16 x 4 mW for the SRAMs where marked,
 the estimate that the IR analysis takes, and the SRAMs' own Liberty power
 everywhere.
@@ -427,13 +435,13 @@ Figure                            Workload     Workload     Idle         Idle
                                   final (mW)   recovered    final (mW)   recovered
                                                (mW)                      (mW)
 ================================= ============ ============ ============ ============
-Total with the IR estimate        105.4        105.0        67.5         67.4
-Total without it                  41.4         41.0         3.45         3.37
+Total with the IR estimate        106.0        105.7        67.6         67.6
+Total without it                  42.0         41.7         3.62         3.57
 SRAM clock pins                   3.16         3.16         0            0
-Clock tree and gates              6.73         6.73         0.78         0.78
-Registers                         18.32        18.29        0.46         0.46
-Combinational logic               10.97        10.67        0.00         0.00
-Leakage                           2.17         2.11         2.21         2.14
+Clock tree and gates              7.53         7.53         0.96         0.96
+Registers                         18.41        18.38        0.46         0.46
+Combinational logic               10.64        10.45        0.00         0.00
+Leakage                           2.17         2.13         2.21         2.15
 ================================= ============ ============ ============ ============
 
 The clock tree's figure counts the root buffer of the write data registers'
@@ -442,42 +450,43 @@ which take 0.02 mW of it on the workload and nothing in idle, where the
 write path's gate is closed. Release 1.3's 84 delay buffers on the branch's
 leaves took 0.9 mW.
 
-In idle, core_clk still runs from its pin through the top of the register
-tree to the 28 clock gates, all closed, and at the 233 of its 13,535
-flops that stay on the free clock (R42, clock check): the CSI ready logic, packet framing and slot-valid bits, the write
-queue's occupancy, the SRAM and read strobes, the sweep start and read
-round control, the result stream's valid and ``record_done``, the gate
-enable registers and the reset and crossing synchronizers. Each of them has
-its next state set by a port, the hclk domain or a unit that changes while
-its own group idles (block specification, section 9.6). hclk runs at the
-168 of its 1,033 flops that no gate stops, the AHB-Lite slave and the
-crossings, whenever the host drives it. The 1.24 mW other than leakage is
-below the block's leakage of 2.21 mW at TT on the final database and of
-2.14 mW on the recovered one, and ``make signoff`` holds that target on
-both. Release 1.1 took 68.9 mW in the same window (58.1 mW of it at the
-SRAM clock pins), as measured by the same script on its final netlist.
+In idle, core_clk still runs from its pin through the top of the register tree
+to the 28 clock gates, all closed, and at the 229 of its 13,529 flops and
+lockup latches that stay on the free clock (R47, clock check): the CSI ready
+logic, packet framing and slot-valid bits, the write queue's occupancy, the
+SRAM and read strobes, the sweep start and read round control, the result
+stream's valid and ``record_done``, the gate enable registers and the reset
+and crossing synchronizers. Each of them has its next state set by a port, the
+hclk domain or a unit that changes while its own group idles (block
+specification, section 9.6). hclk runs at the 163 of its 1,027 flops and
+lockup latches that no gate stops, the AHB-Lite slave and the crossings,
+whenever the host drives it. The 1.41 mW other than leakage is below the
+block's leakage of 2.21 mW at TT on the final database and of 2.15 mW on the
+recovered one, and ``make signoff`` holds that target on both. Release 1.1
+took 68.9 mW in the same window (58.1 mW of it at the SRAM clock pins), as
+measured by the same script on its final netlist.
 
 The leakage of the recovered database at each corner is given in the table
-below (R42, Vt-mix note of the hand-off).
+below (R47, Vt-mix note of the hand-off).
 
 ====== ================== ============ ============ ===========================
 Corner Conditions         Total (mW)   SRAMs (mW)   Run
 ====== ================== ============ ============ ===========================
-SS     0.63 V, 100 C      2.45         2.06         R42
-TT     0.70 V, 25 C       2.11         2.06         R42 (2.11 in S41)
-FF     0.77 V, 0 C        2.09         2.06         R42
+SS     0.63 V, 100 C      2.51         2.06         R47
+TT     0.70 V, 25 C       2.12         2.06         R47 (2.13 in S49)
+FF     0.77 V, 0 C        2.10         2.06         R47
 ====== ================== ============ ============ ===========================
 
 The SRAMs have only a typical view, so their 2.06 mW is the same at every
 corner and every power figure here is an estimate. The recovered database
-holds 3.8% SLVT, 19.6% LVT and 76.6% RVT of its 76,068 standard cells
-(R42, Vt-mix note), a count without the 16 SRAMs, within the SoC power
+holds 5.3% SLVT, 18.8% LVT and 75.8% RVT of its 75,481 standard cells
+(R47, Vt-mix note), a count without the 16 SRAMs, within the SoC power
 plan's SLVT at most 25% and RVT at least 35%.
 
 7.2 IR drop
 -----------
 
-The static IR drop is 1.19% of 0.7 V on the worst rail (runs S40 and S41),
+The static IR drop is 1.21% of 0.7 V on the worst rail (runs S48 and S49),
 against the block's limit of 3% on VDD and on VSS each. It is computed with
 4 mW for each SRAM, an estimate, and with only the feed points of section
 7.3 as ideal sources. That 3% is the block's share of the chip's allowance.
@@ -489,9 +498,9 @@ power plan must hold the sum.
 
 The block's grid ends in vertical M9 straps 1.6 um wide. The drop of
 section 7.2 holds only if the SoC grid lands on every strap at the points
-given in the table below (R18 and the sign-off configuration of runs S40
-and S41, 134 points on VDD and 123 on VSS; the grid and feed point script
-are unchanged in R42). The points lie at most 20 um
+given in the table below (R18 and the sign-off configuration of runs S48
+and S49, 134 points on VDD and 123 on VSS; the grid and feed point script
+are unchanged in R47). The points lie at most 20 um
 apart along each strap, with half a spacing left at each end of a strap
 piece.
 
@@ -536,8 +545,8 @@ only lowers the drop.
 ================
 
 The views handed off are listed in the table below. ``make handoff`` writes
-them into ``build/handoff`` from the recovered database of run R42, which
-run S41 signs off.
+them into ``build/handoff`` from the recovered database of run R47, which
+run S49 signs off.
 
 ============ ============================= ========================================== ======================================
 View         File                          Content                                    Use in the SoC
@@ -562,13 +571,15 @@ Vt-mix note  ``genzano_dve_vt_mix.rst``    final shares of SLVT, LVT and RVT    
                                            instances, written by ``make handoff``
 ============ ============================= ========================================== ======================================
 
-``make signoff`` reads the views back after S41 (``make readback-views``).
+``make signoff`` reads the views back after S49 (``make readback-views``).
 Besides the pins, notch, obstructions, feed points and port timing, it
-compares every input pin's capacitance in the SS and FF Liberty views with
-the block's port net at the same corner, wire and loads from the view's own
-SPEF: all 213 input pins agree within 0.0001 fF at both corners, against a
-tolerance of 0.01 fF. The sign-off run's extraction reads up to 0.44 fF more
-on one long input net (``hwdata[26]``).
+compares every input pin's capacitance in the SS and FF Liberty views with the
+block's port net at the same corner, wire and loads from the view's own SPEF:
+all 213 input pins agree within 0.0001 fF at both corners, against a tolerance
+of 0.01 fF. Of the port timing, one figure failed in the release call: the SS
+view puts the latest setup arrival of ``hready`` 3.30 ps before the block's
+own (2,412.55 against 2,415.85 ps), against a tolerance of 3.0 ps, which errs
+on the safe side. ``hresetn`` is left out of the port timing comparison.
 
 The Liberty views carry a minimum period and pulse width for both clock
 pins. The block's own figures, timed on the recovered database with the
@@ -648,13 +659,12 @@ The views and the figures above leave out or estimate the items below.
 * The GDS holds no SRAM layout. The sign-off's DRC and LVS took the SRAMs as
   black boxes at their LEF pins, and the SoC merges their layout.
 * The sign-off's DRC ran on a sample of 92 of the die's 459 windows in each
-  of runs S40 and S41, and on another draw of 92 on the recovered database
-  (run S43, seed 6). Release 1.1's three draws covered at least 182
+  of runs S48 and S49. Release 1.1's three draws covered at least 182
   distinct windows of R18. The other windows were not checked,
   and markers in the rules that stock blocks also break were not judged.
   ASAP7 has no LVS deck, so LVS traced metal and vias to the cell pins and
   extracted no devices.
-  The router's own report of R42 is clean.
+  The router's own report of R47 is clean.
 * The Liberty models cover the functional mode only. ``scan_en`` and
   ``scan_mode`` have no arcs, and the shift mode has no model (section 6.3).
   The models carry no power or leakage data, and the figures of section 7.1

@@ -814,7 +814,7 @@ and gate through its own buffer tree, built by location after placement: the
 loads are halved along the wider side into groups of at most 20 under a
 BUFx4f, these buffers into groups of at most 12 under a BUFx8, and those into
 groups of at most 10 under a BUFx12f, which the port drives (1,168 buffers for
-14,559 loads in run R45). Left to the repairs, the net became a chain of up to
+14,559 loads in runs R44 to R46). Left to the repairs, the net became a chain of up to
 33 buffers and inverters (run R43).
 
 Neighbours on a chain hold in shift mode only by the launching flop's
