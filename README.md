@@ -13,14 +13,19 @@ read-back. The block is built with `LANES` = 2 Doppler lanes.
 ![Routed layout of run R47](doc/images/genzano_dve_route.png)
 
 Release 1.4 is **signed off**: one `make signoff` call in a fresh clone of
-commit c6eb6cf, with the lock reference present and an empty `build/`,
-ended in SIGNOFF PASS on the final database of run R47 and on its
+commit c6eb6cf, with the lock reference present and an empty `build/`, ended
+in SIGNOFF PASS on the final database of run R47 and on its
 leakage-recovered database (runs S48 and S49). Release 1.4 repairs the
 AHB-Lite slave, which took and held transfers while `hresetn` was low: the
 RTL freeze was lifted for that repair and is declared again at commit
-c6eb6cf. Of the call's own checks, 13 passed and 5 failed: the hold buffer bounds, the `scan_mode` arrival limits of the clock check on both databases, the read-back of the views at one port arc (3.3 ps against a tolerance of 3.0 ps) and the scan flush, whose script did not yet know the two flops that `hresetn` clears; with that script mended, the scan flush passed on the call's database (section "Open in release
-1.4"). Release 1.3.1 is rebuilt from commit fc3e2ae, 1.3 from 3fbd607, 1.2
-from 1fc6069, 1.1 from 6f3b12b and 1.0 from c60a40e, as their sections say.
+c6eb6cf. Of the call's own checks, 13 passed and 5 failed: the hold buffer
+bounds, the `scan_mode` arrival limits of the clock check on both databases,
+the read-back of the views at one port arc (3.3 ps against a tolerance of
+3.0 ps) and the scan flush, whose script did not yet know the two flops that
+`hresetn` clears; with that script mended, the scan flush passed on the
+call's database (section "Open in release 1.4"). Release 1.3.1 is rebuilt
+from commit fc3e2ae, 1.3 from 3fbd607, 1.2 from 1fc6069, 1.1 from 6f3b12b
+and 1.0 from c60a40e, as their sections say.
 
 ## Targets and results
 
@@ -141,10 +146,11 @@ arrivals from `make check-clocks`, and power from the sign-off runs
 | Worst setup at SS, func, final / recovered | +37.9 / +17.4 ps | +7.7 / +9.7 ps |
 | Worst setup at SS, shift, final / recovered | +4.50 / +4.50 ns | +4.54 / +4.54 ns |
 | Worst hold at FF, func, final / recovered | +2.9 / +2.9 ps | +4.1 / +4.0 ps |
-| Worst removal at FF, `hresetn` | not timed | +11.8 / +11.7 ps |
+| Worst removal at FF, `hresetn`, final / recovered | not timed | +11.8 / +11.7 ps |
 
-The repair costs the block two flops and a few gates; every other change
-of the figures comes from the flow's course, which each netlist and each
+The repair itself gives one flop of the AHB slave an asynchronous clear,
+adds the early-wait flop and takes out the registered bus request; every
+other change of the figures comes from the flow's course, which each netlist and each
 flow edit of this release changed (runs R43 to R47, record "The AHB slave
 in an hclk reset, release 1.4", section 3). The `scan_en` tree takes its
 latest arrival from 1.20 to 0.69 ns at SS. Against that, R47's tree step
