@@ -299,7 +299,8 @@ proc sdc_warnings {text} {
 }
 
 # An input without a delay is allowed when a path delay exception bounds its
-# paths, as with the asynchronous resets. An unread input ends no path.
+# paths, as with the asynchronous reset. An unread input ends no path. The
+# timer words a single finding in the singular.
 proc setup_problems {text} {
   set problems {}
   set allowed {}
@@ -312,14 +313,14 @@ proc setup_problems {text} {
       continue
     }
     set port [get_ports -quiet $name]
-    if {[string match "input ports missing set_input_delay" $kind] && [llength $port]} {
+    if {[regexp {^input ports? missing set_input_delay$} $kind] && [llength $port]} {
       set paths [captured [list report_checks -from $port -path_delay max -format end -group_path_count 1]]
       if {[regexp {\((MET|VIOLATED)\)} $paths]} {
         dict lappend allowed "bounded by set_max_delay" $name
         continue
       }
     }
-    if {[string match "unconstrained endpoints" $kind] && [llength $port] &&
+    if {[regexp {^unconstrained endpoints?$} $kind] && [llength $port] &&
         [get_property $port direction] eq "input" &&
         [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
       dict lappend allowed "unread" $name
