@@ -193,7 +193,23 @@ SRAM clock pins and other        3.212     3.213     3.213
 Total with the IR estimate       105.407   105.956   105.692
 ================================ ========= ========= =========
 
-RELEASE_TEXT
+The sign-off command was then run with ``--release`` on the recovered
+configuration in a clone of commit 6a6c2fc (c6eb6cf with S48's and S49's
+record and the mended flush script), on the call's build (run S50, 26
+minutes):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS genzano_dve_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``bash .ci/run`` in a fresh clone of d867a5d with an empty ``HOME`` failed
+(run C15, ``7 passed, 1 failed`` in 772 s): the flow check's
+``check_setup/func`` took the timer's finding 'There is 1 input port
+missing set_input_delay: core_rst_n' as a fault, since it matched only the
+plural wording, which the two reset pins had given before ``hresetn`` got
+its input delay. With that mended (commit b627551), ``bash .ci/run`` in a
+fresh clone of b627551 passed (run C16, ``8 passed, 0 failed``, 691 s).
 
 5 Not run, and not checked
 ==========================

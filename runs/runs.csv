@@ -130,3 +130,6 @@ S48,signoff_final,7.7,0,4.1,0,0,11693,c6eb6cf
 S49,signoff_recovered,9.7,0,4.0,0,0,11693,c6eb6cf
 I8,power_idle,,,,,,,c6eb6cf
 I9,power_idle,,,,,,,c6eb6cf
+S50,signoff_release,9.7,0,4.0,0,0,11693,6a6c2fc
+C15,ci,,,,,1,,d867a5d
+C16,ci,,,,,0,,b627551

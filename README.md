@@ -160,7 +160,15 @@ write pins and between core_clk registers; setup at SS keeps +7.7 ps, and
 the clock tree's power on the workload rose by 0.8 mW. None of these causes
 was traced.
 
-The sign-off command with `--release` and CI are given in the record.
+The sign-off command was then run with `--release`, which allows nothing
+open, on the recovered configuration in a clone of commit 6a6c2fc (c6eb6cf
+with S48's and S49's record and the mended flush script), on the call's
+build: SIGNOFF PASS, 30 passed, record 19 of 19 (run S50, 26 minutes). CI
+failed from a fresh clone of d867a5d with an empty `HOME` (run C15, 7
+passed, 1 failed: the flow check did not take the timer's singular wording
+of one input without a delay), and passed from a fresh clone of b627551,
+which mends that check (run C16, 8 passed in 691 s); the commits after it
+add documents and run records.
 
 ## Release 1.3.1
 
@@ -624,10 +632,10 @@ Open, or not judged, in release 1.1 (several closed or changed in 1.2):
   removal arcs in the Liberty views are not compared with the block.
 * `make trace-compare` does not compare `test=hclk_reset` and
   `test=both_resets` after their first difference from release 1.1.
-* The sign-off command with `--release` was not run on release 1.4, and
-  no DRC draw beyond the call's sample was made: the sign-off command's DRC
-  ran on 92 of the die's 459 windows in each of S48 and S49. The SRAMs have
-  no layout in the GDS, so the SoC's DRC and LVS must cover them.
+* No DRC draw beyond the sign-off runs' own sample was made: the sign-off
+  command's DRC ran on 92 of the die's 459 windows in each of S48, S49 and
+  S50. The SRAMs have no layout in the GDS, so the SoC's DRC and LVS must
+  cover them.
 * The SRAMs have typical views only, so every figure through them (SRAM
   path slack, the worst hold path at the SRAM pins, the SRAM clock lead, the
   write data lag, power and IR drop) is an estimate.
