@@ -82,12 +82,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_sram_clock
 
-# Extracted wires take 7 to 17 ps off the SS lead that placed wires give,
-# and 4 to 11 ps off the FF lead, so the branch is built early. Where it
-# comes out earlier still, buffers at the tap delay it until no SRAM pin
+# Extracted wires have taken 6 to 17 ps off the SS lead that placed wires
+# give, and 4 to 11 ps off the FF lead, so the branch is built early. Where
+# it comes out earlier still, buffers at the tap delay it until no SRAM pin
 # leads the lane input registers by over 56 ps at either corner, which
-# extraction brings to 49 ps or less, as long as no lead falls below 15 ps,
-# which extraction leaves at 4 ps or more. Each ps of lead at FF is a ps of
+# extraction has mostly brought to 49 ps or less (the ECO stage resizes the
+# trim where it has not), as long as no lead falls below 15 ps, which
+# extraction leaves at 4 ps or more. Each ps of lead at FF is a ps of
 # hold at the SRAM address and control pins, whose registers cannot launch
 # later (their D pins keep 20 to 40 ps of hold, R39), so each trim is the
 # cell of the list that meets the aim with the most lead left at FF: one
