@@ -52,8 +52,8 @@ performed after the release.
 ===========
 
 Every run went from synthesis to the recovered GDS at eight threads in
-about four minutes, and was judged by ``make check-clocks`` and ``make
-report-hold`` on its final and recovered databases.
+about four minutes, and was judged by ``make check-clocks`` on its final
+and recovered databases and, but for R43, by ``make report-hold``.
 
 * R43 (commit 4910ebb). The repaired RTL with release 1.3.1's flow. The
   sign-off command with ``--only sdc,constrained,crossings,slack,clocks,
