@@ -209,7 +209,9 @@ minutes):
 missing set_input_delay: core_rst_n' as a fault, since it matched only the
 plural wording, which the two reset pins had given before ``hresetn`` got
 its input delay. With that mended (commit b627551), ``bash .ci/run`` in a
-fresh clone of b627551 passed (run C16, ``8 passed, 0 failed``, 691 s).
+fresh clone of b627551 passed (run C16, ``8 passed, 0 failed``, 691 s), and
+again in a fresh clone of dd0a859, whose tree step differs only in a comment
+(run C17, 8 passed, 663 s).
 
 5 Not run, and not checked
 ==========================

@@ -133,3 +133,4 @@ I9,power_idle,,,,,,,c6eb6cf
 S50,signoff_release,9.7,0,4.0,0,0,11693,6a6c2fc
 C15,ci,,,,,1,,d867a5d
 C16,ci,,,,,0,,b627551
+C17,ci,,,,,0,,dd0a859

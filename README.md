@@ -167,8 +167,9 @@ build: SIGNOFF PASS, 30 passed, record 19 of 19 (run S50, 26 minutes). CI
 failed from a fresh clone of d867a5d with an empty `HOME` (run C15, 7
 passed, 1 failed: the flow check did not take the timer's singular wording
 of one input without a delay), and passed from a fresh clone of b627551,
-which mends that check (run C16, 8 passed in 691 s); the commits after it
-add documents and run records.
+which mends that check (run C16, 8 passed in 691 s), and again from a
+fresh clone of dd0a859, which corrects a comment of the tree step (run C17,
+8 passed in 663 s); the commits after it add run records.
 
 ## Release 1.3.1
 
