@@ -55,13 +55,20 @@ made from.
 | Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 5.3%, RVT 75.8% of 75,481 standard cells | S49 (c6eb6cf), Vt mix | met |
 | Size | about 82,000 placed instances and 16 SRAMs | 75,481 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S48 (c6eb6cf), Y1 | two lanes, nearest to the target by the sizing rule |
 | Utilization | 63% starting figure | 62.6% at the floorplan over the notched core | R47 (c6eb6cf), floorplan check | met |
-| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes); 186 at most, at LANES = 5 (runs F1 to F4) | S48 (c6eb6cf) | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes); 186 at most, at LANES = 5 | S48 (c6eb6cf), F1 to F4 (4910ebb) | met |
 | Scan | 16 balanced chains | 16 chains, 10 of them with two lockup latches (20 in all), flushed on the recovered netlist after the call | scan flush on S49's database (6a6c2fc) | met |
 | SRAM clock branch | 0 to 50 ps before the lane registers | 29.4 to 38.1 ps (SS), 17.3 to 24.8 ps (FF), behind the bank gates | S49 (c6eb6cf), clock check | met, estimate |
 | DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S48 and S49; LVS clean | S48, S49 (c6eb6cf) | met |
 | Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.7%, branches 94.5%, mutants 96.7% and 90% | S48 (c6eb6cf) | met |
 | Equivalence | final netlist equal to the RTL | 6 of 6 items pass: every output, register, clock, reset and SRAM input proved, scan off | S48 (c6eb6cf) | met |
 | Power | reported | 106.0 mW on the workload at TT, 69.3 mW of it in the SRAMs (64 mW the IR estimate), leakage 2.17 mW; 105.7 mW after recovery; 1.414 mW besides 2.207 mW of leakage in idle (1.413 mW besides 2.154 mW recovered) | S48, S49, I8, I9 (c6eb6cf) | estimate |
+
+Every target of the table is closed on these runs. What stays open is not
+a target of the specification but a bound or figure of the project's own
+checks: the hold buffer bounds, the `scan_mode` arrival limits and one port
+arc of the view read-back, which failed in the call, and the items listed in
+section "Open in release 1.4". The placement picture, doc/images/
+genzano_dve_place.png, is drawn from R47's placed database.
 
 Figures marked as estimates rest on the typical-only SRAM views; the worst
 hold path of both configurations ends at an SRAM chip enable pin, so the
