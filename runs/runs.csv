@@ -134,3 +134,4 @@ S50,signoff_release,9.7,0,4.0,0,0,11693,6a6c2fc
 C15,ci,,,,,1,,d867a5d
 C16,ci,,,,,0,,b627551
 C17,ci,,,,,0,,dd0a859
+C18,ci,,,,,0,,bf89029

@@ -176,7 +176,9 @@ passed, 1 failed: the flow check did not take the timer's singular wording
 of one input without a delay), and passed from a fresh clone of b627551,
 which mends that check (run C16, 8 passed in 691 s), and again from a
 fresh clone of dd0a859, which corrects a comment of the tree step (run C17,
-8 passed in 663 s); the commits after it add run records.
+8 passed in 663 s), and from a fresh clone of bf89029, which redraws the
+placement picture (run C18, 8 passed in 656 s); the commit after it adds
+this run's record.
 
 ## Release 1.3.1
 
