@@ -2004,6 +2004,24 @@ module genzano_dve_tb;
     core_cycles(100);
     check_readback("after hclk resets with the bus master running", 1);
     release_copy();
+
+    // hresetn asserted again while an access taken after its rise is held
+    /* verilator unroll_disable */
+    for (int pass = 0; pass < 4; pass++) begin
+      reassert_over_early_access(pass % 2, (pass < 2) ? 0.3 : 2.1, low_edges);
+      if (low_edges != 0) begin
+        fail($sformatf("hreadyout changed between hclk edges, or was not high and OKAY after the first edge, %0d times (hresetn fell %0.1f ns after edge %0d of the rise)",
+                       low_edges, (pass < 2) ? 0.3 : 2.1, 1 + pass % 2));
+      end
+      check_staging("after an hclk reset over an access taken after the rise");
+      reg_expect(ADDR_IRQ_ENABLE, 0, 32'h1, "IRQ_ENABLE after an hclk reset over an access taken after the rise");
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+    queue_hop(1, STYLE_DOPPLER);
+    drain(12000);
+    core_cycles(100);
+    check_readback("after hclk resets over accesses taken after the rise", 1);
+    release_copy();
     hready_mode = 0;
     expected_records = records_checked;
     if (records_checked < 5) begin
@@ -2077,6 +2095,61 @@ module genzano_dve_tb;
     end
     ahb_dut_phase = 0;
     drive_idle();
+    ahb_lock = 0;
+    hclk_cycles(4);
+  endtask
+
+  // hresetn asserted again while an access taken after its rise is held
+  // A GAINS write is taken at the first edge after the rise and held with
+  // hreadyout low. hresetn falls again fall_ns after that edge, or after the
+  // second one. hreadyout must keep its value until the next edge, since the
+  // master samples it there, and be high with OKAY after that edge. Counts the
+  // faults seen.
+  task automatic reassert_over_early_access(bit after_second, real fall_ns, output int faults);
+    logic held;
+    faults = 0;
+    ahb_take();
+    hready_mode = 0;
+    hresetn     = 1'b0;
+    #(RESET_MIN_NS);
+    @(posedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    hsel    = 1'b1;
+    haddr   = ADDR_GAINS;
+    htrans  = 2'b10;
+    hwrite  = 1'b1;
+    hsize   = 3'd2;
+    @(posedge hclk);
+    #0.1;
+    ahb_dut_phase = 1;
+    hwdata        = 32'h2468_ACE0;
+    drive_idle();
+    if (after_second) begin
+      @(posedge hclk);
+      #0.1;
+    end
+    held = hreadyout;
+    if (held !== 1'b0) begin
+      faults++;
+    end
+    #(fall_ns - 0.1);
+    hresetn = 1'b0;
+    #(HCLK_PERIOD - fall_ns - 0.05);
+    if (hreadyout !== held) begin
+      faults++;
+    end
+    @(posedge hclk);
+    #0.1;
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      faults++;
+    end
+    ahb_dut_phase = 0;
+    drive_idle();
+    #(RESET_MIN_NS);
+    @(posedge hclk);
+    #0.2;
+    hresetn  = 1'b1;
     ahb_lock = 0;
     hclk_cycles(4);
   endtask
