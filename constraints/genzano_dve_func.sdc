@@ -58,12 +58,13 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 740.7 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.stage*/RESETN}]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# hresetn also clears the AHB slave's address-phase valid and early-wait
-# flops, which take an address phase at the first hclk edge after its rise, so
-# it rises in the AHB inputs' window after an hclk edge (interface, section
-# 8.3), with the input delays set below. Its release is timed against hclk by
-# recovery and removal checks at the four flops that it clears, its
-# synchronizer's two included.
+# hresetn also clears the AHB slave's address-phase valid flop and is sampled
+# by the flop that drives hreadyout, which take an address phase at the first
+# hclk edge after its rise, so it rises in the AHB inputs' window after an hclk
+# edge (interface, section 8.3), with the input delays set below. Its release
+# is timed against hclk by recovery and removal checks at the three flops that
+# it clears, its synchronizer's two included, and by setup and hold checks at
+# the hreadyout flop.
 
 # ------------------------------------------------------------------------------
 # CSI stream (core_clk)

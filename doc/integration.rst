@@ -164,8 +164,8 @@ asserted at power-on. The fall of either pin, and the release of
 earlier than a rising edge of ``hclk`` at the pin and settles by 1.25 ns after
 it, the window of the other AHB inputs (section 5), because the AHB slave
 takes an address phase at the first edge after the rise (interface, section
-8.3). The block's sign-off times that release at the four flops that the pin
-clears.
+8.3). The block's sign-off times that release at the three flops that the
+pin clears and at the flop that drives ``hreadyout``, which samples it.
 
 Each clock can run at any frequency up to its rated one, in any ratio to the
 other, with one limit. Sweep-done and overrun events cross to hclk as
@@ -274,8 +274,9 @@ every port, shift shift clocks 0 to 4.0 ns  0 to 4.0 ns  BUFx2_ASAP7_75t_R 10 fF
 ``hresetn`` falls under ``h*`` and ``core_rst_n`` under the other ports. Each
 reset pin clears both flops of its synchronizer asynchronously, and with
 ``scan_mode`` at 1 it drives the domain's reset directly. ``hresetn`` also
-clears the AHB slave's address-phase valid and early-wait flops, and its
-release is timed against ``hclk`` at these four flops (section 4.1). ``scan_en`` and
+clears the AHB slave's address-phase valid flop and is sampled by the flop
+that drives ``hreadyout``, and its release is timed against ``hclk`` at these
+four flops (section 4.1). ``scan_en`` and
 ``scan_mode`` are held constant in both modes, so they are not timed
 (section 6.3). Every input of the block feeds one register level through at most a few
 gates, and every output comes from a register.
@@ -323,8 +324,7 @@ Chain Flops Latches scan_out
 The 16 SRAMs are not on the chains and have no test logic in the block, so
 their read data are unknown during capture and their own test belongs to the
 SoC. The four reset synchronizer flops and the AHB slave's address-phase
-valid and early-wait flops, which ``hresetn`` clears, are the only flops off
-the chains.
+valid flop, which ``hresetn`` clears, are the only flops off the chains.
 
 6.2 Pin states
 --------------

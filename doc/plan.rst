@@ -417,15 +417,17 @@ Toggle receivers reload their reference from the synchronized toggle at
 their own reset release and while the far side is in reset, so no event is
 raised by a reset.
 
-The AHB slave's address-phase valid flag and its early wait are cleared by
-the ``hresetn`` pin itself, so while the pin is low no address phase is
-recorded and the slave answers with a zero-wait OKAY. The pin rises in the AHB
-inputs' window after an ``hclk`` edge, and its release is timed against
-``hclk`` at the four flops that it clears. An address phase at the first or
-the second edge after the rise is recorded while the internal reset is still
-active, its data phase is held with ``hreadyout`` low, and the access is
-performed from the first edge after the internal release. No port accepts a
-transfer while the logic behind it is in reset.
+The AHB slave's address-phase valid flag is cleared by the ``hresetn`` pin
+itself, so while the pin is low no address phase is recorded. The flop that
+drives ``hreadyout`` samples the pin in reset and is high from the first edge
+after the fall, so the slave answers with a zero-wait OKAY and the port
+changes only at an ``hclk`` edge. The pin rises in the AHB inputs' window
+after an ``hclk`` edge, and its release is timed against ``hclk`` at the
+three flops that it clears and at the ``hreadyout`` flop. An address phase at
+the first or the second edge after the rise is recorded while the internal
+reset is still active, its data phase is held with ``hreadyout`` low, and the
+access is performed from the first edge after the internal release. No port
+accepts a transfer while the logic behind it is in reset.
 
 5.3 Modes
 ---------

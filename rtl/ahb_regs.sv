@@ -76,25 +76,19 @@ module ahb_regs #(
   logic       phase_write_q;
   logic       phase_word_ok_q;
   logic [9:0] phase_word_q;
-  logic       early_wait_q;
 
   assign bus_request = hsel & htrans[1];
   assign phase_next  = hready ? bus_request : phase_valid_q;
 
-  // The valid flag and the early wait are cleared by the hresetn pin itself,
-  // so that nothing is recorded while the pin is low. From the first edge
-  // after the pin rises they take address phases. The synchronized reset
-  // stays low through the second edge, and early_wait_q holds an access taken
-  // at either edge with hreadyout low until the first edge after the internal
-  // release. The pin's release is timed against hclk at these two flops
-  // (interface, section 8.3).
+  // The valid flag is cleared by the hresetn pin itself, so that nothing is
+  // recorded while the pin is low. From the first edge after the pin rises it
+  // takes address phases. The pin's release is timed against hclk at this
+  // flop and at hreadyout_q, which samples the pin (interface, section 8.3).
   always_ff @(posedge hclk or negedge rst_pin_n) begin
     if (!rst_pin_n) begin
       phase_valid_q <= 1'b0;
-      early_wait_q  <= 1'b0;
     end else begin
       phase_valid_q <= phase_next;
-      early_wait_q  <= ~rst_n & phase_next;
     end
   end
 
@@ -136,16 +130,19 @@ module ahb_regs #(
 
   // Reads and errors wait one cycle and are decoded from the address flops.
   // Writes complete without a wait state and take hwdata at the closing edge.
-  // An access recorded before the internal release waits behind early_wait_q
-  // and starts at the first edge after the release.
-  assign ready        = hreadyout_q & ~early_wait_q;
+  // hreadyout_q drives hreadyout, so the port changes only at an hclk edge.
+  // In reset it is high from the first edge after the pin falls. The
+  // synchronized reset stays low through the second edge after the pin rises,
+  // and an access taken at either edge is held with hreadyout_q low until the
+  // first edge after the internal release, where it starts.
+  assign ready        = hreadyout_q;
   assign start        = phase_valid_q & ~ready & (state_q == PHASE_IDLE);
   assign write_strobe = rst_n & phase_valid_q & phase_write_q & phase_word_ok_q & ready;
 
   always_ff @(posedge hclk) begin
     if (!rst_n) begin
       state_q         <= PHASE_IDLE;
-      hreadyout_q     <= 1'b1;
+      hreadyout_q     <= ~(rst_pin_n & phase_next);
       hresp_q         <= 1'b0;
       hrdata_q        <= 32'd0;
       high_q          <= 8'd0;
@@ -200,7 +197,7 @@ module ahb_regs #(
     end
   end
 
-  assign hreadyout     = ready;
+  assign hreadyout     = hreadyout_q;
   assign hresp         = hresp_q;
   assign hrdata        = hrdata_q;
   assign profile_start = profile_start_q;

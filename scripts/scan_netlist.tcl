@@ -94,8 +94,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # Every scan flop lies on a chain, and the only other flops are those that a
 # reset pin clears asynchronously, which have no scan twin: the reset
-# synchronizers and the AHB slave's address-phase valid and early-wait flops
-set unscanned {*_reset_sync.* u_regs.phase_valid_q* u_regs.early_wait_q*}
+# synchronizers and the AHB slave's address-phase valid flop
+set unscanned {*_reset_sync.* u_regs.phase_valid_q*}
 set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

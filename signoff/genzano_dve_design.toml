@@ -58,9 +58,9 @@ reason = "only word accesses are supported, hburst and hprot are ignored, and SE
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
-to     = ["u_regs.phase_valid_q*", "u_regs.early_wait_q*"]
+to     = ["u_regs.phase_valid_q*", "u_regs.hreadyout_q*"]
 modes  = ["func"]
-reason = "released in the AHB inputs' window after an hclk edge, timed by recovery and removal checks at these two flops"
+reason = "released in the AHB inputs' window after an hclk edge, timed by recovery and removal checks at the valid flop that it clears and by setup and hold checks at the hreadyout flop that samples it"
 
 [[crossing]]
 scheme = "reset"
