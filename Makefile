@@ -66,7 +66,7 @@ $(STAMP_DIR)/4_place.inputs: $(STAMP_DIR)/3_power.inputs FORCE
 	$(call write_stamp,$< flow/place.tcl flow/stitch.tcl flow/scan_tree.tcl flow/libraries.tcl $(SDC_FUNC) $(SDC_SHARED),$(PLACE_DENSITY))
 
 $(STAMP_DIR)/5_cts.inputs: $(STAMP_DIR)/4_place.inputs FORCE
-	$(call write_stamp,$< flow/cts.tcl flow/restitch.tcl flow/balance_gates.tcl flow/skew_plan.tcl flow/corners.tcl flow/sram_clock.tcl flow/input_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED),$(CTS_HOLD_MARGIN) $(WRITE_DATA_LAG) $(CONFIG_HCLK_LAG))
+	$(call write_stamp,$< flow/cts.tcl flow/restitch.tcl flow/balance_gates.tcl flow/skew_plan.tcl flow/corners.tcl flow/sram_clock.tcl flow/input_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED),$(CTS_HOLD_MARGIN) $(WRITE_DATA_LAG) $(CONFIG_HCLK_LAG) $(CONFIG_STAGE_LAG))
 
 $(STAMP_DIR)/6_route.inputs: $(STAMP_DIR)/5_cts.inputs FORCE
 	$(call write_stamp,$< flow/route.tcl flow/corners.tcl flow/sram_clock.tcl flow/input_hold.tcl $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED),$(ROUTE_LAYERS) $(ROUTE_HOLD_MARGIN))

@@ -1052,10 +1052,12 @@ SRAM clock pins               0 to 50 ps before the  0 to 50 ps before the  read
 SRAM write data registers     after the SRAM pins    at least 41 ps after   hold at the SRAM data pins, section 10.3
                               (about 1.7 times FF)   the SRAM pins
 hclk registers, free          not planned            not earlier than -4 ps shift mode crossings
-hclk staging branch           not planned            within 4 ps of the     hold between hclk branches
-                                                     free hclk registers
-hclk committed and transmit   not planned            at least 22 ps after   shift mode hold of the configuration
-stages                                               the shadow stage       crossing
+hclk transmit stage           not planned            at least 22 ps after   shift mode hold of the configuration
+                                                     the shadow stage       crossing
+hclk committed stage          not planned            at least 10 ps after   hold of the committed to transmit paths
+                                                     the transmit stage
+hclk staging branch           not planned            at least 10 ps after   hold of the staging to committed paths
+                                                     the committed stage
 ============================= ====================== ====================== ==========================================
 
 The gated ``core_clk`` branches are delayed by buffers ahead of their gate
@@ -1107,10 +1109,21 @@ late as the shadow stage after extraction. The global-route estimate read
 this crossing up to 10 ps worse than extraction (release 1.2: 279 buffers at
 global route, 4 needed on extracted wires), so the transmit stage, found by
 the registers behind its gate, is delayed to at least the shadow stage plus
-22 ps at FF on the placement estimate. The committed stage moves with the
-transmit stage, to its arrival, because it launches into it. Delaying it
-another 11 ps moved 240 hold ends to the staging to committed paths (R31).
-Each stage ahead of either gate is the cell of the list above that comes
+22 ps at FF on the placement estimate. The committed stage launches into
+the transmit stage and the staging branch into the committed stage, 288
+paths each whose data path is one register output and at most a mux, 44 to
+55 ps at FF. Between two gated branches the derates keep the early and the
+late arrival about 30 ps apart at FF, so each of these two stages is delayed
+to at least 10 ps after the stage that it launches into, on the placement
+estimate. With the committed stage balanced to the transmit stage and the
+staging branch to the free hclk registers (run R48), the committed stage
+arrived 5.6 ps before the transmit stage and the staging branch 22 ps
+before the committed stage on extracted wires, and 410 hold buffers stood
+at the committed and transmit D pins; with the lags (run R49), 6 did. The
+staging branch then arrives about 50 ps after the free hclk registers,
+which moves hold repair to the ``hwdata`` inputs (72 buffers on the AHB
+inputs in R49, 48 in R48) and gives the staging to read-data paths more
+hold. Each stage ahead of a gate is the cell of the list above that comes
 closest: one BUFx4f adds about 12 ps there, and a balance to within 4 ps
 left the transmit stage only 17.8 ps after the shadow stage on the
 placement estimate of trial R37, and 13.8 ps after extraction, which cost

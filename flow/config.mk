@@ -47,6 +47,9 @@ export WRITE_DATA_LAG   = 45
 # Lag in ps of the hclk configuration stages behind the shadow stage at FF,
 # placement estimate
 export CONFIG_HCLK_LAG  = 22
+# Lag in ps of each earlier hclk configuration stage behind the next at FF,
+# placement estimate: committed behind transmit, staging behind committed
+export CONFIG_STAGE_LAG = 10
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -183,14 +183,18 @@ report_sram_clock
 # stage, which shift mode times on one edge. The two hclk stages before it
 # are balanced to the shadow stage plus a lag instead, derived in the block
 # specification, clock structure.
-# The transmit stage lags the shadow stage by at least the plan's figure, and
-# the committed stage, which launches into it, is balanced to it. A stage
-# ahead of a gate is the buffer of the list that comes closest, since one
-# size adds about 12 ps at FF and the plan's lag is a floor.
-set transmit_gate [gate_of {u_config_sync.transmit_q*}]
+# The transmit stage lags the shadow stage by at least the plan's figure, the
+# committed stage, which launches into it, lags it by at least the stage lag,
+# and the staging branch, which launches into the committed stage, lags that
+# by as much again. A stage ahead of a gate is the buffer of the list that
+# comes closest, since one size adds about 12 ps at FF and each lag is a
+# floor.
+set transmit_gate  [gate_of {u_config_sync.transmit_q*}]
+set committed_gate [gate_of {u_config_sync.committed_q*}]
 set config_lags [dict create \
   $transmit_gate [list [gate_of {u_config_sync.shadow_q*}] $::env(CONFIG_HCLK_LAG) least] \
-  [gate_of {u_config_sync.committed_q*}] [list $transmit_gate 0.0 near]]
+  $committed_gate [list $transmit_gate $::env(CONFIG_STAGE_LAG) least] \
+  [gate_of {u_regs.mask_q*}] [list $committed_gate $::env(CONFIG_STAGE_LAG) least]]
 set stage_cells [lmap size {2 3 4f 6f 8 12f} {string cat BUFx $size _ASAP7_75t_R}]
 balance_gates [lmap gate $sram_gates {$gate getName}] 4.0 BUFx4f_ASAP7_75t_R {hclk} $config_lags $stage_cells
 
