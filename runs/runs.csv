@@ -135,3 +135,11 @@ C15,ci,,,,,1,,d867a5d
 C16,ci,,,,,0,,b627551
 C17,ci,,,,,0,,dd0a859
 C18,ci,,,,,0,,bf89029
+R48,final,,,,,,,761a05c
+R49,final,17.1,0,5.6,0,0,,0506272
+S51,signoff_partial,23.3,0,2.3,,,,0506272
+S52,signoff_partial,,,,,,,0506272
+S53,signoff_final,23.3,0,2.3,0,0,11640,0506272
+S54,signoff_recovered,17.2,0,2.3,0,0,11640,0506272
+I10,power_idle,,,,,,,0506272
+I11,power_idle,,,,,,,0506272
