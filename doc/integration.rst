@@ -17,16 +17,17 @@ resets and scan pins are on the bottom edge. The block runs one sweep after
 each hop of sounding packets and then idles, with every group of registers
 that carries data behind a closed clock gate (section 7.1).
 
-The figures below are those of release 1.4, database R47 (commit
-c6eb6cf). Run S48 of the sign-off command checks its final database, and
-run S49 its leakage-recovered database. Recovery swaps threshold flavours
+The figures below are those of release 1.4.1, database R49 (commit
+0506272). Run S53 of the sign-off command checks its final database, and
+run S54 its leakage-recovered database. Recovery swaps threshold flavours
 only, so cells, places and wires are the same in both. The hand-off views are
 written from the recovered database and read back in the same call.
-Figures marked R47 were read or measured on that database in the
+Figures marked R49 were read or measured on that database in the
 signed-off ``make signoff`` call or on its build. Figures marked R18 are
 those of release 1.1 (commit 6f3b12b) and were not measured again: the
 outline, pins, macros, grid and feed point script are the same, and the
-feed points were not run on R47. Release 1.3.1 was database R42 of commit
+feed points were not run on R49. Release 1.4 was database R47 of commit
+c6eb6cf, and is not signed off. Release 1.3.1 was database R42 of commit
 fc3e2ae, release 1.3 database R36 of commit 3fbd607, and release 1.2
 database R28 of commit 1fc6069.
 Release 1.0 was database R13 of commit c60a40e, and its figures stand in
@@ -182,20 +183,20 @@ of both clocks at the frequencies used.
 
 The insertion delays of the register trees are given in the table below,
 from the clock pin to every register clock pin, the lockup latches included
-(R47, clock check on the final database, with equal figures on the
+(R49, clock check on the final database, with equal figures on the
 recovered database). Each arrival is taken midway between early and late,
 so the figures can differ by a few picoseconds from the Liberty models.
-Of the core_clk registers 13,300 sit behind clock gates, and of the hclk
-registers 864. The latest core_clk registers are the SRAM write data
+Of the core_clk registers 13,306 sit behind clock gates, and of the hclk
+registers 868. The latest core_clk registers are the SRAM write data
 registers, which are clocked late on purpose (section 4.4).
 
 ========== ====== ========= ========== ========== ========== =========
 Clock      Corner Registers Min (ps)   Mean (ps)  Max (ps)   Skew (ps)
 ========== ====== ========= ========== ========== ========== =========
-core_clk   SS     13,529    349.7      368.1      404.6      54.9
-core_clk   FF     13,529    182.7      201.2      218.7      36.0
-hclk       SS     1,027     336.5      391.3      419.0      82.5
-hclk       FF     1,027     182.7      213.6      229.0      46.3
+core_clk   SS     13,535    319.0      336.1      391.7      72.7
+core_clk   FF     13,535    173.1      186.3      216.7      43.6
+hclk       SS     1,032     354.1      411.8      438.1      84.1
+hclk       FF     1,032     184.2      220.6      235.8      51.6
 ========== ====== ========= ========== ========== ========== =========
 
 The SoC balances ``core_clk`` at the block's pin against the channel
@@ -209,14 +210,14 @@ The 16 SRAMs are clocked from a branch of their own, tapped from
 ``core_clk`` next to its pin and ending at a clock gate beside each macro,
 which passes an edge only when the bank is read or written. The pins behind
 the gates must be reached 0 to 50 ps before the mean arrival at the 64 lane
-input registers. The figures are given in the table below (R47, same clock
+input registers. The figures are given in the table below (R49, same clock
 check on the final and the recovered database).
 
 ====== ====================== ====================== ==================
 Corner SRAM clock pins (ps)   Lane input mean (ps)   Lead (ps)
 ====== ====================== ====================== ==================
-SS     325.3 to 334.0         363.4                  29.4 to 38.1
-FF     172.4 to 179.9         197.2                  17.3 to 24.8
+SS     299.7 to 305.0         332.8                  27.7 to 33.0
+FF     158.6 to 164.1         187.0                  22.8 to 28.4
 ====== ====================== ====================== ==================
 
 The branch and the lead lie inside the block and need nothing from the SoC.
@@ -227,8 +228,8 @@ They rest on the typical-only SRAM view and are estimates.
 
 The clock tree is built to the skew plan of the block specification,
 section 9.7. The arrival of each group of sinks against the mean of the 229
-free ``core_clk`` registers (367.6 ps at SS, 194.7 ps at FF) is given in the
-table below (R47, ``make report-clock-groups`` on the recovered database,
+free ``core_clk`` registers (335.6 ps at SS, 182.9 ps at FF) is given in the
+table below (R49, ``make report-clock-groups`` on the recovered database,
 extracted). These arrivals lie inside the block. They are given because the
 hold figures of the views rest on them.
 
@@ -236,19 +237,19 @@ hold figures of the views rest on them.
 Group                                       Sinks SS mean (ps) FF mean (ps)
 =========================================== ===== ============ ============
 Free ``core_clk`` registers                 229   0.0          0.0
-SRAM clock pins                             16    -37.1        -17.9
-SRAM write data registers                   1,024 +33.4        +20.2
-Behind the CSI input gate                   140   -5.3         -1.8
-Behind the ratio pipeline gate              1,205 -1.6         +0.4
-Behind the write path gate, other           341   +0.9         -1.3
-Behind the read scheduler gate              1,075 -0.8         +2.3
-Behind the sweep gate                       7,530 -4.7         +7.0
-Behind the result data gate                 129   +4.0         +2.1
-Behind the read-back buffer gate            1,280 +5.9         +6.2
-Shadow and active configuration sets        576   +3.5, +3.7   +6.1, +5.9
-Free hclk registers                         163   -9.3         +0.5
-hclk staging set                            288   -7.6         +0.5
-hclk committed set and set in flight        576   +50.2, +47.2 +33.1, +33.3
+SRAM clock pins                             16    -33.6        -22.0
+SRAM write data registers                   1,024 +49.3        +27.8
+Behind the CSI input gate                   139   -0.9         -0.8
+Behind the ratio pipeline gate              1,210 -0.8         +0.9
+Behind the write path gate, other           338   -9.7         -5.3
+Behind the read scheduler gate              1,074 -0.9         +3.7
+Behind the sweep gate                       7,536 -5.2         +1.4
+Behind the result data gate                 129   -0.3         -1.0
+Behind the read-back buffer gate            1,280 +0.5         +1.9
+Shadow and active configuration sets        576   +3.1, -0.5   +4.2, +2.2
+Free hclk registers                         164   +20.4        +4.0
+hclk staging set                            288   +91.0        +51.5
+hclk committed set and set in flight        580   +101.1, +68.2 +44.9, +36.1
 =========================================== ===== ============ ============
 
 5 Port timing budgets
@@ -289,14 +290,13 @@ gates, and every output comes from a register.
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, which hold all 14,530 scan flops. Every chain starts and
-ends on ``core_clk`` flops. Ten of them hold ``hclk`` flops in their
+ends on ``core_clk`` flops. All of them hold ``hclk`` flops in their
 middle, so that no scan port meets an ``hclk`` flop, with a lockup latch
-(DLLx1) at each of the two changes of domain, 20 latches in all; the other
-six hold ``core_clk`` flops only. The first latch, where the chain enters
+(DLLx1) at each of the two changes of domain, 32 latches in all. The first latch, where the chain enters
 ``hclk``, is clocked by ``core_clk`` and the second, where it returns, by
 ``hclk``. Each takes the clock of the flop before it and is open while that
 clock is low. Every scan flop stores on QN, so a chain of odd length
-inverts. The chains are given in the table below (R47, chains traced in the
+inverts. The chains are given in the table below (R49, chains traced in the
 recovered database and flushed in simulation of its netlist by ``make
 scan-flush``).
 
@@ -311,14 +311,14 @@ Chain Flops Latches scan_out
 5     908   2       true
 6     908   2       true
 7     908   2       true
-8     908   0       true
+8     908   2       true
 9     908   2       true
 10    908   2       true
-11    908   0       true
-12    908   0       true
-13    908   0       true
-14    908   0       true
-15    908   0       true
+11    908   2       true
+12    908   2       true
+13    908   2       true
+14    908   2       true
+15    908   2       true
 ===== ===== ======= ========
 
 The 16 SRAMs are not on the chains and have no test logic in the block, so
@@ -358,27 +358,27 @@ gives both pins a zero input delay on ``core_clk``. An arrival is therefore
 the delay from a change at the pin, driven by the BUFx2 of the port budgets,
 counted from the instant of the clock edge at the clock pins, with extracted
 parasitics and 5% OCV. The latest arrivals are given in the table below
-with the check's limits in parentheses (R47, recovered database; on the
+with the check's limits in parentheses (R49, recovered database; on the
 final database ``scan_en`` is equal within 0.1 ps and ``scan_mode`` arrives
-by up to 22 ps earlier, since the recovery swaps cells on its paths). The check fails where an arrival exceeds
+by up to 20 ps earlier, since the recovery swaps cells on its paths). The check fails where an arrival exceeds
 its limit or can't be measured.
 
 ====== ================== ================== ================== ================
 Corner ``scan_en`` at a   ``scan_en`` at a   ``scan_mode`` (ps) Earliest
        scan flop (ps)     clock gate (ps)                       ``scan_en`` (ps)
 ====== ================== ================== ================== ================
-SS     687.8 (1,210)      679.4 (1,150)      1,054.4 (1,050)    131.2
-FF     335.7 (590)        331.0 (560)        522.4 (500)        66.4
+SS     787.8 (1,210)      616.6 (1,150)      862.9 (1,050)      119.3
+FF     384.2 (590)        300.9 (560)        415.3 (500)        60.8
 ====== ================== ================== ================== ================
 
 ``scan_en`` reaches 14,530 scan flops, the 28 clock gates and the data pin of
 ``u_result.record_changed_q``, through a buffer tree of three levels only,
-built by location (block specification, section 9.5). It arrives last at the
-chip enable register of SRAM bank 0, and at the clock gates of SRAM banks 0
-and 7.
-``scan_mode`` reaches 1,026 registers and 27 clock gates, through the reset
-synchronizer bypass among others, and arrives last at the OVERRUN count
-register, through the hclk domain's reset.
+built by location (block specification, section 9.5). It arrives last at a
+write data register of the SRAMs and at the clock gate of SRAM bank 12.
+``scan_mode`` reaches 1,025 registers and 27 clock gates, through the reset
+synchronizer bypass among others, and arrives last at the AHB read data
+register on the recovered database and at a STREAM_MASK register on the
+final one, through the hclk domain's reset.
 
 The times that the test program must keep around the active clock edges are
 given in the table below. The lead is counted before the first edge after a
@@ -391,28 +391,31 @@ mode come on top).
 Change                                  Clock    SS lead   SS hold   FF lead   FF hold
                                                  (ps)      (ps)      (ps)      (ps)
 ======================================= ======== ========= ========= ========= =========
-``scan_en`` falls (shift to capture)    core_clk 476.9     269.0     232.0     149.8
-``scan_en`` falls (shift to capture)    hclk     202.2     316.5     95.6      178.3
-``scan_en`` rises (capture to shift)    core_clk 548.1     235.2     243.0     138.3
-``scan_en`` rises (capture to shift)    hclk     256.4     283.2     106.3     167.0
-``scan_mode``, either edge              core_clk 310.6     270.3     158.3     143.9
-``scan_mode``, either edge              hclk     759.1     296.3     359.0     161.0
+``scan_en`` falls (shift to capture)    core_clk 472.6     258.7     230.2     147.1
+``scan_en`` falls (shift to capture)    hclk     211.4     358.7     100.6     196.0
+``scan_en`` rises (capture to shift)    core_clk 516.8     234.1     231.1     135.8
+``scan_en`` rises (capture to shift)    hclk     256.0     334.9     105.5     184.7
+``scan_mode``, either edge              core_clk 427.9     207.0     192.8     122.5
+``scan_mode``, either edge              hclk     572.8     317.2     261.7     173.8
 ======================================= ======== ========= ========= ========= =========
 
-The ``core_clk`` leads are set at the clock gate of SRAM bank 0 for both
-changes of ``scan_en``. Each figure is the larger of the final and the
-recovered database. At SS the last shift edge and the first capture edge of
-``core_clk`` must be at least 745.9 ps apart, 1.01 functional periods, so
-``scan_en`` can't change between a shift edge and a capture edge one
-functional period later. A change at the falling edge of the 10 ns shift
-clocks meets every figure, with 4.17 ns to spare before the next edge (75 ps
-of uncertainty included) and 4.68 ns after the last. The latest arrival at a
-scan flop was 1.20 ns in release 1.3.1, 1.12 ns in release 1.3, 1.24 ns in
-release 1.2 and 0.90 ns in release 1.1, when the repairs buffered ``scan_en``
-as a chain. ``scan_mode`` reaches the registers through the domain resets'
-nets, which the timing repairs buffer, and arrives 4.4 ps over the check's
-limit at SS and 22.4 ps over it at FF on the recovered database (15.4 ps at FF
-on the final one).
+The ``core_clk`` lead of a fall of ``scan_en`` is set at a history channel
+register at SS and at a write data register of the SRAMs at FF, and that of
+a rise at the clock gate of SRAM bank 12. Each figure is the larger of the
+final and the recovered database. At SS the last shift edge and the first
+capture edge of ``core_clk`` must be at least 731.3 ps apart, 0.99
+functional periods, which leaves 9.4 ps at one functional period before the
+shift mode's 75 ps of setup uncertainty, so ``scan_en`` can't change between
+a shift edge and a capture edge one functional period later. A change at
+the falling edge of the 10 ns shift clocks meets every figure, with 4.35 ns
+to spare before the next edge (75 ps of uncertainty included) and 4.64 ns
+after the last. The latest arrival at a scan flop was 0.69 ns in release
+1.4, with the same kind of tree, and 1.20 ns in release 1.3.1, 1.12 ns in release 1.3, 1.24 ns in release
+1.2 and 0.90 ns in release 1.1, when the repairs buffered ``scan_en`` as a
+chain. ``scan_mode`` reaches the registers through the domain resets' nets,
+which the timing repairs buffer, and arrives 187.1 ps under the check's
+limit at SS and 84.7 ps under it at FF on the recovered database; in release
+1.4 it arrived 4.4 ps and 22.4 ps over it.
 
 7 Power
 =======
@@ -423,9 +426,9 @@ on the final one).
 The block has one always-on supply on the nets VDD and VSS, with no power
 switch, isolation or retention. Its power at TT is given in the table below,
 on the testbench's workload run, which streams packets at full rate (the
-sign-off command's power check, runs S48 and S49), and in idle (the
-project's ``make power-idle`` on R47's final and recovered netlists, runs I8
-and I9, over 20.5 us of the idle testbench with every port idle and both
+sign-off command's power check, runs S53 and S54), and in idle (the
+project's ``make power-idle`` on R49's final and recovered netlists, runs I10
+and I11, over 20.5 us of the idle testbench with every port idle and both
 clocks running). Each figure includes 16 x 4 mW for the SRAMs where marked,
 the estimate that the IR analysis takes, and the SRAMs' own Liberty power
 everywhere.
@@ -435,13 +438,13 @@ Figure                            Workload     Workload     Idle         Idle
                                   final (mW)   recovered    final (mW)   recovered
                                                (mW)                      (mW)
 ================================= ============ ============ ============ ============
-Total with the IR estimate        106.0        105.7        67.6         67.6
-Total without it                  42.0         41.7         3.62         3.57
+Total with the IR estimate        106.3        106.0        67.8         67.7
+Total without it                  42.3         42.0         3.76         3.70
 SRAM clock pins                   3.16         3.16         0            0
-Clock tree and gates              7.53         7.53         0.96         0.96
-Registers                         18.41        18.38        0.46         0.46
-Combinational logic               10.64        10.45        0.00         0.00
-Leakage                           2.17         2.13         2.21         2.15
+Clock tree and gates              7.84         7.84         1.07         1.07
+Registers                         18.39        18.37        0.46         0.46
+Combinational logic               10.66        10.40        0.00         0.00
+Leakage                           2.18         2.13         2.23         2.16
 ================================= ============ ============ ============ ============
 
 The clock tree's figure counts the root buffer of the write data registers'
@@ -451,42 +454,42 @@ write path's gate is closed. Release 1.3's 84 delay buffers on the branch's
 leaves took 0.9 mW.
 
 In idle, core_clk still runs from its pin through the top of the register tree
-to the 28 clock gates, all closed, and at the 229 of its 13,529 flops and
-lockup latches that stay on the free clock (R47, clock check): the CSI ready
+to the 28 clock gates, all closed, and at the 229 of its 13,535 flops and
+lockup latches that stay on the free clock (R49, clock check): the CSI ready
 logic, packet framing and slot-valid bits, the write queue's occupancy, the
 SRAM and read strobes, the sweep start and read round control, the result
 stream's valid and ``record_done``, the gate enable registers and the reset
 and crossing synchronizers. Each of them has its next state set by a port, the
 hclk domain or a unit that changes while its own group idles (block
-specification, section 9.6). hclk runs at the 163 of its 1,027 flops and
+specification, section 9.6). hclk runs at the 164 of its 1,032 flops and
 lockup latches that no gate stops, the AHB-Lite slave and the crossings,
-whenever the host drives it. The 1.41 mW other than leakage is below the
-block's leakage of 2.21 mW at TT on the final database and of 2.15 mW on the
+whenever the host drives it. The 1.53 mW other than leakage is below the
+block's leakage of 2.23 mW at TT on the final database and of 2.16 mW on the
 recovered one, and ``make signoff`` holds that target on both. Release 1.1
 took 68.9 mW in the same window (58.1 mW of it at the SRAM clock pins), as
 measured by the same script on its final netlist.
 
 The leakage of the recovered database at each corner is given in the table
-below (R47, Vt-mix note of the hand-off).
+below (R49, Vt-mix note of the hand-off).
 
 ====== ================== ============ ============ ===========================
 Corner Conditions         Total (mW)   SRAMs (mW)   Run
 ====== ================== ============ ============ ===========================
-SS     0.63 V, 100 C      2.51         2.06         R47
-TT     0.70 V, 25 C       2.12         2.06         R47 (2.13 in S49)
-FF     0.77 V, 0 C        2.10         2.06         R47
+SS     0.63 V, 100 C      2.53         2.06         R49
+TT     0.70 V, 25 C       2.12         2.06         R49 (2.13 in S54)
+FF     0.77 V, 0 C        2.10         2.06         R49
 ====== ================== ============ ============ ===========================
 
 The SRAMs have only a typical view, so their 2.06 mW is the same at every
 corner and every power figure here is an estimate. The recovered database
-holds 5.3% SLVT, 18.8% LVT and 75.8% RVT of its 75,481 standard cells
-(R47, Vt-mix note), a count without the 16 SRAMs, within the SoC power
+holds 6.2% SLVT, 18.6% LVT and 75.1% RVT of its 74,584 standard cells
+(R49, Vt-mix note), a count without the 16 SRAMs, within the SoC power
 plan's SLVT at most 25% and RVT at least 35%.
 
 7.2 IR drop
 -----------
 
-The static IR drop is 1.21% of 0.7 V on the worst rail (runs S48 and S49),
+The static IR drop is 1.21% of 0.7 V on the worst rail (runs S53 and S54),
 against the block's limit of 3% on VDD and on VSS each. It is computed with
 4 mW for each SRAM, an estimate, and with only the feed points of section
 7.3 as ideal sources. That 3% is the block's share of the chip's allowance.
@@ -498,9 +501,9 @@ power plan must hold the sum.
 
 The block's grid ends in vertical M9 straps 1.6 um wide. The drop of
 section 7.2 holds only if the SoC grid lands on every strap at the points
-given in the table below (R18 and the sign-off configuration of runs S48
-and S49, 134 points on VDD and 123 on VSS; the grid and feed point script
-are unchanged in R47). The points lie at most 20 um
+given in the table below (R18 and the sign-off configuration of runs S53
+and S54, 134 points on VDD and 123 on VSS; the grid and feed point script
+are unchanged in R49). The points lie at most 20 um
 apart along each strap, with half a spacing left at each end of a strap
 piece.
 
@@ -545,8 +548,8 @@ only lowers the drop.
 ================
 
 The views handed off are listed in the table below. ``make handoff`` writes
-them into ``build/handoff`` from the recovered database of run R47, which
-run S49 signs off.
+them into ``build/handoff`` from the recovered database of run R49, which
+run S54 signs off.
 
 ============ ============================= ========================================== ======================================
 View         File                          Content                                    Use in the SoC
@@ -571,7 +574,7 @@ Vt-mix note  ``genzano_dve_vt_mix.rst``    final shares of SLVT, LVT and RVT    
                                            instances, written by ``make handoff``
 ============ ============================= ========================================== ======================================
 
-``make signoff`` reads the views back after S49 (``make readback-views``).
+``make signoff`` reads the views back after S54 (``make readback-views``).
 Besides the pins, notch, obstructions, feed points and port timing, it
 compares every input pin's capacitance in the SS and FF Liberty views with the
 block's port net at the same corner, wire and loads from the view's own SPEF:
@@ -659,12 +662,12 @@ The views and the figures above leave out or estimate the items below.
 * The GDS holds no SRAM layout. The sign-off's DRC and LVS took the SRAMs as
   black boxes at their LEF pins, and the SoC merges their layout.
 * The sign-off's DRC ran on a sample of 92 of the die's 459 windows in each
-  of runs S48 and S49. Release 1.1's three draws covered at least 182
+  of runs S53 and S54. Release 1.1's three draws covered at least 182
   distinct windows of R18. The other windows were not checked,
   and markers in the rules that stock blocks also break were not judged.
   ASAP7 has no LVS deck, so LVS traced metal and vias to the cell pins and
   extracted no devices.
-  The router's own report of R47 is clean.
+  The router's own report of R49 is clean.
 * The Liberty models cover the functional mode only. ``scan_en`` and
   ``scan_mode`` have no arcs, and the shift mode has no model (section 6.3).
   The models carry no power or leakage data, and the figures of section 7.1

@@ -1118,8 +1118,8 @@ to at least 10 ps after the stage that it launches into, on the placement
 estimate. With the committed stage balanced to the transmit stage and the
 staging branch to the free hclk registers (run R48), the committed stage
 arrived 5.6 ps before the transmit stage and the staging branch 22 ps
-before the committed stage on extracted wires, and 410 hold buffers stood
-at the committed and transmit D pins; with the lags (run R49), 6 did. The
+before the committed stage on extracted wires, and about 410 hold buffers
+led to the committed and transmit D pins; with the lags (run R49), 3 did. The
 staging branch then arrives about 50 ps after the free hclk registers,
 which moves hold repair to the ``hwdata`` inputs (72 buffers on the AHB
 inputs in R49, 48 in R48) and gives the staging to read-data paths more

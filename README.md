@@ -10,79 +10,174 @@ an alpha-beta velocity tracker. One record per sweep leaves on a 64-bit
 AXI4-Stream, and a 32-bit AHB-Lite slave carries configuration and profile
 read-back. The block is built with `LANES` = 2 Doppler lanes.
 
-![Routed layout of run R47](doc/images/genzano_dve_route.png)
+![Routed layout of run R49](doc/images/genzano_dve_route.png)
 
-Release 1.4 is **signed off**: one `make signoff` call in a fresh clone of
-commit c6eb6cf, with the lock reference present and an empty `build/`, ended
-in SIGNOFF PASS on the final database of run R47 and on its
-leakage-recovered database (runs S48 and S49). Release 1.4 repairs the
-AHB-Lite slave, which took and held transfers while `hresetn` was low: the
-RTL freeze was lifted for that repair and is declared again at commit
-c6eb6cf. Of the call's own checks, 13 passed and 5 failed: the hold buffer
-bounds, the `scan_mode` arrival limits of the clock check on both databases,
-the read-back of the views at one port arc (3.3 ps against a tolerance of
-3.0 ps) and the scan flush, whose script did not yet know the two flops that
-`hresetn` clears; with that script mended, the scan flush passed on the
-call's database (section "Open in release 1.4"). Release 1.3.1 is rebuilt
-from commit fc3e2ae, 1.3 from 3fbd607, 1.2 from 1fc6069, 1.1 from 6f3b12b
-and 1.0 from c60a40e, as their sections say.
+Release 1.4.1 is **signed off**: one `make signoff` call in a fresh clone
+of commit 0506272, with the lock reference present and an empty `build/`,
+ended in SIGNOFF PASS on the final database of run R49 and on its
+leakage-recovered database (runs S53 and S54), and all 18 of the call's own
+checks passed. Release 1.4.1 repairs the AHB-Lite slave, whose `hreadyout`
+changed between two hclk edges when `hresetn` fell again while an access
+taken after its rise was held: the RTL freeze was lifted for that repair
+and is declared again at commit 0506272. Release 1.4 (commit c6eb6cf) is
+**not signed off**: its call ended in SIGNOFF PASS on both databases, but 5
+of its 18 own checks failed (section "Release 1.4"). Release 1.3.1 is rebuilt from commit fc3e2ae, 1.3 from 3fbd607, 1.2
+from 1fc6069, 1.1 from 6f3b12b and 1.0 from c60a40e, as their sections say.
 
 ## Targets and results
 
 The table below gives each target of the specification against the figure
-of the signed-off runs. Runs S48 and S49 are one `make signoff` call in a
-fresh clone of commit c6eb6cf with the lock reference present: S48 judged
-the final database of run R47, S49 its leakage-recovered database, and the
-own checks in the table ran in the same call (record "The AHB slave in an
-hclk reset, release 1.4"). runs/runs.csv gives the commit that each run was
-made from.
+of the signed-off runs. Runs S53 and S54 are one `make signoff` call in a
+fresh clone of commit 0506272 with the lock reference present: S53 judged
+the final database of run R49, S54 its leakage-recovered database, and the
+own checks in the table ran in the same call (record "The AHB slave's ready
+output in a repeated hclk reset, release 1.4.1"). runs/runs.csv gives the
+commit that each run was made from.
 
 | Target | Specification | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +7.7 ps final, +9.7 ps recovered (func, SS), at the result stream's data | S48, S49 (c6eb6cf) | met |
-| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +18.9 ps at SS, +4.1 ps at FF final; +4.0 ps at FF recovered, at an SRAM chip enable pin | S48, S49 (c6eb6cf) | met, estimate |
-| Fabric clock | 400 MHz, 75 ps | included in the slack above | S48 (c6eb6cf) | met |
-| `hresetn` release | 0 to 1.25 ns after an hclk edge (interface, section 8.3) | removal +36.0 ps at SS and +11.8 ps at FF, recovery met, at the hclk synchronizer | S48 (c6eb6cf) | met |
-| Scan shift | 100 MHz | setup +4.54 ns at SS, hold +4.1 ps at FF | S48 (c6eb6cf) | met |
-| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S48 (c6eb6cf) | met |
-| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S48 (c6eb6cf) | met |
-| Router report | clean | 0 markers, and 0 in sign-off's routing check | R47, S48 (c6eb6cf) | met |
-| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S48 (c6eb6cf), goals | met |
-| Static IR drop | 3% per rail | 1.21% on VDD, 1.16% on VSS | S48 (c6eb6cf) | met, estimate |
-| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S48, S49 (c6eb6cf) | met |
-| Clock slew at TT | 60 ps | 27.1 ps worst of 14,556 clock pins | S48, S49 (c6eb6cf) | met |
-| Clock-domain crossings | every crossing with a scheme | 9 of 9 items pass; the `hresetn` release into the AHB slave is listed as scheme other, not verified by the command | S48 (c6eb6cf) | met |
-| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 5.3%, RVT 75.8% of 75,481 standard cells | S49 (c6eb6cf), Vt mix | met |
-| Size | about 82,000 placed instances and 16 SRAMs | 75,481 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S48 (c6eb6cf), Y1 | two lanes, nearest to the target by the sizing rule |
-| Utilization | 63% starting figure | 62.6% at the floorplan over the notched core | R47 (c6eb6cf), floorplan check | met |
-| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes); 186 at most, at LANES = 5 | S48 (c6eb6cf), F1 to F4 (4910ebb) | met |
-| Scan | 16 balanced chains | 16 chains, 10 of them with two lockup latches (20 in all), flushed on the recovered netlist after the call | scan flush on S49's database (6a6c2fc) | met |
-| SRAM clock branch | 0 to 50 ps before the lane registers | 29.4 to 38.1 ps (SS), 17.3 to 24.8 ps (FF), behind the bank gates | S49 (c6eb6cf), clock check | met, estimate |
-| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S48 and S49; LVS clean | S48, S49 (c6eb6cf) | met |
-| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.7%, branches 94.5%, mutants 96.7% and 90% | S48 (c6eb6cf) | met |
-| Equivalence | final netlist equal to the RTL | 6 of 6 items pass: every output, register, clock, reset and SRAM input proved, scan off | S48 (c6eb6cf) | met |
-| Power | reported | 106.0 mW on the workload at TT, 69.3 mW of it in the SRAMs (64 mW the IR estimate), leakage 2.17 mW; 105.7 mW after recovery; 1.414 mW besides 2.207 mW of leakage in idle (1.413 mW besides 2.154 mW recovered) | S48, S49, I8, I9 (c6eb6cf) | estimate |
+| Core clock, SS 0.63 V 100 C | 1.35 GHz, setup uncertainty 22 ps | setup slack +23.3 ps final, at a lane's power stage, +17.2 ps recovered, at the result stream's skid data (func, SS) | S53, S54 (0506272) | met |
+| Hold, core and fabric clocks | 8 ps uncertainty, met at SS and FF | +8.0 ps at SS, +2.3 ps at FF final; +2.3 ps at FF recovered, at an SRAM address pin | S53, S54 (0506272) | met, estimate |
+| Fabric clock | 400 MHz, 75 ps | included in the slack above | S53 (0506272) | met |
+| `hresetn` release | 0 to 1.25 ns after an hclk edge (interface, section 8.3) | removal +65.0 ps at SS and +32.0 ps at FF, recovery met, at the hclk synchronizer; setup and hold met at the `hreadyout` flop | S53 (0506272) | met |
+| Scan shift | 100 MHz | setup +4.43 ns at SS, hold +2.3 ps at FF | S53 (0506272) | met |
+| Port budgets | CSI 300 ps, result 400 ps, AHB 1.25 ns | sdc and port checks pass | S53 (0506272) | met |
+| Signal layers | M1 to M7 | signal wires on M2 to M7 only | S53 (0506272) | met |
+| Router report | clean | 0 markers, and 0 in sign-off's routing check | R49, S53 (0506272) | met |
+| Outline | die area at most 44,431 um2 | 44,430.6 um2 (W 266.706 um, H 166.590 um, notched) | S53 (0506272), goals | met |
+| Static IR drop | 3% per rail | 1.21% on VDD, 1.15% on VSS | S53 (0506272) | met, estimate |
+| Slew, capacitance, fanout, port buffers | Liberty and 200 ps | 13 of 13 items pass | S53, S54 (0506272) | met |
+| Clock slew at TT | 60 ps | 26.2 ps worst of 14,567 clock pins | S53, S54 (0506272) | met |
+| Clock-domain crossings | every crossing with a scheme | 9 of 9 items pass; the `hresetn` release into the AHB slave is listed as scheme other, not verified by the command | S53 (0506272) | met |
+| Vt mix on the recovered database | SLVT at most 25%, RVT at least 35% | SLVT 6.2%, RVT 75.1% of 74,584 standard cells | S54 (0506272), Vt mix | met |
+| Size | about 82,000 placed instances and 16 SRAMs | 74,584 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S53 (0506272), Y1 | two lanes, nearest to the target by the sizing rule |
+| Utilization | 63% starting figure | 62.5% at the floorplan over the notched core | R49 (0506272), floorplan check | met |
+| Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes); 186 at most, at LANES = 5 | S53 (0506272), F1 to F4 (4910ebb) | met |
+| Scan | 16 balanced chains | 16 chains of 908 or 909 flops, each with two lockup latches (32 in all), flushed on the recovered netlist | scan flush in the call (0506272) | met |
+| SRAM clock branch | 0 to 50 ps before the lane registers | 27.7 to 33.0 ps (SS), 22.8 to 28.4 ps (FF), behind the bank gates | S54 (0506272), clock check | met, estimate |
+| DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S53 and S54; LVS clean | S53, S54 (0506272) | met |
+| Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.7%, branches 94.5%, mutants 96.7% and 90% | S53 (0506272) | met |
+| Equivalence | final netlist equal to the RTL | 6 of 6 items pass: every output, register, clock, reset and SRAM input proved, scan off | S53 (0506272) | met |
+| Power | reported | 106.3 mW on the workload at TT, 69.3 mW of it in the SRAMs (64 mW the IR estimate), leakage 2.18 mW; 106.0 mW after recovery; 1.533 mW besides 2.230 mW of leakage in idle (1.533 mW besides 2.163 mW recovered) | S53, S54, I10, I11 (0506272) | estimate |
 
-Every target of the table is closed on these runs. What stays open is not
-a target of the specification but a bound or figure of the project's own
-checks: the hold buffer bounds, the `scan_mode` arrival limits and one port
-arc of the view read-back, which failed in the call, and the items listed in
-section "Open in release 1.4". The placement picture, doc/images/
-genzano_dve_place.png, is drawn from R47's placed database.
+Every target of the table is closed on these runs, and every own check of
+the call passed: the hold buffer bounds (621 against 925, 198 at the SRAM
+write pins against 372, 27 between core_clk registers against 30), the
+`scan_en` and `scan_mode` arrival limits on both databases, the read-back
+of the views, the scan flush and the rest (section "Release 1.4.1"). What
+stays open is listed in section "Open in release 1.4.1". The placement
+picture, doc/images/genzano_dve_place.png, is drawn from R49's placed
+database.
 
 Figures marked as estimates rest on the typical-only SRAM views; the worst
-hold path of both configurations ends at an SRAM chip enable pin, so the
+hold path of both configurations ends at an SRAM address pin, so the
 hold figure is one. The size target names about 82,000 instances, and
 `LANES` is the sizing parameter: two lanes are the value nearest to it
 (78,911 instances at trial synthesis against 98,289 at three), and the flow
-of release 1.4 places 75,481 cells. Release 1.0 placed 82,609 with the same
+of release 1.4.1 places 74,584 cells. Release 1.0 placed 82,609 with the same
 function, 6,808 of the difference hold and repair buffers that release 1.1
 took out.
+
+## Release 1.4.1
+
+Release 1.4.1 is commit 0506272, the commit of the `make signoff` call of
+runs S53 and S54 (flow run R49). Its reason is a fault of release 1.4's
+repair of the AHB-Lite slave: `hreadyout` was the AND of the data-phase
+ready flop and an early-wait flop that the `hresetn` pin cleared, so when
+`hresetn` fell again while an access taken after its rise was held,
+`hreadyout` rose at the fall itself, between two hclk edges, through an
+untimed clear arc (record "The AHB slave's ready output in a repeated hclk
+reset, release 1.4.1"). The RTL freeze was lifted for this repair and is
+declared again at commit 0506272. The outline, pins, macros, budgets,
+margins and uncertainties are those of release 1.4; the locked testbench
+gained the case (four falls of `hresetn` at the end of `test=hclk_reset`),
+and that run failed on release 1.4's RTL and passes on 1.4.1's.
+
+What changed from 1.4 (block specification sections 5.2 and 9.7,
+integration notes sections 4.1, 5 and 6.1):
+
+* RTL (commit 761a05c). The early-wait flop is gone. `hreadyout` is driven
+  by the ready flop alone, which in reset loads the inverse of the
+  `hresetn` pin AND the next address phase: high from the first edge after
+  a fall, and low after the first or the second edge after the rise where
+  an access is taken, which it holds until the first edge after the
+  internal release, where the access starts. The pin still clears the
+  address-phase valid flop, so nothing is recorded while it is low.
+* Constraints. None changed. The pin's release is now timed by setup and
+  hold at the ready flop besides recovery and removal at the three flops
+  that it clears, and its crossing entry names the valid and the ready
+  flop.
+* Flow (commit 0506272). The committed configuration stage lags the
+  transmit stage, and the staging branch the committed stage, by at least
+  10 ps at FF on the placement estimate (`CONFIG_STAGE_LAG`). The repaired
+  RTL with release 1.4's flow (run R48) had 984 hold buffers, 410 of them at
+  the committed and transmit stages' D pins, which the tree had put 5.6 ps
+  and 22 ps later than the stages launching into them; R49 has 621, 3 of
+  them there.
+* The ECO stage resized no SRAM clock trim in R49, since the extracted lead
+  stayed inside its window; its only edits were 11 hold buffers and one
+  resize in shift mode. No ECO script or patch for an earlier layout exists
+  in the tree.
+
+The table below compares the releases. 1.4's figures are R47's (S48 final,
+S49 recovered, idle I8 and I9), 1.4.1's R49's (S53 final, S54 recovered,
+idle I10 and I11). Hold buffers are counted by `make report-hold` on the
+recovered database, leakage by corner comes from the Vt-mix note, arrivals
+from `make check-clocks`, and power from the sign-off runs (workload) and
+`make power-idle` (idle), in mW at TT.
+
+| Figure | Release 1.4 | Release 1.4.1 |
+|---|---|---|
+| Own checks of the call | 13 of 18 passed | 18 of 18 passed |
+| Hold buffers, CSI pads included | 1,303 | 621 |
+| SI within a chain segment | 33 | 34 |
+| `scan_in` ports | 68 | 42 |
+| CSI inputs | 155 | 103 |
+| SRAM write pins | 475 | 198 |
+| Register to register, core_clk | 280 | 27 |
+| Register to register, hclk | 292 | 145 |
+| AHB inputs | 0 | 72 |
+| Lockup latches | 20 | 32 |
+| SRAM clock lead, SS / FF | 29.4 to 38.1 / 17.3 to 24.8 ps | 27.7 to 33.0 / 22.8 to 28.4 ps |
+| Latest `scan_en` arrival at a scan flop, SS / FF | 687.8 / 335.7 ps | 787.8 / 384.2 ps |
+| Latest `scan_mode` arrival, recovered, SS / FF | 1,054.4 / 522.4 ps | 862.9 / 415.3 ps |
+| Clock power at TT, final (workload) | 7.53 mW | 7.84 mW |
+| Workload total at TT, final / recovered | 106.0 / 105.7 mW | 106.3 / 106.0 mW |
+| Idle at TT, other than leakage, final / recovered | 1.414 / 1.413 mW | 1.533 / 1.533 mW |
+| Idle at TT, leakage, final / recovered | 2.207 / 2.154 mW | 2.230 / 2.163 mW |
+| Leakage at SS after recovery, cells + SRAMs | 0.448 + 2.062 mW | 0.466 + 2.062 mW |
+| Leakage at TT after recovery, cells + SRAMs | 0.057 + 2.062 mW | 0.060 + 2.062 mW |
+| Leakage at FF after recovery, cells + SRAMs | 0.036 + 2.062 mW | 0.038 + 2.062 mW |
+| Vt mix after recovery, SLVT / LVT / RVT | 5.3% / 18.8% / 75.8% | 6.2% / 18.6% / 75.1% |
+| Placed standard cells (sign-off) | 75,481 | 74,584 |
+| Standard-cell area (sign-off) | 11,692.7 um2 | 11,639.7 um2 |
+| Worst setup at SS, func, final / recovered | +7.7 / +9.7 ps | +23.3 / +17.2 ps |
+| Worst setup at SS, shift, final / recovered | +4.54 / +4.54 ns | +4.43 / +4.43 ns |
+| Worst hold at FF, func, final / recovered | +4.1 / +4.0 ps | +2.3 / +2.3 ps |
+| Worst removal at FF, `hresetn`, final / recovered | +11.8 / +11.7 ps | +32.0 / +31.9 ps |
+
+The repair takes one flop out of the AHB slave; the hold buffers fall by
+the configuration stages' lags, and every other change of the figures comes
+from the flow's course, which the new netlist changed. The clock tree's
+power on the workload rose by 0.31 mW and the idle power other than leakage
+by 0.12 mW; neither was traced.
 
 ## Release 1.4
 
 Release 1.4 is commit c6eb6cf, the commit of the `make signoff` call of runs
-S48 and S49 (flow run R47). Its reason is a fault of the AHB-Lite slave: a
+S48 and S49 (flow run R47), which release 1.4.1 supersedes. It is not signed
+off. Its call ended in SIGNOFF PASS on both databases, but 5 of its 18 own
+checks failed: `make report-hold` (1,303 hold buffers against 925, 475 at
+the SRAM write pins against 372, 280 between core_clk registers against 30),
+`make check-clocks` on the final database (`scan_mode` at 515.4 ps at FF
+against 500) and on the recovered one (1,054.4 ps at SS and 522.4 ps at FF
+against 1,050 and 500), `make readback-views` (`hready`'s setup arrival 3.3
+ps off at SS against a tolerance of 3.0 ps) and `make scan-flush` (its
+script did not yet know the two flops that `hresetn` cleared; mended after
+the call, it passed on the call's database). Its AHB slave also raised
+`hreadyout` between two hclk edges when `hresetn` fell again while an
+access taken after its rise was held, which release 1.4.1 repairs. Its
+reason is a fault of the AHB-Lite slave: a
 bus master that kept running during an hclk reset saw `hreadyout` low for
 the whole reset, and a write that the slave had taken while `hresetn` was
 low was performed after the release (record "The AHB slave in an hclk
@@ -165,7 +260,8 @@ and route step met hold misses of -48.1 and -10.2 ps on 349 and 320 ends,
 and the hold buffers doubled, over release 1.1's bounds in all, at the SRAM
 write pins and between core_clk registers; setup at SS keeps +7.7 ps, and
 the clock tree's power on the workload rose by 0.8 mW. None of these causes
-was traced.
+was traced on R47; section "Release 1.4.1" gives the cause of the hclk
+buffers of R48, the repaired RTL with this flow.
 
 The sign-off command was then run with `--release`, which allows nothing
 open, on the recovered configuration in a clone of commit 6a6c2fc (c6eb6cf
@@ -600,52 +696,37 @@ Open, or not judged, in release 1.1 (several closed or changed in 1.2):
   the branches were not balanced by hand. Five lockup latches whose
   launching flop stayed keep their place 83 to 136 um from it.
 
-## Open in release 1.4
+## Open in release 1.4.1
 
-* Five own checks of the release call failed (record "The AHB slave in an
-  hclk reset, release 1.4", section 4): `make report-hold` (1,303 hold
-  buffers against release 1.1's 925, 475 at the SRAM write pins against
-  372, 280 between core_clk registers against 30), `make check-clocks` on
-  both databases (`scan_mode`, below), `make readback-views` (the Liberty
-  view at SS puts `hready`'s latest setup arrival 3.3 ps before the block's,
-  against a tolerance of 3.0 ps; the view errs on the safe side) and `make
-  scan-flush` (its script did not yet know the two flops that `hresetn`
-  clears; mended after the call, it passed on the call's database).
-* The hold buffers rose from 658 in release 1.3.1 to 1,303 on the
-  recovered database (1,420 inserted, CSI pads included): the flow took
-  another course with the repaired RTL and with each flow edit of this
-  release (runs R43 to R47 gave 403 to 1,303), and the tree step's hold
-  repair met a worst of -48.1 ps on 349 ends in R47. Between core_clk
-  registers 61 to 280 buffers stood in every run of the repaired RTL; on
-  R44, 10 of 12 sampled paths ran between the lane data registers behind
-  the read scheduler's gate and the window's input registers behind the
-  sweep gate, about 35 ps apart at FF on the derated clock paths. Neither
-  cause was traced further.
-* `scan_mode` reaches the registers through the domain resets' nets, which
-  the timing repairs buffer; its latest arrival is 1,054.4 ps at SS and
-  522.4 ps at FF on the recovered database, over the clock check's 1,050
-  and 500 ps (integration notes, section 6.3). Its tree was not built.
-* Setup at SS is +7.7 ps on the final database and +9.7 ps on the
-  recovered one, at the result stream's data registers, against +37.9 and
-  +17.4 ps in release 1.3.1.
-* The workload's power at TT is 106.0 mW on the final database (1.3.1:
-  105.4 mW), 7.53 mW of it in the clock tree (6.73 mW), which was not
+* The hold buffers and other figures of the flow follow its course, which
+  each netlist and each flow edit changes: runs R43 to R49 gave 403 to
+  1,303 hold buffers. R49's 27 between core_clk registers stand 3 under
+  the bound of 30; in R47 there were 280, and that cause was not traced.
+* Setup at SS is +23.3 ps on the final database and +17.2 ps on the
+  recovered one; hold at FF is +2.3 ps on both, at an SRAM address pin.
+* The workload's power at TT is 106.3 mW on the final database (1.3.1:
+  105.4 mW), 7.84 mW of it in the clock tree (6.73 mW), which was not
   traced.
 * The sign-off command takes the `hresetn` crossing into the AHB slave's
-  two flops on its reason (scheme other) and does not verify it. The
-  release window is held by the timer's recovery and removal checks at the
-  four flops that the pin clears. The bench releases `hresetn` 1.45 ns
-  after an hclk edge, outside that window, in a simulation without delays,
-  so it runs the cycles after the release but not the window itself.
+  valid and ready flops on its reason (scheme other) and does not verify
+  it. The release window is held by the timer's recovery and removal checks
+  at the three flops that the pin clears and by setup and hold at the ready
+  flop. The bench releases `hresetn` 1.45 ns after an hclk edge, outside
+  that window, in a simulation without delays, so it runs the cycles after
+  the release but not the window itself. The ready flop samples the pin as
+  data, so a fall within its setup and hold window takes effect at that
+  edge or the next and may leave the flop metastable for part of a cycle,
+  as the asynchronously asserted internal reset does at the slave's other
+  flops; no check covers it.
 * The hand-off read-back leaves `hresetn` out of its port timing
-  comparison, as it did when the pin had no clock, so its recovery and
-  removal arcs in the Liberty views are not compared with the block.
+  comparison, so its recovery, removal, setup and hold arcs in the Liberty
+  views are not compared with the block.
 * `make trace-compare` does not compare `test=hclk_reset` and
   `test=both_resets` after their first difference from release 1.1.
 * No DRC draw beyond the sign-off runs' own sample was made: the sign-off
-  command's DRC ran on 92 of the die's 459 windows in each of S48, S49 and
-  S50. The SRAMs have no layout in the GDS, so the SoC's DRC and LVS must
-  cover them.
+  command's DRC ran on 92 of the die's 459 windows in each of S53 and S54.
+  The SRAMs have no layout in the GDS, so the SoC's DRC and LVS must cover
+  them.
 * The SRAMs have typical views only, so every figure through them (SRAM
   path slack, the worst hold path at the SRAM pins, the SRAM clock lead, the
   write data lag, power and IR drop) is an estimate.
@@ -660,14 +741,16 @@ Open, or not judged, in release 1.1 (several closed or changed in 1.2):
   that only feeds D pins. The port traces against release 1.1 are two-state
   and start from zero.
 * The clock check bounds clock slew by the constraints' 200 ps at SS and FF
-  only; the 60 ps limit at TT is the sign-off command's (27.1 ps in S48).
+  only; the 60 ps limit at TT is the sign-off command's (26.2 ps in S53).
 
 ## Status
 
 RTL freeze was declared at commit e8f2de4, lifted for the idle clocking of
 release 1.2 and declared again at commit 1fc6069, and lifted for the repair
 of the AHB slave in an hclk reset of release 1.4 and declared again at commit
-c6eb6cf; releases 1.3 and 1.3.1 changed the flow only. The outline stays at W 266.706 um by H 166.590 um with a notch of
+c6eb6cf, and lifted for the repair of the slave's ready output of release
+1.4.1 and declared again at commit 0506272; releases 1.3 and 1.3.1 changed
+the flow only. The outline stays at W 266.706 um by H 166.590 um with a notch of
 120.042 um by 66.690 um (core 35,494 um2), as the block specification
 section 7.1 states and the locked die-area goal holds. signoff/pending holds
 no row.
@@ -693,10 +776,13 @@ off both databases with every own check passing (S40, S41), with
 1.4 the AHB slave that takes nothing while `hresetn` is low and records an
 address phase from the first edge after its rise, with the pin's release
 timed against hclk, the documents' bounds on the crossings, the clock range
-and the sweep fill, and one `make signoff` call that signs off the final and
-the recovered database (S48, S49). The testbenches and reference model are
-locked; the locked testbench changed in release 1.4 (`test=hclk_reset`), and
-the project's copy equals it.
+and the sweep fill, and for release 1.4.1 the AHB slave whose `hreadyout`
+changes only at an hclk edge, the configuration stages' lags, and one `make
+signoff` call that signs off the final and the recovered database (S53,
+S54) with every own check passing. Release 1.4's call (S48, S49) failed 5 of
+its own checks, so release 1.4 is not signed off. The testbenches and
+reference model are locked; the locked testbench changed in releases 1.4
+and 1.4.1 (`test=hclk_reset`), and the project's copy equals it.
 
 ## Own checks
 
