@@ -51,10 +51,10 @@ reason = "only word accesses are supported, hburst and hprot are ignored, and SE
 # ------------------------------------------------------------------------------
 
 # Functional mode only: the shift mode holds both reset pins inactive. The
-# hresetn pin also clears the AHB slave's address-phase valid and early-wait
-# flops, whose release the functional SDC times against hclk in the AHB
-# inputs' window (interface, section 8.3); test=hclk_reset runs transfers
-# across both edges of the pin.
+# hresetn pin also clears the AHB slave's address-phase valid flop and is
+# sampled by its ready flop, and the functional SDC times its release against
+# hclk in the AHB inputs' window at both (interface, section 8.3).
+# test=hclk_reset runs transfers across both edges of the pin.
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
