@@ -33,7 +33,7 @@ timer does not time.
   first edge after the internal release, where the access starts (review
   case SR-5). ``hreadyout`` is that flop's output alone. The pin reaches the
   flop's D pin, where the timer checks it by setup and hold against hclk in
-  the AHB inputs' window; the crossing entry of the pin names that flop with
+  the AHB inputs' window. The crossing entry of the pin names that flop with
   the address-phase valid flop, which the pin still clears.
 * All 12 bench runs passed, among them ``test=hclk_reset`` with the four
   new falls. ``make xcheck`` passed. ``make trace-compare`` passed with the
@@ -166,6 +166,15 @@ Leakage                          2.165     2.179     2.130
 SRAM clock pins and other        3.213     3.213     3.213
 Total with the IR estimate       105.956   106.284   105.955
 ================================ ========= ========= =========
+
+The sign-off command was then run with ``--release`` on the recovered
+configuration in a clone of commit 45eb3be (0506272 with S53's and S54's
+record and the documents), on the call's build (run S55, 21 minutes):
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS genzano_dve_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 6 Release 1.4 is not signed off
 ===============================

@@ -143,3 +143,4 @@ S53,signoff_final,23.3,0,2.3,0,0,11640,0506272
 S54,signoff_recovered,17.2,0,2.3,0,0,11640,0506272
 I10,power_idle,,,,,,,0506272
 I11,power_idle,,,,,,,0506272
+S55,signoff_release,17.2,0,2.3,0,0,11640,45eb3be

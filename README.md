@@ -89,7 +89,7 @@ ready flop and an early-wait flop that the `hresetn` pin cleared, so when
 untimed clear arc (record "The AHB slave's ready output in a repeated hclk
 reset, release 1.4.1"). The RTL freeze was lifted for this repair and is
 declared again at commit 0506272. The outline, pins, macros, budgets,
-margins and uncertainties are those of release 1.4; the locked testbench
+margins and uncertainties are those of release 1.4. The locked testbench
 gained the case (four falls of `hresetn` at the end of `test=hclk_reset`),
 and that run failed on release 1.4's RTL and passes on 1.4.1's.
 
@@ -112,12 +112,17 @@ integration notes sections 4.1, 5 and 6.1):
   10 ps at FF on the placement estimate (`CONFIG_STAGE_LAG`). The repaired
   RTL with release 1.4's flow (run R48) had 984 hold buffers, 410 of them at
   the committed and transmit stages' D pins, which the tree had put 5.6 ps
-  and 22 ps later than the stages launching into them; R49 has 621, 3 of
+  and 22 ps later than the stages launching into them. R49 has 621, 3 of
   them there.
 * The ECO stage resized no SRAM clock trim in R49, since the extracted lead
-  stayed inside its window; its only edits were 11 hold buffers and one
+  stayed inside its window. Its only edits were 11 hold buffers and one
   resize in shift mode. No ECO script or patch for an earlier layout exists
   in the tree.
+
+The sign-off command was then run with `--release`, which allows nothing
+open, on the recovered configuration in a clone of commit 45eb3be (0506272
+with S53's and S54's record and the documents), on the call's build:
+SIGNOFF PASS, 30 passed, record 19 of 19 (run S55, 21 minutes).
 
 The table below compares the releases. 1.4's figures are R47's (S48 final,
 S49 recovered, idle I8 and I9), 1.4.1's R49's (S53 final, S54 recovered,
@@ -156,11 +161,11 @@ from `make check-clocks`, and power from the sign-off runs (workload) and
 | Worst hold at FF, func, final / recovered | +4.1 / +4.0 ps | +2.3 / +2.3 ps |
 | Worst removal at FF, `hresetn`, final / recovered | +11.8 / +11.7 ps | +32.0 / +31.9 ps |
 
-The repair takes one flop out of the AHB slave; the hold buffers fall by
+The repair takes one flop out of the AHB slave. The hold buffers fall by
 the configuration stages' lags, and every other change of the figures comes
 from the flow's course, which the new netlist changed. The clock tree's
 power on the workload rose by 0.31 mW and the idle power other than leakage
-by 0.12 mW; neither was traced.
+by 0.12 mW, and neither rise was traced.
 
 ## Release 1.4
 
