@@ -176,6 +176,9 @@ record and the documents), on the call's build (run S55, 21 minutes):
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS genzano_dve_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+``bash .ci/run`` in a fresh clone of 84b3dd3 with an empty ``HOME`` passed
+(run C19, ``8 passed, 0 failed``, 624 s).
+
 6 Release 1.4 is not signed off
 ===============================
 
