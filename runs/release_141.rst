@@ -197,4 +197,7 @@ were not traced. The bench runs the cycles after an ``hresetn`` release but
 not the release window, which only the timer's checks hold, and no check
 covers a fall of the pin inside the ready flop's setup and hold window. The
 read-back of the views leaves ``hresetn`` out of its port timing. R48's
-flow slack figures were not noted before its database was replaced.
+flow slack figures were not noted before its database was replaced. A
+second trial of R49's change with a lag of 5 ps was started beside R49, but
+its build was then rebuilt at the default lag of 10 ps by a later check
+call, so its figures were lost and the two lags were not compared.

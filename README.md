@@ -53,7 +53,7 @@ commit that each run was made from.
 | Size | about 82,000 placed instances and 16 SRAMs | 74,584 placed cells, 16 SRAMs, LANES = 2; trial synthesis gave 78,911 instances at two lanes and 98,289 at three (run Y1) | S53 (0506272), Y1 | two lanes, nearest to the target by the sizing rule |
 | Utilization | 63% starting figure | 62.5% at the floorplan over the notched core | R49 (0506272), floorplan check | met |
 | Sweep time | 8,192/LANES plus at most 256 cycles | fill 158 cycles (sweep 4,254 at two lanes); 186 at most, at LANES = 5 | S53 (0506272), F1 to F4 (4910ebb) | met |
-| Scan | 16 balanced chains | 16 chains of 908 or 909 flops, each with two lockup latches (32 in all), flushed on the recovered netlist | scan flush in the call (0506272) | met |
+| Scan | 16 balanced chains | 16 chains of 908 or 909 flops, each with two lockup latches (32 in all), flushed on the recovered netlist | scan flush in the call of S53 and S54 (0506272) | met |
 | SRAM clock branch | 0 to 50 ps before the lane registers | 27.7 to 33.0 ps (SS), 22.8 to 28.4 ps (FF), behind the bank gates | S54 (0506272), clock check | met, estimate |
 | DRC and LVS | no error beyond a stock block's | DRC clean on the 92 of 459 windows sampled in S53 and S54; LVS clean | S53, S54 (0506272) | met |
 | Testbench, coverage, mutants | bars of the sign-off command | bench 16 of 16 items, lines 96.7%, branches 94.5%, mutants 96.7% and 90% | S53 (0506272) | met |
