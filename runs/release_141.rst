@@ -177,7 +177,8 @@ record and the documents), on the call's build (run S55, 21 minutes):
    SIGNOFF PASS genzano_dve_recovered: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 ``bash .ci/run`` in a fresh clone of 84b3dd3 with an empty ``HOME`` passed
-(run C19, ``8 passed, 0 failed``, 624 s).
+(run C19, ``8 passed, 0 failed``, 624 s), and again in a fresh clone of
+84a28e0 (run C20, 8 passed, 615 s).
 
 6 Release 1.4 is not signed off
 ===============================

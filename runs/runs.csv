@@ -145,3 +145,4 @@ I10,power_idle,,,,,,,0506272
 I11,power_idle,,,,,,,0506272
 S55,signoff_release,17.2,0,2.3,0,0,11640,45eb3be
 C19,ci,,,,,0,,84b3dd3
+C20,ci,,,,,0,,84a28e0

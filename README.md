@@ -124,7 +124,9 @@ open, on the recovered configuration in a clone of commit 45eb3be (0506272
 with S53's and S54's record and the documents), on the call's build:
 SIGNOFF PASS, 30 passed, record 19 of 19 (run S55, 21 minutes). CI passed
 from a fresh clone of 84b3dd3 with an empty `HOME` (run C19, 8 passed in
-624 s); the commits after it add this run's record.
+624 s), and again from a fresh clone of 84a28e0, which changes only the
+README and a record (run C20, 8 passed in 615 s); the commit after it adds
+this run's record.
 
 The table below compares the releases. 1.4's figures are R47's (S48 final,
 S49 recovered, idle I8 and I9), 1.4.1's R49's (S53 final, S54 recovered,
